@@ -1,0 +1,346 @@
+Ussel-HGE interface
+===================
+
+Ussel-HGE counts and sums histogram updates. Each core cycle it can accept one beat of
+LANES request lanes (eight in this design), each lane naming one of 256 bins, a 16-bit
+weight and an operation. On command it merges the bins into a result bank and streams
+the 256 results out. Software controls it over APB on its own clock. This note gives
+everything that is visible at the ports and registers, so that a testbench can be written
+from it. How the block is built is in the plan.
+
+Ports
+-----
+
+Every port is on the west or east edge. ``LANES`` is a parameter of the level ``hge``
+(even, 6 to 10, set to 8). ``SCAN_CHAINS`` is the number of scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - core_clk
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``req_valid``
+     - in
+     - core_clk
+     - a beat is offered
+   * - ``req_ready``
+     - out
+     - core_clk
+     - the beat is taken at this edge when both are high
+   * - ``req_bin[8*LANES-1:0]``
+     - in
+     - core_clk
+     - bin of lane k in bits ``[8k+7:8k]``
+   * - ``req_weight[16*LANES-1:0]``
+     - in
+     - core_clk
+     - weight of lane k in bits ``[16k+15:16k]``
+   * - ``req_op[2*LANES-1:0]``
+     - in
+     - core_clk
+     - operation of lane k in bits ``[2k+1:2k]``
+   * - ``res_valid``
+     - out
+     - core_clk
+     - a result beat is offered
+   * - ``res_ready``
+     - in
+     - core_clk
+     - the fabric takes the beat at this edge when both are high
+   * - ``res_data[31:0]``
+     - out
+     - core_clk
+     - result of one bin
+   * - ``res_last``
+     - out
+     - core_clk
+     - marks bin 255, the last beat of a bank
+   * - ``pclk``
+     - in
+     - apb_clk
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb_clk
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - apb_clk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - apb_clk
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - apb_clk
+     - read data, valid with ``apb_pready`` in the access phase
+   * - ``apb_pready``
+     - out
+     - apb_clk
+     - low while the APB domain is in reset, else high
+   * - ``apb_pslverr``
+     - out
+     - apb_clk
+     - error response, valid with ``apb_pready``
+   * - ``irq``
+     - out
+     - apb_clk
+     - level interrupt, command done or dropped
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[SCAN_CHAINS-1:0]``, ``scan_out[SCAN_CHAINS-1:0]``
+     - in, out
+     - both
+     - scan chains, stitched in the flow
+
+Both resets are asynchronous at the pins and are synchronized in their own domain by two
+flops, so each reset takes effect at the second rising edge of its clock after the pin
+falls and ends at the second rising edge after it rises. Both clocks must run during
+reset.
+
+Requests
+--------
+
+A beat is accepted at a rising edge of ``clk`` where ``req_valid`` and ``req_ready`` are
+both high. Every lane of the beat is taken together. The lane operations are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``op``
+     - name
+     - INT32 addend
+     - FP32 addend
+   * - 0
+     - none
+     - lane idle
+     - lane idle
+   * - 1
+     - count
+     - +1
+     - +1.0 (0x3F800000)
+   * - 2
+     - add
+     - weight, sign-extended
+     - weight widened (weight << 16)
+   * - 3
+     - subtract
+     - minus the sign-extended weight
+     - widened weight with bit 31 inverted
+
+The weight is INT16 in the INT32 format and BF16 in the FP32 format. An idle lane
+takes no part in the beat. A beat whose lanes are all idle is accepted and changes
+nothing.
+
+``req_ready`` is high whenever the core is out of reset, its reset clear is done and no
+command is in progress. Once ``req_ready`` is high, it stays high until a command is taken
+or ``rst_n`` is asserted. The block never stalls an accepted beat, so a steady stream of
+full beats gives eight increments every cycle whatever the bins.
+
+Format
+------
+
+Every bin holds 32 bits. The format is a property of the epoch (the beats between two
+commands) and is INT32 after a core reset. It changes only through the next-format field
+of a flush or clear command, which takes effect when the command ends.
+
+- INT32: sums wrap modulo 2^32.
+- FP32: every addition rounds to nearest even. A subnormal input is taken as zero of
+  its sign, and a result whose magnitude is below 2^-126 is returned as zero of its sign.
+  A result whose rounded magnitude reaches 2^128 is infinity of its sign. Any NaN input,
+  and the sum of two infinities of opposite sign, give the quiet NaN 0x7FC00000. A sum
+  of two operands of opposite sign that cancels exactly is +0, and (-0) + (-0) is -0.
+
+Bins are +0 (0x00000000) at the start of every epoch, in both formats.
+
+Summing order
+-------------
+
+A result is bit-exact only with a fixed order of additions, which the reference model
+(``model/hge_model.py``) also uses. Lane i is the leader of its bin in a beat when it is
+active and no lower lane of the beat is active on the same bin. The members of leader i
+are the active lanes j >= i on its bin.
+
+- Each leader sums its members over a balanced tree of lane positions padded to 8
+  (16 at ten lanes): ((x0+x1)+(x2+x3))+((x4+x5)+(x6+x7)). A position that is not a member
+  contributes -0 in FP32 and 0 in INT32. An addition whose input positions all lie below
+  the leader does not take place, and its other input is passed on unchanged.
+- Leader i's sum is added to private copy i of the bin, after every earlier beat's sum for
+  that copy and bin.
+- At a flush, the result of a bin with copies c0 to c7 is
+  (((c0+c1)+c2)+c3) + (((c7+c6)+c5)+c4). With L lanes the left group is c0 to c(L/2-1)
+  in rising order and the right group c(L-1) down to c(L/2).
+
+In INT32 the order does not change the result.
+
+Commands
+--------
+
+Software writes a command word to ``COMMAND``. A flush merges the current epoch into a
+result bank, clears the bins and starts a new epoch in the next format. A clear does the
+same without a result. In both cases ``req_ready`` falls, every beat accepted before it
+fell is included in the ending epoch, and ``req_ready`` rises again when the new epoch
+starts. The command is then done.
+
+The two result banks are filled alternately, bank 0 by the first flush after a core
+reset. A flush fills its bank only once the bank is empty, that is once the previous
+contents of that bank have streamed out completely. It waits for this with
+``req_ready`` low, without any time limit. A flush completes within 1,200 core cycles,
+counted from the end of its APB write to ``req_ready`` rising, when its bank is empty on
+arrival or the stream takes a beat in every cycle until it is. A clear completes within
+the same bound, whatever the stream does.
+
+Results
+-------
+
+A filled bank streams out as 256 beats on ``res_data``, bin 0 first, with ``res_last``
+on bin 255. Banks stream in the order in which they were filled. ``res_valid``,
+``res_data`` and ``res_last`` hold while ``res_valid`` is high and ``res_ready`` is low.
+A bank becomes empty when its bin 255 beat is taken.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. Reads of bits that are not listed return 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48474501
+   * - 0x004
+     - ``COMMAND``
+     - RW
+     - [1:0] op (1 flush, 2 clear), [4] next format (0 INT32, 1 FP32). Reads the last
+       accepted command word
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] busy, [1] core ready, [2] bank 0 full, [3] bank 1 full, [4] active format
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] done, [1] dropped
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - [0] done, [1] dropped. Resets to 0x3
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set whose ``IRQ_ENABLE`` bit is set.
+An access to any other address, a write to ``ID`` or ``STATUS``, and a refused command
+write complete with ``apb_pslverr`` high and change nothing. Each access completes in
+its access phase (``apb_pready`` high) except during an APB reset.
+
+A ``COMMAND`` write is accepted only when all of these hold. Otherwise it is refused with
+``apb_pslverr``:
+
+- the op field is 1 or 2,
+- no command is pending (``STATUS`` busy reads 0),
+- ``STATUS`` core ready reads 1.
+
+``STATUS`` fields:
+
+- busy is 1 from the accepted ``COMMAND`` write until the APB side has seen the command
+  end, and until the core has released it. A read in the transfer right after the write
+  already returns 1. After an APB reset it can read 1 for a few APB cycles while the core
+  finishes or releases a command.
+- core ready is 0 while the core is in reset or clearing its copies after reset, as seen
+  through a synchronizer. A command write is refused while it reads 0.
+- bank 0 full and bank 1 full are 1 from the end of the flush that filled the bank until
+  its last beat is taken. active format is the format of the current epoch. Each is
+  synchronized to ``pclk`` on its own, so two of them can change in different APB cycles.
+
+``IRQ_STATUS`` done is set when a command ends. Dropped is set when a pending command is
+withdrawn because the core was reset. A command is reported exactly once, as done or as
+dropped, unless an APB reset clears the report.
+
+Resets
+------
+
+A reset of one domain alone leaves the other running.
+
+Core reset alone (``rst_n``):
+
+- All beats in flight are discarded. The bins are cleared by a 128-cycle sweep, the
+  format becomes INT32 and both banks become empty. The next flush fills bank 0.
+- ``req_ready`` and ``res_valid`` are low from the second rising edge of ``clk`` after
+  ``rst_n`` falls until the sweep after the reset ends. No beat is accepted and no result
+  is offered in that time. A readout in progress ends without ``res_last``, so the
+  fabric's receive port must share the core reset.
+- The APB registers keep their values. A command that is pending is withdrawn and
+  reported as dropped. A command that was taken by the core before the reset may have
+  been partly carried out. Only the dropped report is given for it.
+- After the reset the core takes a command only after the request has been seen low, so
+  a command is never carried out twice.
+
+APB reset alone (``presetn``):
+
+- The APB registers return to their reset values and ``IRQ_STATUS`` is cleared.
+  ``apb_pready`` is low from the second rising edge of ``pclk`` after ``presetn`` falls to
+  the second rising edge after it rises. An access in that time waits, and an access in
+  the first cycle after it completes normally.
+- A command that the core has taken is carried out to its end with the command word that
+  the core took. Its done report is lost. ``STATUS`` busy reads 1 until the core has
+  released it, and a new command write is refused until then.
+- The core, the stream and the ingress carry on unchanged.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - lanes of one beat on one bin
+     - summed in the tree order above and added once to the leader's copy
+   * - beats close together on one bin or one copy word
+     - each beat's sum is added after every earlier beat's, with no gap needed between
+       them. The two bins of a copy word (2w and 2w+1) are independent
+   * - a command against beats in flight
+     - every beat accepted before ``req_ready`` fell belongs to the ending epoch, and
+       none after it
+   * - a flush against a bank still streaming
+     - the flush waits until that bank has streamed bin 255, then fills it. The other
+       bank keeps streaming meanwhile
+   * - a command write against a pending command
+     - refused with ``apb_pslverr``. The pending command is unchanged
+   * - a command write while the core is in reset or clearing
+     - refused with ``apb_pslverr``
+   * - a pending command against a core reset
+     - withdrawn and reported as dropped
+   * - an APB access during an APB reset
+     - waits with ``apb_pready`` low, then completes against reset values
+   * - an APB access in the first cycle after an APB reset
+     - completes normally
+   * - an APB access during a core reset
+     - completes normally. A command write is refused
+   * - a beat offered in the first cycle that ``req_ready`` is high after a reset or a
+       command
+     - accepted, and counted in the new epoch
