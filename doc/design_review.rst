@@ -1,0 +1,164 @@
+Ussel-HGE design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who
+saw only the requirements and the plan. They worked concrete cases through it step by step
+and reported only faults that they could show by a failing case. The plan was fixed for
+every finding unless the table says otherwise.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - Reading the copy at the edge that starts X puts the derated 240 ps access, the half
+       select and two mux levels ahead of the FP32 add, about 200 ps over the loop. Reading
+       one cycle earlier lets the fourth of four updates to one copy (bins 5, 9, 13, 5)
+       read unknown bits, because the first one's write lands on the read edge.
+     - serious
+     - Read address in C3, read at the edge that starts T, half registered in T. The three
+       older updates are forwarded from the adder output register (newest by a 2:1 mux in
+       X, second in T) and from a last-written register (third, in T).
+     - Murphi model of the update pipeline (``copy_pipeline``), bench run ``forward``,
+       placed timing report of the X loop and the T path
+   * - DR-2
+     - Flush F1 waits for a bank when ``presetn`` pulses. Software writes S1, F1 then ends,
+       and its acknowledge is taken as S1's, so S1 never runs.
+     - serious
+     - The core holds a busy bit from taking a request to dropping the acknowledge. The busy
+       and acknowledge synchronizers reset to 1 on the APB side, and a command is taken only
+       when core ready, busy and acknowledge read 1, 0 and 0.
+     - Murphi model of the handshake (``handshake``) with an APB reset at every step, bench
+       run ``apb_reset``
+   * - DR-3
+     - A flush waits behind a stalled stream when ``rst_n`` pulses. The APB side withdraws
+       the command without an error or an interrupt, and software waits for ever.
+     - serious
+     - A command write is refused while the synchronized core ready is low. A withdrawn
+       command sets the sticky dropped bit and the interrupt.
+     - bench run ``core_reset``
+   * - DR-4
+     - A 4-cycle ``rst_n`` pulse during F1 releases the core's command logic about 9 ns
+       later, while the APB side may hold the request for about 45 ns more, so F1 runs
+       twice.
+     - serious
+     - Core ready stays low until the 160 ns clear sweep ends, and after a reset the core
+       takes a request only once it has seen it low.
+     - Murphi model of the handshake with a core reset at every step, bench run
+       ``core_reset``
+   * - DR-5
+     - A core reset after 100 beats of a readout ends the packet without ``res_last``. A
+       receiver that frames on ``res_last`` joins it to the next packet.
+     - serious
+     - No design change. The interface specification states the behaviour, and the
+       integration notes require the fabric's receive port to share the core reset.
+     - bench run ``core_reset``
+   * - DR-6
+     - INT32 counts on bin 5, then a change to FP32 crosses in some cycle. Beats near it are
+       added in the wrong format, the stored integer is read as a subnormal and flushed,
+       and the result depends on the crossing cycle.
+     - serious
+     - The format travels only with a flush or clear and switches while the ingress is
+       closed and the copies are clear. It is INT32 after a core reset.
+     - bench run ``format``
+   * - DR-7
+     - Sign-off adds the macro power to the placeholder clock-pin energies of the kit's
+       macro Liberty, so a copy counts about 7.3 mW instead of 3 mW. The copies' share of
+       the drop is then more than twice the basis.
+     - serious
+     - The flow and sign-off read copies of the macro views without those power tables. At
+       least two straps of each net cross every macro on M5.
+     - early IR analysis at the floorplan, sign-off ``ir``
+   * - DR-8
+     - INT32 with lanes 0 to 2 on bin 5 and lanes 3 to 7 on bin 7. A fill of 0x80000000
+       for non-members adds 2^31 to leader 0's sum.
+     - minor
+     - Non-members contribute the identity of the format, 0 in INT32 and -0 in FP32.
+     - bench run ``format`` (partial membership in both formats), model tests
+   * - DR-9
+     - A status read in the transfer right after a flush write sees the synchronizer's old
+       0 and reports the block idle.
+     - minor
+     - Busy reads as the pending request OR the synchronized busy bit.
+     - bench run ``commands``
+   * - DR-10
+     - With both banks full and ``res_ready`` low for 1,500 cycles, a flush lasts more
+       than 1,500 cycles, so a bound taken over every flush fails on legal back-pressure.
+     - minor
+     - The bound holds when a bank is free on arrival or the stream takes a beat every
+       cycle. ``flush_cycles`` counts only those flushes, and stalled runs check completion
+       and order.
+     - bench run ``stall``
+   * - DR-11
+     - An APB write completed two cycles after ``presetn`` rises hits a register that is
+       still in synchronous reset and is lost without an error.
+     - minor
+     - ``apb_pready`` stays low while the synchronized APB reset is asserted.
+     - bench run ``apb_reset``
+   * - DR-12
+     - Ten lanes need four adder levels, the pipeline had three, and the summing order was
+       given only for eight lanes.
+     - minor
+     - The trees run over the lane positions padded to the next power of two, one stage a
+       level, so the write lands in cycle 9 at ten lanes.
+     - model tests at 6, 8 and 10 lanes, synthesis at ``LANES`` 6 and 10
+   * - DR-13
+     - A synchronizer with asynchronous assertion needs ``DFFASRHQNx1``, which has no scan
+       version, so full scan cannot cover those flops.
+     - minor
+     - Both reset edges are synchronized by plain flops, so every flop is a scan flop. The
+       clocks run during reset.
+     - scan shift simulation through every chain
+   * - DR-14
+     - The result banks and their channels take about 970 of the east column's 2,304 um2,
+       which doubles the adder density there.
+     - minor
+     - The trees of copies 3 and 4 are placed west of the banks.
+     - global placement density per column, kept in the run records
+
+Review of the revised plan
+--------------------------
+
+The revised plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-15
+     - IR sign-off fed over whole M7 straps takes them as ideal sources and counts no drop
+       along M7. A copy row's current over 33.6 um of M7 gives about 14 mV of the 18.9 mV
+       allowed a rail.
+     - serious
+     - The supply pins are short M7 shapes at the north and south strap ends, and IR drop
+       is analysed from those points only.
+     - early IR analysis at the floorplan, sign-off ``ir``
+   * - DR-16
+     - An APB reset during a flush resets the command word that the core still reads, so a
+       flush from INT32 to FP32 can start the new epoch in INT32.
+     - serious
+     - The core copies the whole command word into core-clock registers when it takes the
+       request.
+     - bench run ``apb_reset`` (flush from INT32 to FP32 with an APB reset in mid-flush)
+   * - DR-17
+     - The ingress is closed for about 280 cycles at each flush. With a flush every 2,048
+       full beats the long-run rate falls to about 7.0 increments a cycle.
+     - serious
+     - Open. A merge with the ingress open needs a read slot in every copy for each of 128
+       words, and copy 0 reads in every cycle under full traffic. It would never finish or
+       must take cycles from the ingress (about 7.5 at best). The rate of eight holds
+       between commands.
+     - bench run ``flush_traffic``
