@@ -277,7 +277,8 @@ A ``COMMAND`` write is accepted only when all of these hold. Otherwise it is ref
 
 ``IRQ_STATUS`` done is set when a command ends. Dropped is set when a pending command is
 withdrawn because the core was reset. A command is reported exactly once, as done or as
-dropped, unless an APB reset clears the report.
+dropped, unless an APB reset clears the report. Where the end of a command and a core
+reset are seen in the same APB cycle, the command is reported as done.
 
 Resets
 ------
@@ -295,8 +296,11 @@ Core reset alone (``rst_n``):
 - The APB registers keep their values. A command that is pending is withdrawn and
   reported as dropped. A command that was taken by the core before the reset may have
   been partly carried out. Only the dropped report is given for it.
-- After the reset the core takes a command only after the request has been seen low, so
-  a command is never carried out twice.
+- After the reset, and only once its clear sweep has ended, the core takes a command only
+  after the request has been seen low, so a command is never carried out twice. The
+  sweep keeps core ready low for 16 APB cycles, so the APB side always sees it fall.
+- ``rst_n`` must be held low for at least three ``clk`` cycles, and ``presetn`` for at
+  least three ``pclk`` cycles.
 
 APB reset alone (``presetn``):
 
@@ -307,6 +311,9 @@ APB reset alone (``presetn``):
 - A command that the core has taken is carried out to its end with the command word that
   the core took. Its done report is lost. ``STATUS`` busy reads 1 until the core has
   released it, and a new command write is refused until then.
+- A command written shortly before the APB reset and not yet taken by the core can still
+  be taken in the two core cycles that the request needs to cross. It is then carried out
+  with its written word, and no report is given for it.
 - The core, the stream and the ingress carry on unchanged.
 
 Where requests meet
