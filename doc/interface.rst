@@ -214,7 +214,8 @@ Results
 A filled bank streams out as 256 beats on ``res_data``, bin 0 first, with ``res_last``
 on bin 255. Banks stream in the order in which they were filled. ``res_valid``,
 ``res_data`` and ``res_last`` hold while ``res_valid`` is high and ``res_ready`` is low.
-A bank becomes empty when its bin 255 beat is taken.
+A bank becomes empty when its bin 255 beat is taken. The results of a flush can be
+offered from the cycle in which ``req_ready`` rises at the end of the flush.
 
 Registers
 ---------
@@ -267,15 +268,18 @@ A ``COMMAND`` write is accepted only when all of these hold. Otherwise it is ref
 
 - busy is 1 from the accepted ``COMMAND`` write until the APB side has seen the command
   end, and until the core has released it. A read in the transfer right after the write
-  already returns 1. After an APB reset it can read 1 for a few APB cycles while the core
-  finishes or releases a command.
+  already returns 1. For the first two APB cycles after an APB reset it reads 1, and core
+  ready reads 0, whatever the core is doing, so a ``COMMAND`` write in those cycles is
+  refused. It then reads 1 only while the core finishes or releases a command.
 - core ready is 0 while the core is in reset or clearing its copies after reset, as seen
   through a synchronizer. A command write is refused while it reads 0.
 - bank 0 full and bank 1 full are 1 from the end of the flush that filled the bank until
   its last beat is taken. active format is the format of the current epoch. Each is
   synchronized to ``pclk`` on its own, so two of them can change in different APB cycles.
 
-``IRQ_STATUS`` done is set when a command ends. Dropped is set when a pending command is
+``IRQ_STATUS`` done is set when the end of a command has crossed to the APB side, two to
+three APB cycles after ``req_ready`` rises. ``STATUS`` busy falls a few APB cycles later,
+once the core has released the command. Dropped is set when a pending command is
 withdrawn because the core was reset. A command is reported exactly once, as done or as
 dropped, unless an APB reset clears the report. Where the end of a command and a core
 reset are seen in the same APB cycle, the command is reported as done.

@@ -1,0 +1,195 @@
+// APB registers and the APB half of the command handshake.
+module hge_apb (
+  input  logic        pclk,
+  input  logic        reset,
+
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0] apb_paddr,    // bits 1:0 ignored
+  input  logic [31:0] apb_pwdata,   // fields only
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        irq,
+
+  output logic        command_request,
+  output logic [1:0]  command_op,
+  output logic        command_format,
+
+  input  logic        core_ready,       // core_clk domain
+  input  logic        core_busy,        // core_clk domain
+  input  logic        core_acknowledge, // core_clk domain
+  input  logic [1:0]  bank_full,        // core_clk domain
+  input  logic        active_format     // core_clk domain
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4847_4501;
+
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_COMMAND = 10'h001;
+  localparam logic [9:0] WORD_STATUS = 10'h002;
+  localparam logic [9:0] WORD_IRQ_STATUS = 10'h003;
+  localparam logic [9:0] WORD_IRQ_ENABLE = 10'h004;
+
+  localparam logic [1:0] OP_FLUSH = 2'd1;
+  localparam logic [1:0] OP_CLEAR = 2'd2;
+
+  // SYNCHRONIZERS
+  logic core_ready_sync;
+  logic core_busy_sync;
+  logic core_acknowledge_sync;
+  logic [1:0] bank_full_sync;
+  logic active_format_sync;
+
+  hge_sync #(.RESET_VALUE(1'b0)) u_sync_core_ready (
+    .clk(pclk),
+    .reset,
+    .d(core_ready),
+    .q(core_ready_sync)
+  );
+
+  // Busy and acknowledge reset to 1, so that after an APB reset alone no
+  // command is taken until the core is seen idle.
+  hge_sync #(.RESET_VALUE(1'b1)) u_sync_core_busy (
+    .clk(pclk),
+    .reset,
+    .d(core_busy),
+    .q(core_busy_sync)
+  );
+
+  hge_sync #(.RESET_VALUE(1'b1)) u_sync_core_acknowledge (
+    .clk(pclk),
+    .reset,
+    .d(core_acknowledge),
+    .q(core_acknowledge_sync)
+  );
+
+  hge_sync #(.RESET_VALUE(1'b0)) u_sync_bank_full_0 (
+    .clk(pclk),
+    .reset,
+    .d(bank_full[0]),
+    .q(bank_full_sync[0])
+  );
+
+  hge_sync #(.RESET_VALUE(1'b0)) u_sync_bank_full_1 (
+    .clk(pclk),
+    .reset,
+    .d(bank_full[1]),
+    .q(bank_full_sync[1])
+  );
+
+  hge_sync #(.RESET_VALUE(1'b0)) u_sync_active_format (
+    .clk(pclk),
+    .reset,
+    .d(active_format),
+    .q(active_format_sync)
+  );
+
+  // ACCESS DECODE
+  logic [9:0] word;
+  logic access;
+  logic write;
+  logic busy;
+  logic command_allowed;
+  logic command_accept;
+
+  assign apb_pready = ~reset;
+  assign word = apb_paddr[11:2];
+  assign access = apb_psel & apb_penable & apb_pready;
+  assign write = access & apb_pwrite;
+
+  assign busy = command_request | core_busy_sync | core_acknowledge_sync;
+  assign command_allowed = ((apb_pwdata[1:0] == OP_FLUSH) | (apb_pwdata[1:0] == OP_CLEAR)) & ~busy & core_ready_sync;
+  assign command_accept = write & (word == WORD_COMMAND) & command_allowed;
+
+  // READ DATA AND ERRORS
+  logic [31:0] read_data;
+  logic error;
+  logic [1:0] irq_status;
+  logic [1:0] irq_enable;
+  logic command_written;
+
+  always_comb begin
+    read_data = '0;
+    error = 1'b0;
+    case (word)
+      WORD_ID: begin
+        read_data = ID_VALUE;
+        error = apb_pwrite;
+      end
+      WORD_COMMAND: begin
+        read_data[1:0] = command_op & {2{command_written}};
+        read_data[4] = command_format & command_written;
+        error = apb_pwrite & ~command_allowed;
+      end
+      WORD_STATUS: begin
+        read_data[0] = busy;
+        read_data[1] = core_ready_sync;
+        read_data[3:2] = bank_full_sync;
+        read_data[4] = active_format_sync;
+        error = apb_pwrite;
+      end
+      WORD_IRQ_STATUS: begin
+        read_data[1:0] = irq_status;
+      end
+      WORD_IRQ_ENABLE: begin
+        read_data[1:0] = irq_enable;
+      end
+      default: begin
+        error = 1'b1;
+      end
+    endcase
+  end
+
+  assign apb_prdata = read_data;
+  assign apb_pslverr = access & error;
+
+  // INTERRUPTS
+  logic command_done;
+  logic command_dropped;
+  logic [1:0] irq_clear;
+  logic [1:0] irq_status_next;
+  logic [1:0] irq_enable_next;
+
+  assign command_done = command_request & core_acknowledge_sync;
+  assign command_dropped = command_request & ~core_acknowledge_sync & ~core_ready_sync;
+
+  assign irq_clear = (write & (word == WORD_IRQ_STATUS)) ? apb_pwdata[1:0] : 2'b00;
+  assign irq_status_next = (irq_status & ~irq_clear) | {command_dropped, command_done};
+  assign irq_enable_next = (write & (word == WORD_IRQ_ENABLE)) ? apb_pwdata[1:0] : irq_enable;
+
+  // REGISTERS
+  // The command word has no reset, because an APB reset can drop the request
+  // while the core still sees it high and copies the word. COMMAND reads 0
+  // until the next accepted write.
+  always_ff @(posedge pclk) begin
+    if (command_accept) begin
+      command_op <= apb_pwdata[1:0];
+      command_format <= apb_pwdata[4];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      command_request <= 1'b0;
+      command_written <= 1'b0;
+      irq_status <= 2'b00;
+      irq_enable <= 2'b11;
+      irq <= 1'b0;
+    end else begin
+      if (command_accept) begin
+        command_request <= 1'b1;
+        command_written <= 1'b1;
+      end else if (command_done | command_dropped) begin
+        command_request <= 1'b0;
+      end
+      irq_status <= irq_status_next;
+      irq_enable <= irq_enable_next;
+      irq <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+endmodule
