@@ -1,0 +1,128 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/hge
+KIT ?= build/kit
+LANES ?= 8
+THREADS ?= 8
+export FLOW_HOME BUILD KIT LANES THREADS
+
+SDC_FILES := constraints/hge_func.sdc constraints/hge_shift.sdc
+SIGNOFF := signoff/hge.toml
+
+# The RTL list comes from design.json, so that synthesis and sign-off read the same files.
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+endif
+
+.PHONY: all kit synth floorplan pdn place cts route finish bench model model-test signoff ci ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# CONTENT STAMPS
+# A stage's .inputs file holds the hashes of its inputs and settings. It is rewritten only when
+# they change, so a stage reruns on new content and never on a new date alone.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new && echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define openroad
+	openroad -no_init -exit -threads $(THREADS) -log $(BUILD)/$(1).log flow/$(2).tcl
+endef
+
+stage_sources = flow/$(1).tcl flow/common.tcl $(wildcard flow/$(1)_*.tcl flow/$(1)*.py) $(SDC_FILES) $(KIT)/stamp
+
+# KIT
+kit: $(KIT)/stamp
+
+$(KIT)/stamp: FORCE
+	python3 flow/kit.py $(KIT)
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.inputs: $(KIT)/stamp FORCE
+	$(call digest,flow/synth.tcl $(RTL_FILES) $(KIT)/stamp,LANES=$(LANES))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
+	TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	@head -6 $(BUILD)/1_synth.stat
+
+# FLOORPLAN
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v FORCE
+	$(call digest,$(call stage_sources,floorplan) $(wildcard flow/pins.py flow/scan.py) $<,LANES=$(LANES))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
+	$(call openroad,2_floorplan,floorplan)
+
+# POWER GRID
+pdn: $(BUILD)/3_pdn.odb
+
+$(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb FORCE
+	$(call digest,$(call stage_sources,pdn) $<,LANES=$(LANES))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
+	$(call openroad,3_pdn,pdn)
+
+# PLACEMENT
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/4_place.inputs: $(BUILD)/3_pdn.odb FORCE
+	$(call digest,$(call stage_sources,place) $(wildcard flow/scan.py) $<,LANES=$(LANES))
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
+	$(call openroad,4_place,place)
+
+# CLOCK TREE
+cts: $(BUILD)/5_cts.odb
+
+$(BUILD)/5_cts.inputs: $(BUILD)/4_place.odb FORCE
+	$(call digest,$(call stage_sources,cts) $<,LANES=$(LANES))
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
+	$(call openroad,5_cts,cts)
+
+# ROUTING
+route: $(BUILD)/6_route.odb
+
+$(BUILD)/6_route.inputs: $(BUILD)/5_cts.odb FORCE
+	$(call digest,$(call stage_sources,route) $<,LANES=$(LANES))
+
+$(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
+	$(call openroad,6_route,route)
+
+# FINISH
+finish: $(BUILD)/7_final.gds
+
+$(BUILD)/7_final.inputs: $(BUILD)/6_route.odb FORCE
+	$(call digest,$(call stage_sources,finish) $<,LANES=$(LANES))
+
+$(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(BUILD)/7_final.inputs
+	$(call openroad,7_final,finish)
+
+# VERIFICATION
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+model:
+	$(MAKE) -C model/murphi
+
+model-test:
+	python3 -m pytest -q model
+
+signoff: $(BUILD)/7_final.gds
+	signoff run $(SIGNOFF)
+
+# CI
+ci: model-test bench ci-flow
+
+ci-flow: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF) --early $< --out build/signoff-early
+
+clean:
+	rm -rf $(BUILD) $(KIT) build/signoff-bench build/signoff-early
+
+FORCE:

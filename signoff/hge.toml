@@ -1,0 +1,38 @@
+include = "signoff/hge.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hge/1_synth.v"
+odb = "build/hge/7_final.odb"
+gds = "build/hge/7_final.gds"
+
+# MACROS
+# Liberty views are run-time copies without the placeholder power tables, so power.macro_mw carries the whole macro power.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/kit/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "build/kit/fakeram7_256x32.lib" }
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hge_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hge_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
