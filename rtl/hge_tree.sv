@@ -1,0 +1,156 @@
+// Combining tree of one leader lane, one adder level a pipeline stage.
+module hge_tree #(
+  parameter int LANES = 8,
+  parameter int LEADER = 0
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         scan_en,
+  input  logic                         fmt,
+  input  logic                         in_valid,   // leader valid at P2
+  input  logic [7:0]                   in_bin,
+  input  logic [32*(LANES-LEADER)-1:0] addend,     // lane positions LEADER and up
+  input  logic [LANES-LEADER-1:0]      member,     // bit 0 is the leader itself
+  output logic                         read_valid, // drives the copy read in the last tree stage
+  output logic [7:0]                   read_bin,
+  output logic [31:0]                  sum         // at the read edge
+);
+
+  function automatic int levels_for(int lanes);
+    int levels;
+    levels = 0;
+    while ((1 << levels) < lanes)
+      levels++;
+    return levels;
+  endfunction
+
+  localparam int LEVELS = levels_for(LANES);
+  localparam int WIDTH = 1 << LEVELS;
+
+  // Nodes are numbered as a heap: node 1 is the root, node n has children 2n and 2n+1,
+  // and leaf WIDTH+p holds lane position p.
+  function automatic int depth_of(int node);
+    int depth;
+    depth = 0;
+    while ((2 << depth) <= node)
+      depth++;
+    return depth;
+  endfunction
+
+  function automatic int first_position(int node);
+    return (node - (1 << depth_of(node))) * (WIDTH >> depth_of(node));
+  endfunction
+
+  function automatic int last_position(int node);
+    return first_position(node) + (WIDTH >> depth_of(node)) - 1;
+  endfunction
+
+  function automatic bit below_leader(int node);
+    return last_position(node) < LEADER;
+  endfunction
+
+  function automatic bit padding(int node);
+    return first_position(node) >= LANES;
+  endfunction
+
+  logic [31:0] identity;
+
+  assign identity = fmt ? 32'h80000000 : 32'h00000000;
+
+  // STAGE VALID AND BIN
+  logic [LEVELS-1:0] stage_valid;
+  logic [7:0]        stage_bin [LEVELS];
+  logic [LEVELS:1]   stage_clk;
+
+  assign stage_valid[0] = in_valid;
+  assign stage_bin[0] = in_bin;
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : stage
+    hge_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[level-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[level])
+    );
+
+    if (level < LEVELS) begin : track
+      logic       valid_q;
+      logic [7:0] bin_q;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          valid_q <= 1'b0;
+        else
+          valid_q <= stage_valid[level-1];
+      end
+
+      always_ff @(posedge stage_clk[level])
+        bin_q <= stage_bin[level-1];
+
+      assign stage_valid[level] = valid_q;
+      assign stage_bin[level] = bin_q;
+    end
+  end
+
+  assign read_valid = stage_valid[LEVELS-1];
+  assign read_bin = stage_bin[LEVELS-1];
+
+  // LEAVES
+  logic [31:0] operand [1:2*WIDTH-1];
+
+  for (genvar position = 0; position < WIDTH; position++) begin : leaf
+    if (position >= LEADER && position < LANES) begin : lane
+      assign operand[WIDTH+position] = member[position-LEADER] ? addend[32*(position-LEADER) +: 32] : identity;
+    end else begin : fill
+      assign operand[WIDTH+position] = identity;
+    end
+  end
+
+  // ADDER LEVELS
+  for (genvar node = 1; node < WIDTH; node++) begin : level_node
+    localparam int LEVEL = LEVELS - depth_of(node);
+
+    if (below_leader(node) || padding(node)) begin : constant
+      assign operand[node] = identity;
+    end else begin : live
+      logic [31:0] value;
+      logic [31:0] value_q;
+
+      if (below_leader(2*node)) begin : pass
+        assign value = operand[2*node+1];
+      end else if (padding(2*node+1)) begin : quiet
+        // Adding the identity -0 only flushes a subnormal and quiets a NaN, so that is
+        // all this adder keeps.
+        logic [31:0] kept;
+
+        assign kept = operand[2*node];
+
+        always_comb begin
+          if (!fmt)
+            value = kept;
+          else if (kept[30:23] == 8'hFF && kept[22:0] != 23'd0)
+            value = 32'h7FC00000;
+          else if (kept[30:23] == 8'h00)
+            value = {kept[31], 31'd0};
+          else
+            value = kept;
+        end
+      end else begin : add
+        hge_fp_add u_add (
+          .fmt (fmt),
+          .a   (operand[2*node]),
+          .b   (operand[2*node+1]),
+          .sum (value)
+        );
+      end
+
+      always_ff @(posedge stage_clk[LEVEL])
+        value_q <= value;
+
+      assign operand[node] = value_q;
+    end
+  end
+
+  assign sum = operand[1];
+
+endmodule
