@@ -46,18 +46,22 @@ opt
 setundef -zero
 
 # LOGIC
-# ABC maps for the least delay and gets no target. With -D 1250 it would recover area on any
-# path up to 1250 ps, which leaves no room for wires, setup and the clock tree.
+# ABC maps for the least delay and gets no target. A map -D target is read on the mapper's own
+# scale, where the least delay here is about 1700, and 1800 or 1900 trade 45 to 55 ps of slack
+# for 4 to 8% of area.
 # No full-adder map, because FAx1 and HAxp5 chains are slower than the ABC mapping at this clock.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
 
+# A second upsize and dnsize pass gains 11 to 15 ps of slack for 0.1% of area.
 set script [open $build/abc.script w]
-puts $script [join {strash dch "map -B 0.9" topo "stime -c" "buffer -c" "upsize -c" "dnsize -c"} "\n"]
+puts $script [join {strash dch "map -B 0.9" topo "stime -c" "buffer -c" "upsize -c" "dnsize -c" "upsize -c" "dnsize -c"} "\n"]
 close $script
 
+# The fractional cells stay out. They save a quarter of the cell area, but their weak drive
+# costs timing on placed wires.
 abc -constr $build/abc.constr -liberty $cell_lib \
   -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* \
   -script $build/abc.script
