@@ -19,18 +19,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hge_tb",
-    "files": ["tb/hge_tb.sv"],
+    "files": [
+      "tb/hge_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=single_bin",
@@ -41,14 +61,30 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=commands",
-      "+test=flush_traffic"
+      "+test=flush_traffic",
+      "+test=long_run",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hge_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hge_func.sdc"]},
-  "goal": {"figure": "bench_min_increments_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hge_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_increments_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -36,3 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# GOALS
+# Increments per cycle over three periods of 2,048 full beats and a flush, with the ingress
+# closed during each merge sweep. It shows the cost of the flushes, which the sustained
+# goal of the specification leaves out.
+[[goal]]
+figure = "bench_min_long_run_increments_per_cycle"
+min = 8.0
