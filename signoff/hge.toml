@@ -37,6 +37,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification gives scan ports a budget in shift only. In func they are held to the
+# budgets of their own domain's interface, so that nothing is left unconstrained.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+
 # GOALS
 # Increments per cycle over three periods of 2,048 full beats and a flush, with the ingress
 # closed during each merge sweep. It shows the cost of the flushes, which the sustained

@@ -893,12 +893,15 @@ module hge_tb;
     beat_queue.push_back({lane_ops, lane_weights, lane_bins});
   endfunction
 
+  int exponent_low = 120;   // BF16 exponents of random FP32 weights
+  int exponent_high = 134;
+
   function automatic logic [15:0] random_weight(int format, int special_percent);
     if ($urandom_range(99) < special_percent)
       return SPECIAL_WEIGHTS[$urandom_range(SPECIALS - 1)];
     if (format == INT32)
       return 16'($urandom());
-    return {1'($urandom()), 8'($urandom_range(134, 120)), 7'($urandom())};
+    return {1'($urandom()), 8'($urandom_range(exponent_high, exponent_low)), 7'($urandom())};
   endfunction
 
   function automatic logic [1:0] random_op();
@@ -909,7 +912,7 @@ module hge_tb;
 
   // The generators run in one process of their own. Called in place, their loops would be
   // unrolled at every call site and the C++ build would take many minutes.
-  typedef enum int {PATTERN_RANDOM, PATTERN_COPY, PATTERN_WORD} pattern_t;
+  typedef enum int {PATTERN_RANDOM, PATTERN_COPY, PATTERN_WORD, PATTERN_GROUP} pattern_t;
 
   bit pattern_pending = 0;
   pattern_t pattern_kind = PATTERN_RANDOM;
@@ -936,6 +939,18 @@ module hge_tb;
 
         // Lane pattern_lane leads pattern_bin every pattern_distance beats, with other
         // words of the same copy in between. Higher lanes join it or go elsewhere.
+        // Lanes from a random leader up share one bin that no lower lane uses, so that the
+        // trees of every leader, not only lane 0's, add real operands.
+        PATTERN_GROUP: begin
+          automatic int leader = $urandom_range(LANES - 1);
+          automatic int shared = $urandom_range(255);
+          for (int lane = 0; lane < LANES; lane++)
+            if (lane < leader)
+              set_lane(lane, (shared + 1 + lane) % 256, random_op(), random_weight(pattern_format, pattern_special));
+            else if (lane == leader || $urandom_range(99) < 80)
+              set_lane(lane, shared, 2'($urandom_range(3, 2)), random_weight(pattern_format, pattern_special));
+        end
+
         PATTERN_COPY: begin
           set_lane(pattern_lane, pattern_bin + 4 * (number % pattern_distance), random_op(),
                    random_weight(pattern_format, 0));
@@ -967,6 +982,15 @@ module hge_tb;
     pattern_active = active_percent;
     pattern_low = bin_low;
     pattern_high = bin_high;
+    pattern_special = special_percent;
+    pattern_pending = 1;
+    wait (!pattern_pending);
+  endtask
+
+  task automatic push_group_beats(int count, int format, int special_percent);
+    pattern_kind = PATTERN_GROUP;
+    pattern_count = count;
+    pattern_format = format;
     pattern_special = special_percent;
     pattern_pending = 1;
     wait (!pattern_pending);
@@ -1075,6 +1099,27 @@ module hge_tb;
   localparam logic [15:0] MERGE_WEIGHTS [LANES] = '{
     16'h4B80, 16'h3F80, 16'h3F80, 16'h3F80, 16'h4B80, 16'h3F80, 16'h3F80, 16'h3F80
   };
+
+  // Two special weights meet in one adder of each leader's tree, one bin a beat, so that
+  // no NaN hides the next case. The other members carry 1.0.
+  function automatic void push_special_pairs();
+    logic [15:0] first [3] = '{16'h7F80, 16'h7F80, 16'h7FC1};
+    logic [15:0] second [3] = '{16'hFF80, 16'h3F80, 16'h3F80};
+    int bin = 0;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int leader = 0; leader < LANES - 1; leader++)
+        for (int lane_a = leader; lane_a < LANES; lane_a++)
+          for (int lane_b = lane_a + 1; lane_b < LANES; lane_b++) begin
+            idle_lanes();
+            for (int lane = 0; lane < leader; lane++)
+              set_lane(lane, (bin + 1 + lane) % 256, LANE_ADD, 16'h3F80);
+            for (int lane = leader; lane < LANES; lane++)
+              set_lane(lane, bin, LANE_ADD, (lane == lane_a) ? first[kind] : (lane == lane_b) ? second[kind] : 16'h3F80);
+            push_lanes();
+            bin = (bin + 37) % 256;
+          end
+  endfunction
 
   function automatic void push_fp32_specials();
     // partial membership
@@ -1296,6 +1341,28 @@ module hge_tb;
     push_random_beats(400, INT32, 80, 64, 127, 25);
     wait_beats_sent();
     flush_and_check(INT32, "INT32 specials");
+
+    // Few bins, so that every leader's tree adds real operands. A wide exponent spread
+    // drives the aligner and sticky bit, a narrow one the cancellation path.
+    command(OP_CLEAR, FP32, 1, "clear to FP32 for the trees");
+    finish_command("clear to FP32 for the trees");
+    for (int group = 0; group < 4; group++) begin
+      exponent_low = (group % 2 == 0) ? 90 : 126 + group / 2;
+      exponent_high = (group % 2 == 0) ? 165 : 128 - group / 2;
+      push_group_beats(600, FP32, 1);
+    end
+    exponent_low = 120;
+    exponent_high = 134;
+    wait_beats_sent();
+    flush_and_check(INT32, "FP32 trees");
+
+    push_group_beats(400, INT32, 5);
+    wait_beats_sent();
+    flush_and_check(FP32, "INT32 trees");
+
+    push_special_pairs();
+    wait_beats_sent();
+    flush_and_check(INT32, "special pairs in every tree");
 
     valid_percent = 70;
     run_case("specials_fp32", FP32);
