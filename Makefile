@@ -3,17 +3,19 @@ BUILD ?= build/hge
 KIT ?= build/kit
 LANES ?= 8
 THREADS ?= 8
-export FLOW_HOME BUILD KIT LANES THREADS
+PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME BUILD KIT LANES THREADS PYTHON_EXE
 
 SDC_FILES := constraints/hge_func.sdc constraints/hge_shift.sdc
 SIGNOFF := signoff/hge.toml
 
 # The RTL list comes from design.json, so that synthesis and sign-off read the same files.
 ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 endif
 
-.PHONY: all kit synth floorplan pdn place cts route finish bench model model-test signoff ci ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts route finish bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -37,7 +39,7 @@ stage_sources = flow/$(1).tcl flow/common.tcl $(wildcard flow/$(1)_*.tcl flow/$(
 kit: $(KIT)/stamp
 
 $(KIT)/stamp: FORCE
-	python3 flow/kit.py $(KIT)
+	$(PYTHON) flow/kit.py $(KIT)
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
@@ -62,7 +64,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
 pdn: $(BUILD)/3_pdn.odb
 
 $(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb FORCE
-	$(call digest,$(call stage_sources,pdn) $<,LANES=$(LANES))
+	$(call digest,$(call stage_sources,pdn) flow/ir_early.tcl $<,LANES=$(LANES))
 
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
 	$(call openroad,3_pdn,pdn)
@@ -105,22 +107,38 @@ $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(BUILD)/7_final.inputs
 
 # VERIFICATION
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff-bench
 
 model:
 	$(MAKE) -C model/murphi
 
 model-test:
-	python3 -m pytest -q model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# OWN CHECKS
+# These cover what signoff does not measure.
+OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
+
+checks: $(BUILD)/7_final.gds
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(BUILD)/7_final.odb
+	$(OPENROAD_PYTHON) scripts/check_straps.py $(BUILD)/7_final.odb
+	$(PYTHON_EXE) scripts/check_layers.py $(BUILD)/7_final.gds
+	scripts/scan_shift.sh $(BUILD)/7_final.v $(BUILD)/scan_chains.json
+	scripts/reset_sim.sh $(BUILD)/7_final.v
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 signoff: $(BUILD)/7_final.gds
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) -j $(THREADS)
+	$(MAKE) checks
 
 # CI
 ci: model-test bench ci-flow
 
 ci-flow: $(BUILD)/4_place.odb
-	signoff run $(SIGNOFF) --early $< --out build/signoff-early
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $<
+	$(OPENROAD_PYTHON) scripts/check_straps.py $(BUILD)/3_pdn.odb
+	signoff run $(SIGNOFF) --early $< -j $(THREADS) --out build/signoff-early
 
 clean:
 	rm -rf $(BUILD) $(KIT) build/signoff-bench build/signoff-early

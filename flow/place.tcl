@@ -1,0 +1,194 @@
+set input $::env(BUILD)/3_pdn.odb
+source flow/common.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+read_sdc constraints/hge_func.sdc
+source $kit/routing.tcl
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt [expr {100.0 * $slvt / $cells}]]
+}
+
+# CELL CHOICE
+# Fractional drive strengths stay out, as in synthesis, to ease congestion.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+
+# GLOBAL PLACEMENT
+# The target leaves ten points above the cells' share of the free rows.
+set free 0
+set cell_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free [expr {$free + double([$box dx]) * [$box dy]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set density [expr {min(0.9, $cell_area / $free + 0.10)}]
+puts [format "placement density %.3f (cells %.1f%% of the free rows)" $density [expr {100 * $cell_area / $free}]]
+global_placement -timing_driven -routability_driven -density $density
+write_db $build/4_1_gpl.odb
+
+# COLUMN DENSITY
+# The band between the macro rows is cut at the copies' east edges.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_low [$core yMin]
+set band_high [$core yMax]
+set edges {}
+set keepouts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  if {[$master getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  if {[$box yMin] < $middle} {
+    set band_low [expr {max($band_low, [$box yMax] + [$halo yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin] - [$halo yMin])}]
+    lappend edges [$box xMax]
+  }
+}
+set edges [concat [$core xMin] [lsort -integer $edges] [$core xMax]]
+set report [open $build/4_1_gpl_columns.rpt w]
+puts $report [format "%-7s %9s %9s %9s %9s" column x_um cells_um2 free_um2 density]
+for {set column 0} {$column < [llength $edges] - 1} {incr column} {
+  set left [lindex $edges $column]
+  set right [lindex $edges [expr {$column + 1}]]
+  set column_area [expr {double($right - $left) * ($band_high - $band_low)}]
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    set dx [expr {min($x2, $right) - max($x1, $left)}]
+    set dy [expr {min($y2, $band_high) - max($y1, $band_low)}]
+    if {$dx > 0 && $dy > 0} {
+      set column_area [expr {$column_area - double($dx) * $dy}]
+    }
+  }
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {$x >= $left && $x < $right && $y >= $band_low && $y < $band_high} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set scale [expr {double($units) * $units}]
+  puts $report [format "%-7d %4.0f-%-4.0f %9.1f %9.1f %9.3f" $column [expr {$left / $units}] [expr {$right / $units}] \
+    [expr {$used / $scale}] [expr {$column_area / $scale}] [expr {$used / $column_area}]]
+}
+close $report
+puts [exec cat $build/4_1_gpl_columns.rpt]
+
+# SCAN CHAINS
+puts [exec openroad -python -exit -no_init -no_splash flow/scan.py stitch $build/4_1_gpl.odb \
+  $build/4_2_scan_chains.tcl $build/scan_chains.json 2>@ stderr]
+source $build/4_2_scan_chains.tcl
+foreach chain $scan_chains {
+  lassign $chain scan_in scan_out flops
+  set port [$block findBTerm $scan_in]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $scan_in]
+    $port connect $net
+  }
+  foreach name $flops {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "${name}_scan"]
+      $output connect $net
+    }
+  }
+  [$block findBTerm $scan_out] connect $net
+}
+write_db $build/4_2_scan.odb
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+write_db $build/4_3_dpl.odb
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+write_db $build/4_4_repair_design.odb
+
+# TIMING REPAIR
+# Setup at the slow corner. SLVT is allowed, and its share of the cells is pulled back
+# under the 32% cap by power recovery if repair overshoots it. The 10 ps margin covers
+# what legalization takes back.
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
+lassign [slvt_share] cells slvt share
+puts [format "after repair: %d cells, %d SLVT (%.1f%%)" $cells $slvt $share]
+if {$share > 32} {
+  repair_timing -recover_power 100
+  puts [format "after recovery: %d cells, %d SLVT (%.1f%%)" {*}[slvt_share]]
+}
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+write_db $build/4_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $build/4_place.rpt w]
+puts $report [format "wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+lassign [slvt_share] cells slvt share
+puts $report [format "cells %d" $cells]
+puts $report [format "slvt_cells %d (%.1f%%)" $slvt $share]
+close $report
+report_design_area
+puts [exec cat $build/4_place.rpt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/4_place_paths.rpt
+
+# Copy update loop (X), copy read (T) and the all-pairs compare (P1)
+set x_result [get_cells *u_copy.x_result*]
+report_checks -path_delay max -from $x_result -to $x_result -format full -digits 1 > $build/4_place_loop.rpt
+report_checks -path_delay max -from [get_cells *u_copy.t_newest*] -to [get_cells {*u_copy.x_result* *u_copy.partial*}] \
+  -format full -digits 1 >> $build/4_place_loop.rpt
+report_checks -path_delay max -from [get_cells *u_regfile.u_macro] -to [get_cells *u_copy.t_operand*] \
+  -format full -digits 1 > $build/4_place_read.rpt
+report_checks -path_delay max -from [get_cells {u_lanes.a_bin* u_lanes.a_op*}] \
+  -to [get_cells {u_lanes.u_conflict.p1_member* u_lanes.u_conflict.p1_leader*}] -format full -digits 1 > $build/4_place_compare.rpt
+foreach name {loop read compare} {
+  foreach line [split [exec cat $build/4_place_$name.rpt] "\n"] {
+    if {[regexp {slack} $line]} {
+      puts "$name: [string trim $line]"
+    }
+  }
+}

@@ -1,0 +1,398 @@
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+ASPECT = 1.2
+ASPECT_TOLERANCE = 0.01  # relative
+UTILIZATION = 56.0
+UTILIZATION_TOLERANCE = 1.0  # points
+MAX_CHAIN = 600
+TOP_LAYER = "M7"
+WEST = [r"req_", r"clk$", r"rst_n$"]
+EAST = [r"res_", r"apb_", r"pclk$", r"presetn$", r"irq$"]
+CLOCKS = {"clk": "core_clk", "pclk": "apb_clk"}
+ASYNC_PORTS = {"rst_n", "presetn"}
+
+# First stages of hge_reset_sync (stage[0]) and hge_sync (first)
+SYNC_NAMES = [re.compile(r"(^|\.)u_\w*reset\.stage\\?\[0\\?\]"), re.compile(r"(^|\.)u_sync_\w+\.first\b")]
+
+results = []
+
+
+def check(name):
+    def wrap(function):
+        def run(*args):
+            try:
+                failures = function(*args)
+            except Exception as error:
+                failures = [f"could not run: {error!r}"]
+            results.append((name, failures))
+            verdict = "FAIL" if failures else "PASS"
+            print(f"{verdict}  {name}")
+            for failure in failures[:10]:
+                print(f"      {failure}")
+            if len(failures) > 10:
+                print(f"      ... {len(failures) - 10} more")
+        return run
+    return wrap
+
+
+def find(block, name):
+    # The database escapes brackets in instance names, the chain file does not.
+    return block.findInst(re.sub(r"([\[\]])", r"\\\1", name))
+
+
+def load(path):
+    if not Path(path).is_file():
+        raise FileNotFoundError(path)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    return db.getChip().getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def is_tap(master):
+    return master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAPCELL")
+
+
+def is_flop(master):
+    return re.match(r"(DFF|SDF|DHL|DLL)", master.getName()) is not None
+
+
+def net_of(inst, pin):
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm else None
+
+
+def upstream(net):
+    # The net behind any buffers and inverter pairs that repair has inserted, and the
+    # number of inversions on the way
+    inversions = 0
+    for _ in range(64):
+        if net is None or net.getBTerms():
+            return net, inversions
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1:
+            return net, inversions
+        master = drivers[0].getInst().getMaster().getName()
+        if not re.match(r"(BUF|HB|INV)", master):
+            return net, inversions
+        inversions += master.startswith("INV")
+        net = next(i.getNet() for i in drivers[0].getInst().getITerms() if i.isInputSignal())
+    return net, inversions
+
+
+def same(net, expected):
+    found, inversions = upstream(net)
+    return found is not None and expected is not None and found.getId() == expected.getId() and inversions % 2 == 0
+
+
+def clock_port(inst):
+    iterm = inst.findITerm("CLK")
+    for _ in range(64):
+        net = iterm.getNet() if iterm else None
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        if driver.getMaster().getName().startswith("ICG"):
+            iterm = driver.findITerm("CLK")
+        else:
+            iterm = next((i for i in driver.getITerms() if i.isInputSignal()), None)
+    return None
+
+
+def sources(net, depth=4):
+    # Ports and flops in the fan-in of a net, through at most depth gates
+    found = set()
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current is None:
+                continue
+            found.update(("port", bterm.getName()) for bterm in current.getBTerms())
+            for iterm in current.getITerms():
+                if not iterm.isOutputSignal():
+                    continue
+                inst = iterm.getInst()
+                if is_flop(inst.getMaster()):
+                    found.add(("flop", inst.getName().replace("\\", "")))
+                else:
+                    following += [i.getNet() for i in inst.getITerms() if i.isInputSignal()]
+        frontier = following
+    return found
+
+
+# FLOORPLAN
+
+@check("core aspect 1.2 within 1%")
+def check_aspect(block):
+    core = block.getCoreArea()
+    aspect = core.dy() / core.dx()
+    print(f"      core {um(block, core.dx()):.3f} x {um(block, core.dy()):.3f} um, aspect {aspect:.4f}")
+    return [] if abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE else [f"aspect {aspect:.4f}"]
+
+
+@check("starting utilization 56% within 1 point")
+def check_utilization(block):
+    core = block.getCoreArea()
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for inst in block.getInsts() if not is_tap(inst.getMaster()))
+    percent = 100.0 * used / (core.dx() * core.dy())
+    print(f"      cells and macros {used / block.getDbUnitsPerMicron() ** 2:.1f} um2, {percent:.2f}%")
+    return [] if abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE else [f"utilization {percent:.2f}%"]
+
+
+# MACROS
+
+@check("macros inside the core, on grid, apart, halos clear")
+def check_macros(block):
+    failures = []
+    core = block.getCoreArea()
+    grid = block.getDb().getTech().getManufacturingGrid()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if not macros:
+        return ["no macros"]
+    keepouts = []
+    for inst in macros:
+        box = inst.getBBox()
+        name = inst.getName()
+        if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+                and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+            failures.append(f"{name} leaves the core")
+        x, y = inst.getLocation()
+        if x % grid or y % grid:
+            failures.append(f"{name} is off the {grid} dbu grid at ({x}, {y})")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            failures.append(f"{name} is {inst.getPlacementStatus()}")
+        halo = inst.getHalo()
+        if halo is None:
+            failures.append(f"{name} has no halo")
+            keepouts.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        else:
+            keepouts.append((name, box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
+                             box.xMax() + halo.xMax(), box.yMax() + halo.yMax()))
+    for i, first in enumerate(macros):
+        for second in macros[i + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                failures.append(f"{first.getName()} overlaps {second.getName()}")
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for name, x1, y1, x2, y2 in keepouts:
+            if box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax():
+                failures.append(f"{inst.getName()} lies in the halo of {name}")
+    return failures
+
+
+@check("macro pins face west")
+def check_orientation(block):
+    failures = []
+    reach = block.getDbUnitsPerMicron() // 10
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getBBox()
+            if pin.xMin() - box.xMin() > reach:
+                failures.append(f"{inst.getName()} ({inst.getOrient()}) has {iterm.getMTerm().getName()} "
+                                f"{um(block, pin.xMin() - box.xMin()):.3f} um from its west edge")
+                break
+    return failures
+
+
+# PINS
+
+@check("pin sides")
+def check_pins(block, chains):
+    failures = []
+    die = block.getDieArea()
+    east_chains = {chain["scan_in"] for chain in chains if chain["clock"] == "apb_clk"}
+    east_chains |= {chain["scan_out"] for chain in chains if chain["clock"] == "apb_clk"}
+    west_chains = {chain["scan_in"] for chain in chains if chain["clock"] == "core_clk"}
+    west_chains |= {chain["scan_out"] for chain in chains if chain["clock"] == "core_clk"}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if any(re.match(p, name) for p in WEST) or name in west_chains:
+            side = "west"
+        elif any(re.match(p, name) for p in EAST) or name in east_chains:
+            side = "east"
+        else:
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            failures.append(f"{name} has no pin shape")
+            continue
+        for box in boxes:
+            if side == "west" and box.xMin() != die.xMin():
+                failures.append(f"{name} is not on the west edge")
+            if side == "east" and box.xMax() != die.xMax():
+                failures.append(f"{name} is not on the east edge")
+    return failures
+
+
+# SCAN
+
+@check("every flop a scan flop in exactly one chain")
+def check_membership(block, chains):
+    failures = []
+    flops = {inst.getName().replace("\\", ""): inst for inst in block.getInsts() if is_flop(inst.getMaster())}
+    counts = {}
+    for chain in chains:
+        for name in chain["flops"]:
+            counts[name] = counts.get(name, 0) + 1
+    for name, inst in flops.items():
+        if not inst.getMaster().getName().startswith("SDFH"):
+            failures.append(f"{name} is a {inst.getMaster().getName()}")
+        if counts.get(name, 0) != 1:
+            failures.append(f"{name} is in {counts.get(name, 0)} chains")
+    failures += [f"{name} is in a chain but not a flop of the design" for name in counts if name not in flops]
+    print(f"      {len(flops)} flops in {len(chains)} chains")
+    return failures
+
+
+@check("chains connected as listed")
+def check_connections(block, chains):
+    failures = []
+    scan_enable = block.findBTerm("scan_en").getNet()
+    for chain in chains:
+        net = block.findBTerm(chain["scan_in"]).getNet()
+        for name in chain["flops"]:
+            inst = find(block, name)
+            if inst is None:
+                failures.append(f"{name} is missing")
+                break
+            if not same(net_of(inst, "SI"), upstream(net)[0]):
+                failures.append(f"{chain['scan_in']}: SI of {name} is not on the previous output")
+                break
+            if not same(net_of(inst, "SE"), scan_enable):
+                failures.append(f"{name}: SE is not on scan_en")
+            net = net_of(inst, "QN")
+        if not same(block.findBTerm(chain["scan_out"]).getNet(), net):
+            failures.append(f"{chain['scan_out']} is not driven by the last flop")
+    return failures
+
+
+@check("one clock domain a chain, at most 600 flops")
+def check_domains(block, chains):
+    failures = []
+    for chain in chains:
+        if len(chain["flops"]) > MAX_CHAIN:
+            failures.append(f"{chain['scan_in']} has {len(chain['flops'])} flops")
+        clocks = {CLOCKS.get(clock_port(find(block, name))) for name in chain["flops"]}
+        if clocks != {chain["clock"]}:
+            failures.append(f"{chain['scan_in']} ({chain['clock']}) holds flops of {sorted(map(str, clocks))}")
+    return failures
+
+
+@check("no chain ends on a synchronizer's first stage")
+def check_chain_ends(block, chains):
+    failures = []
+    for chain in chains:
+        last = find(block, chain["flops"][-1])
+        domain = CLOCKS.get(clock_port(last))
+        # By name, and by a fan-in from an asynchronous port or the other clock domain
+        crossing = False
+        for kind, name in sources(net_of(last, "D")):
+            if kind == "port" and name in ASYNC_PORTS:
+                crossing = True
+            if kind == "flop" and CLOCKS.get(clock_port(find(block, name))) != domain:
+                crossing = True
+        if crossing or any(p.search(last.getName()) for p in SYNC_NAMES):
+            failures.append(f"{chain['scan_out']} ends on {last.getName()}")
+    return failures
+
+
+# ROUTING LAYERS
+
+@check("no signal routing above M7")
+def check_layers(block, settings):
+    failures = []
+    tech = block.getDb().getTech()
+    top = tech.findLayer(TOP_LAYER)
+    for layer in tech.getLayers():
+        if layer.getType() == "ROUTING" and layer.getRoutingLevel() > top.getRoutingLevel() \
+                and re.match(r"M\d+$", layer.getName()):
+            failures.append(f"the technology has {layer.getName()}")
+    found = False
+    for path in settings:
+        for line in Path(path).read_text().splitlines():
+            match = re.search(r"set_routing_layers\s+-(signal|clock)\s+(\S+)-(\S+)", line)
+            if match:
+                found = True
+                layer = tech.findLayer(match.group(3))
+                if layer is None or layer.getRoutingLevel() > top.getRoutingLevel():
+                    failures.append(f"{path}: {match.group(1)} routing up to {match.group(3)}")
+    if not found:
+        failures.append("no set_routing_layers in the settings")
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer.getRoutingLevel() > top.getRoutingLevel():
+                    failures.append(f"pin {bterm.getName()} on {layer.getName()}")
+    return failures
+
+
+def main():
+    build = os.environ.get("BUILD", "build/hge")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", default=f"{build}/2_floorplan.odb")
+    parser.add_argument("--placed", default=f"{build}/4_place.odb")
+    parser.add_argument("--chains", default=f"{build}/scan_chains.json")
+    parser.add_argument("--settings", nargs="+", default=[os.environ.get("KIT", "build/kit") + "/routing.tcl"])
+    args = parser.parse_args()
+
+    try:
+        floorplan = load(args.floorplan)
+    except Exception as error:
+        floorplan = None
+        results.append(("floorplan database", [repr(error)]))
+        print(f"FAIL  floorplan database {error!r}")
+    try:
+        placed = load(args.placed)
+        chains = json.loads(Path(args.chains).read_text())["chains"]
+    except Exception as error:
+        placed = None
+        results.append(("placed database and chains", [repr(error)]))
+        print(f"FAIL  placed database and chains {error!r}")
+
+    if floorplan:
+        check_aspect(floorplan)
+        check_utilization(floorplan)
+    if placed:
+        check_macros(placed)
+        check_orientation(placed)
+        check_pins(placed, chains)
+        check_membership(placed, chains)
+        check_connections(placed, chains)
+        check_domains(placed, chains)
+        check_chain_ends(placed, chains)
+        check_layers(placed, args.settings)
+
+    failed = [name for name, failures in results if failures]
+    print(f"{len(results) - len(failed)} of {len(results)} checks pass")
+    sys.exit(1 if failed else 0)
+
+
+main()
