@@ -144,7 +144,8 @@ The revised plan was reviewed again in the same way.
        allowed a rail.
      - serious
      - The supply pins are short M7 shapes at the north and south strap ends, and IR drop
-       is analysed from those points only.
+       is analysed from those points only. Fed so, the early analysis gives 30.7 mV (VDD)
+       and 33.2 mV (VSS), so the drop itself is still open.
      - early IR analysis at the floorplan, sign-off ``ir``
    * - DR-16
      - An APB reset during a flush resets the command word that the core still reads, so a
@@ -161,4 +162,4 @@ The revised plan was reviewed again in the same way.
        words, and copy 0 reads in every cycle under full traffic. It would never finish or
        must take cycles from the ingress (about 7.5 at best). The rate of eight holds
        between commands.
-     - bench run ``flush_traffic``
+     - bench run ``long_run`` (7.054 measured)

@@ -140,7 +140,7 @@ so under full traffic copy 0 never has a free slot. Such a merge either never fi
 must take cycles from the ingress. Taking one cycle a word for all copies at once would
 give 8 x 2,048 / (2,048 + 128 + 9), about 7.5. We keep the closed ingress for now. The
 long-run rate with periodic flushes is an open item of the design, and the bench run
-``flush_traffic`` measures it.
+``long_run`` measures it (7.054 increments a cycle).
 
 Command handshake
 -----------------
@@ -403,13 +403,14 @@ run               content
 ``apb_reset``     APB reset during a flush followed by a command, a flush from INT32 to FP32
                   with an APB reset in mid-flush, an access in the first cycle after the reset
 ``commands``      refused command writes, a status read right after a flush write, interrupts
-``flush_traffic`` full beats with a flush every 2,048 beats, prints
+``flush_traffic`` commands written at varying points while beats flow
+``long_run``      full beats with a flush every 2,048 beats, prints
                   ``FIGURE long_run_increments_per_cycle``
 ================= ==========================================================================
 
 Every run that flushes prints ``FIGURE flush_cycles``, the longest flush it saw in core
 cycles from the end of the command's APB write to ``req_ready`` rising. Only flushes that
-found a free bank, or a stream taking a beat every cycle, count. The run ``flush_traffic``
+found a free bank, or a stream taking a beat every cycle, count. The run ``long_run``
 uses its own figure name because its rate includes the flushes.
 
 The flow adds these checks:

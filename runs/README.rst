@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS with 40 ps uncertainty
+and 5% OCV (ideal clocks before the tree). Hold is at SS and FF. Area is the cell area
+without macros. Each run has its record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells / area (um2)
+     - record
+   * - sizing, LANES 6, 8, 10
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77,776 / 7,872; 127,562 / 12,783; 189,963 / 18,995
+     - ``synth_lanes.rst``
+   * - early IR, trial netlist
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 127,562 / 12,783
+     - ``floorplan_pdn.rst``
+   * - trial netlist, first repair
+     - placement
+     - -31.1
+     - -5,276
+     - 
+     - 
+     - 
+     - 153,486
+     - ``place_trial.rst``
+   * - trial netlist, repair of every endpoint
+     - placement
+     - +9.7
+     - 0
+     - 
+     - none at a trial global route
+     - 
+     - 153,630 / 18,286 with buffers
+     - ``place_trial.rst``
+   * - trial netlist, clock tree
+     - clock tree
+     - -23.4
+     - -1,513
+     - +20.0 SS, +9.5 FF
+     - 
+     - 
+     - 161,293
+     - ``cts_trial.rst``
+   * - full RTL
+     - placement
+     - -61.9
+     - -19,073
+     - 
+     - 
+     - 
+     - 141,725 (synthesis 117,217 / 11,921)
+     - ``place.rst``
+
+The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages;
+the full RTL's run is the one whose figures the README gives.
