@@ -15,7 +15,7 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 endif
 
-.PHONY: all kit synth floorplan pdn place cts route finish bench model model-test signoff checks ci ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts route finish views bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -104,6 +104,18 @@ $(BUILD)/7_final.inputs: $(BUILD)/6_route.odb FORCE
 
 $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(BUILD)/7_final.inputs
 	$(call openroad,7_final,finish)
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session that has only its own corner loaded.
+views: $(BUILD)/views/hge.lef
+
+$(BUILD)/8_views.inputs: $(BUILD)/7_final.odb FORCE
+	$(call digest,$(call stage_sources,views) $<,LANES=$(LANES))
+
+$(BUILD)/views/hge.lef: $(BUILD)/8_views.inputs
+	$(call openroad,8_views,views)
+	VIEW_CORNER=slow $(call openroad,8_views_slow,views)
+	VIEW_CORNER=fast $(call openroad,8_views_fast,views)
 
 # VERIFICATION
 bench:

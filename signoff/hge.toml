@@ -52,6 +52,44 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.50]
 
+# CLOCK-DOMAIN CROSSINGS
+# Interface specification, "Clocks and resets" and "Command handshake".
+[[crossing]]
+scheme = "synchroniser"
+from = ["active_format", "command_request", "core_acknowledge", "core_busy", "core_ready", "u_apb.u_sync_bank_full_0.d", "u_apb.u_sync_bank_full_1.d"]
+reason = "single-bit levels and the request/acknowledge pair of the command handshake, each through a two-flop synchronizer (hge_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted and released through a two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage"]
+modes = ["func"]
+reason = "APB reset pin, asserted and released through a two-flop synchronizer in apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command_op", "command_format"]
+to = ["u_command.op", "u_command.next_format"]
+reason = "the APB command word is held while the request is high; the core copies it only when the synchronized request (u_command.u_sync_request) is taken"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[9]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "reserved read-data bits, which the interface specification defines as zero in every register"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, and write-data bits outside the defined fields of COMMAND, IRQ_STATUS and IRQ_ENABLE are ignored (interface specification, registers)"
+
 # GOALS
 # Increments per cycle over three periods of 2,048 full beats and a flush, with the ingress
 # closed during each merge sweep. It shows the cost of the flushes, which the sustained

@@ -1,0 +1,208 @@
+set input $::env(BUILD)/4_place.odb
+set corners {slow fast}
+source flow/common.tcl
+set block [ord::get_db_block]
+set sdc constraints/hge_func.sdc
+read_sdc $sdc
+source $kit/routing.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+set start [clock seconds]
+
+# MACRO CLOCK PINS
+# The tree builder puts macro clock pins on a macro tree of their own, which clocked the
+# macros well ahead of their flops. They are taken off clk here and hung on the register
+# tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clocks [list $inst [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off [$clock_net getName]"
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree is routed, in place of the platform's
+# 51 ohm/um average.
+set_wire_rc -clock -layer M5
+# Dummy loads are left out. With two corners loaded the tree builder finds no master
+# for them and stops (CTS-0118).
+set instances_before [llength [$block getInsts]]
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+set tree_buffers [expr {[llength [$block getInsts]] - $instances_before}]
+
+# CONSTRAINTS AFTER THE TREE
+# The SDC is read again so that port budgets refer to the built tree.
+set ::clock_tree_built 1
+source $sdc
+estimate_parasitics -placement
+
+# MACROS ON THE REGISTER TREE
+# A macro clock pin loads 25 fF, so each macro gets a BUFx12 of its own. Most copy
+# registers are gated, and the nearest ungated leaf is some 35 um from a copy. The
+# buffer is fed from the lowest ungated tree net above that leaf which arrives 110 ps
+# ahead of the registers' mean at the slow corner, because the wire to the die edge and
+# the buffer take about that much.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks [sta::sta_to_db_pin $pin] 1
+}
+proc ungated {net clock_net} {
+  while {$net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_clocks $iterm]} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers && [ungated $net $clock_net]} {
+    lappend leaves [$driver getInst]
+  }
+}
+puts "[llength $leaves] ungated leaf buffers"
+
+set db [ord::get_db]
+set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set feed_limit [expr {[mean_clock_arrival core_clk slow] - 110}]
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry inst pin_name
+  dict lappend macro_pins $inst [$inst findITerm $pin_name]
+}
+set index 0
+dict for {inst pins} $macro_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set arrival 0.0
+  while {$feed ne $clock_net} {
+    set driver [[$feed getFirstOutput] getInst]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$driver getName]/Y] vertices] 0] rise]
+    set arrival [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+    if {$arrival <= $feed_limit} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %s fed from %s (%.1f ps at slow, leaf %s)" [$inst getName] [$buffer getName] \
+    [$feed getName] $arrival [$nearest getName]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set cts_seconds [expr {[clock seconds] - $start}]
+foreach corner $corners {
+  puts [format "before repair %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+write_db $build/5_1_tree.odb
+
+# SETUP REPAIR
+repair_timing -setup -repair_tns 50 -max_passes 5
+set after_setup [llength [$block getInsts]]
+
+# HOLD REPAIR
+# The HB delay cells are freed for hold only. The margin covers the few picoseconds by
+# which flat timing at the top reads worse than the block alone.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10
+set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
+
+# LEGALIZE
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $build/5_cts.odb
+set total_seconds [expr {[clock seconds] - $start}]
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $build/5_cts.rpt w]
+puts $report [format "tree_buffers %d" $tree_buffers]
+puts $report [format "macro_buffers %d" $index]
+puts $report [format "hold_buffers %d" $hold_buffers]
+puts $report [format "cells %d" [llength [$block getInsts]]]
+set slvt [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+puts $report [format "slvt_cells %d" $slvt]
+foreach corner $corners {
+  foreach clock {core_clk apb_clk} {
+    puts $report [format "%s_%s_mean_latency_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+foreach corner $corners {
+  puts $report [format "setup_wns_%s_ps %.1f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $report [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $report [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -scene $corner]]
+  puts $report [format "hold_tns_%s_ps %.1f" $corner [sta::total_negative_slack -min -scene $corner]]
+}
+puts $report [format "tree_seconds %d" $cts_seconds]
+puts $report [format "stage_seconds %d" $total_seconds]
+close $report
+
+# Latency at the sinks
+report_clock_min_period > $build/5_cts_period.rpt
+foreach corner $corners {
+  report_clock_latency -clocks {core_clk apb_clk} -scenes $corner > $build/5_cts_latency_$corner.rpt
+  report_clock_skew -setup -scenes $corner > $build/5_cts_skew_$corner.rpt
+}
+
+# Latency at the macro clock pins
+set macro_report [open $build/5_cts_macros.rpt w]
+puts $macro_report [format "%-50s %-5s %8s %8s" pin corner ps mean_ps]
+foreach entry $macro_clocks {
+  lassign $entry inst pin_name
+  set pin [get_pins "[$inst getName]/$pin_name"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach corner $corners {
+    set latency [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
+    puts $macro_report [format "%-50s %-5s %8.1f %8.1f" [get_full_name $pin] $corner $latency \
+      [mean_clock_arrival core_clk $corner]]
+  }
+}
+close $macro_report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow > $build/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/5_cts_hold.rpt
+puts [exec cat $build/5_cts.rpt $build/5_cts_macros.rpt]
