@@ -45,11 +45,12 @@ source $sdc
 estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
-# A macro clock pin loads 25 fF, so each macro gets a BUFx12 of its own. Most copy
-# registers are gated, and the nearest ungated leaf is some 35 um from a copy. The
-# buffer is fed from the lowest ungated tree net above that leaf which arrives 110 ps
-# ahead of the registers' mean at the slow corner, because the wire to the die edge and
-# the buffer take about that much.
+# A macro clock pin loads 25 fF, so each macro gets a BUFx12 of its own, fed from the net
+# that drives the nearest ungated leaf buffer. Hung on the root of the register tree, the
+# ten buffers and their wires to the die edge slowed the whole tree's first level and
+# spread the register arrivals from 276-322 ps to 296-392 ps (5th to 95th percentile, SS).
+# One level above a leaf, the macro buffer stands in for a leaf buffer and arrives near
+# the registers' mean.
 set register_clocks {}
 foreach pin [all_registers -clock_pins] {
   dict set register_clocks [sta::sta_to_db_pin $pin] 1
@@ -85,7 +86,9 @@ puts "[llength $leaves] ungated leaf buffers"
 
 set db [ord::get_db]
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
-set feed_limit [expr {[mean_clock_arrival core_clk slow] - 110}]
+# The mean also brings the timing up to date for the arrivals below.
+set register_mean [mean_clock_arrival core_clk slow]
+puts [format "register mean arrival %.1f ps at slow" $register_mean]
 set macro_pins {}
 foreach entry $macro_clocks {
   lassign $entry inst pin_name
@@ -105,16 +108,8 @@ dict for {inst pins} $macro_pins {
     }
   }
   set feed [[$nearest findITerm A] getNet]
-  set arrival 0.0
-  while {$feed ne $clock_net} {
-    set driver [[$feed getFirstOutput] getInst]
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$driver getName]/Y] vertices] 0] rise]
-    set arrival [sta::time_sta_ui [dict get $arrivals core_clk slow]]
-    if {$arrival <= $feed_limit} {
-      break
-    }
-    set feed [[$driver findITerm A] getNet]
-  }
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$nearest getName]/A] vertices] 0] rise]
+  set arrival [sta::time_sta_ui [dict get $arrivals core_clk slow]]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
@@ -167,9 +162,22 @@ puts $report [format "hold_buffers %d" $hold_buffers]
 puts $report [format "cells %d" [llength [$block getInsts]]]
 set slvt [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
 puts $report [format "slvt_cells %d" $slvt]
+# Insertion delay and skew: each register's clock arrival, midway between early and late,
+# as the port budgets count it; skew is the spread from the earliest to the latest register.
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach corner $corners {
   foreach clock {core_clk apb_clk} {
+    set values {}
+    dict for {pin times} [dict get $latencies $clock] {
+      lappend values [sta::time_sta_ui [dict get $times $corner]]
+    }
+    set values [lsort -real $values]
+    set count [llength $values]
     puts $report [format "%s_%s_mean_latency_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    puts $report [format "%s_%s_latency_min_p5_p95_max_ps %.1f %.1f %.1f %.1f" $clock $corner \
+      [lindex $values 0] [lindex $values [expr {$count / 20}]] \
+      [lindex $values [expr {$count * 19 / 20}]] [lindex $values end]]
+    puts $report [format "%s_%s_skew_ps %.1f" $clock $corner [expr {[lindex $values end] - [lindex $values 0]}]]
   }
 }
 foreach corner $corners {
