@@ -25,7 +25,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   source $views/hge_model.sdc
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $corners -library_name hge_$corners -cell_name hge $views/hge_$corners.lib
-  return
+  exit
 }
 
 set corners {slow fast}

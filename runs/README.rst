@@ -71,6 +71,15 @@ without macros. Each run has its record beside this table.
      - 
      - 141,725 (synthesis 117,217 / 11,921)
      - ``place.rst``
+   * - full RTL, clock tree
+     - clock tree
+     - -15.2
+     - -899
+     - +23.2 SS, +9.3 FF
+     - 
+     - 
+     - 149,568
+     - ``cts.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages;
 the full RTL's run is the one whose figures the README gives.
