@@ -1121,6 +1121,44 @@ module hge_tb;
           end
   endfunction
 
+  // Operands for paths of the FP32 adder that random weights seldom reach, placed in every
+  // adder of every tree that can take them, one bin a beat. A leader that is not an operand
+  // carries +0, which every adder passes on exactly.
+  function automatic void push_adder_paths();
+    // 1 - 0.25 loses its leading bit in the far path, 48 - 32 and 48 - 40 cancel one and
+    // two leading bits in the near path
+    logic [15:0] first [3] = '{16'h3F80, 16'h4240, 16'h4240};
+    logic [15:0] second [3] = '{16'hBE80, 16'hC200, 16'hC220};
+    int bin = 128;
+
+    // first level
+    for (int kind = 0; kind < 3; kind++)
+      for (int leader = 0; leader < LANES; leader++)
+        for (int lane = leader + leader % 2; lane < LANES; lane += 2) begin
+          idle_lanes();
+          set_lane(leader, bin, LANE_ADD, 16'h0000);
+          set_lane(lane, bin, LANE_ADD, first[kind]);
+          set_lane(lane + 1, bin, LANE_ADD, second[kind]);
+          push_lanes();
+          bin++;
+        end
+
+    // upper levels
+    // 1.0 meets 2^-24 + 2^-47 from a pair of lanes further up. Only the sticky bit taken
+    // from the last place of that sum lifts the result above a tie, to 1 + 2^-23.
+    for (int leader = 0; leader < LANES; leader++)
+      for (int larger = leader; larger < LANES; larger++)
+        for (int pair = larger + 2 - larger % 2; pair < LANES; pair += 2) begin
+          idle_lanes();
+          set_lane(leader, bin, LANE_ADD, 16'h0000);
+          set_lane(larger, bin, LANE_ADD, 16'h3F80);
+          set_lane(pair, bin, LANE_ADD, 16'h3380);
+          set_lane(pair + 1, bin, LANE_ADD, 16'h2800);
+          push_lanes();
+          bin++;
+        end
+  endfunction
+
   function automatic void push_fp32_specials();
     // partial membership
     idle_lanes();
@@ -1369,6 +1407,12 @@ module hge_tb;
     run_case("specials_int32", INT32);
     run_case("order_fp32", FP32);
     valid_percent = 100;
+
+    command(OP_CLEAR, FP32, 1, "clear to FP32 for the adder paths");
+    finish_command("clear to FP32 for the adder paths");
+    push_adder_paths();
+    wait_beats_sent();
+    flush_and_check(INT32, "adder paths in every tree");
   endtask
 
   // FORMAT
