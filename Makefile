@@ -15,7 +15,7 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 endif
 
-.PHONY: all kit synth floorplan pdn place cts route finish views bench model model-test signoff checks ci ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts grt route finish views bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -87,10 +87,19 @@ $(BUILD)/5_cts.inputs: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 	$(call openroad,5_cts,cts)
 
-# ROUTING
+# GLOBAL ROUTE
+grt: $(BUILD)/6_1_grt.odb
+
+$(BUILD)/6_1_grt.inputs: $(BUILD)/5_cts.odb FORCE
+	$(call digest,$(call stage_sources,grt) $<,LANES=$(LANES))
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.inputs
+	$(call openroad,6_1_grt,grt)
+
+# DETAILED ROUTE
 route: $(BUILD)/6_route.odb
 
-$(BUILD)/6_route.inputs: $(BUILD)/5_cts.odb FORCE
+$(BUILD)/6_route.inputs: $(BUILD)/6_1_grt.odb FORCE
 	$(call digest,$(call stage_sources,route) $<,LANES=$(LANES))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs

@@ -1,48 +1,10 @@
-set input $::env(BUILD)/5_cts.odb
+set input $::env(BUILD)/6_1_grt.odb
 set corners {slow fast}
 source flow/common.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source constraints/hge_func.sdc
 source $kit/routing.tcl
-set start [clock seconds]
-
-# GLOBAL ROUTE
-# Detailed routing never starts on an overflowed global route. The failed database and
-# the congestion map are kept for the diagnosis.
-set congestion $build/6_1_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
-  write_db $build/6_1_grt_failed.odb
-  error "global route overflowed, see $congestion: $message"
-}
-
-# REPAIR ON GLOBAL ROUTES
-# Most signal wire lies on M2 and M3, whose resistance is well above the placement
-# estimate, so setup is repaired again on the global routes.
-proc report_slack {stage} {
-  foreach corner $::corners {
-    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-  }
-}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-estimate_parasitics -global_routing
-report_slack "global route"
-repair_timing -setup -repair_tns 20 -max_passes 5
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
-  write_db $build/6_1_grt_failed.odb
-  error "incremental global route overflowed, see $congestion: $message"
-}
-estimate_parasitics -global_routing
-report_slack "after repair"
-set global_seconds [expr {[clock seconds] - $start}]
-write_guides $build/6_1_route.guide
-write_db $build/6_1_grt.odb
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so the check is expected to be clean. The library has
@@ -68,7 +30,15 @@ foreach {layer half_x half_y} {M7 0.016 0.027 V9 0.020 0.020 Pad 0.027 0.020} {
 }
 
 # DETAILED ROUTE
+# The database is saved after the guided iterations. With ten threads, the router's
+# stubborn-tile iteration grew from 35 to 43 GB at 150,000 cells and was stopped by the
+# kernel, so the last iterations run in a second call that starts from the saved wires.
 set detail_start [clock seconds]
+detailed_route \
+  -output_drc $build/6_route_drc.rpt \
+  -droute_end_iter 8 \
+  -verbose 1
+write_db $build/6_2_guided.odb
 detailed_route \
   -output_drc $build/6_route_drc.rpt \
   -verbose 1
@@ -94,7 +64,6 @@ puts $report [format "drc_violations %d" $violations]
 puts $report [format "antenna_violations %d" $antennas]
 puts $report [format "wire_length_um %.0f" [ord::dbu_to_microns $length]]
 puts $report [format "routed %s" [expr {[design_is_routed] ? "yes" : "no"}]]
-puts $report [format "global_route_seconds %d" $global_seconds]
 puts $report [format "detailed_route_seconds %d" $detail_seconds]
 puts $report [format "peak_memory_mb %d" [expr {$peak_kb / 1024}]]
 close $report

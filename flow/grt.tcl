@@ -1,0 +1,47 @@
+set input $::env(BUILD)/5_cts.odb
+set corners {slow fast}
+source flow/common.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source constraints/hge_func.sdc
+source $kit/routing.tcl
+set start [clock seconds]
+
+# GLOBAL ROUTE
+# Detailed routing never starts on an overflowed global route. The failed database and
+# the congestion map are kept for the diagnosis.
+set congestion $build/6_1_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+  write_db $build/6_1_grt_failed.odb
+  error "global route overflowed, see $congestion: $message"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Most signal wire lies on M2 and M3, whose resistance is well above the placement
+# estimate, so setup is repaired again on the global routes.
+proc report_slack {stage} {
+  foreach corner $::corners {
+    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+estimate_parasitics -global_routing
+report_slack "global route"
+repair_timing -setup -repair_tns 20 -max_passes 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+  write_db $build/6_1_grt_failed.odb
+  error "incremental global route overflowed, see $congestion: $message"
+}
+estimate_parasitics -global_routing
+report_slack "after repair"
+set global_seconds [expr {[clock seconds] - $start}]
+write_guides $build/6_1_route.guide
+write_db $build/6_1_grt.odb
+puts [format "global_route_seconds %d" $global_seconds]
+
