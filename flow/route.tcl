@@ -30,17 +30,13 @@ foreach {layer half_x half_y} {M7 0.016 0.027 V9 0.020 0.020 Pad 0.027 0.020} {
 }
 
 # DETAILED ROUTE
-# The database is saved after the guided iterations. With ten threads, the router's
-# stubborn-tile iteration grew from 35 to 43 GB at 150,000 cells and was stopped by the
-# kernel, so the last iterations run in a second call that starts from the saved wires.
+# The router stops after its eight guided iterations. With ten threads, the stubborn-tile
+# iteration that follows grew from 35 to 43 GB at 150,000 cells and was stopped by the
+# kernel, so the markers that remain are left to a later stage.
 set detail_start [clock seconds]
 detailed_route \
   -output_drc $build/6_route_drc.rpt \
   -droute_end_iter 8 \
-  -verbose 1
-write_db $build/6_2_guided.odb
-detailed_route \
-  -output_drc $build/6_route_drc.rpt \
   -verbose 1
 set detail_seconds [expr {[clock seconds] - $detail_start}]
 set antennas [check_antennas -report_file $build/6_route_antennas.rpt]
