@@ -140,12 +140,12 @@ model-test:
 # These cover what signoff does not measure.
 OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
-checks: $(BUILD)/7_final.gds
+checks: $(BUILD)/7_final.gds $(BUILD)/views/hge.lef
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(BUILD)/7_final.odb
 	$(OPENROAD_PYTHON) scripts/check_straps.py $(BUILD)/7_final.odb
 	$(PYTHON_EXE) scripts/check_layers.py $(BUILD)/7_final.gds
-	scripts/scan_shift.sh $(BUILD)/7_final.v $(BUILD)/scan_chains.json
-	scripts/reset_sim.sh $(BUILD)/7_final.v
+	scripts/scan_shift.sh $(BUILD)/views/hge.v $(BUILD)/scan_chains.json
+	scripts/reset_sim.sh $(BUILD)/views/hge.v
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 signoff: $(BUILD)/7_final.gds

@@ -64,6 +64,7 @@ module reset_tb;
   bit core_acted;
   bit core_cleared;
   bit apb_acted;
+  int cycles_released = -1;
 
   task automatic core_reset(input int low_cycles);
     @(negedge clk) rst_n = 0;
@@ -73,13 +74,17 @@ module reset_tb;
 
     // Released between edges, as an asynchronous pin would be
     #(0.29) rst_n = 1;
-    fork
-      begin
-        repeat (SYNC_EDGES + SWEEP_CYCLES + MARGIN_CYCLES) @(posedge clk);
-        core_cleared = 1;
-      end
-    join_none
+    cycles_released = 0;
   endtask
+
+  // A process forked from this automatic task never resumed in Icarus, so the sweep is
+  // counted here.
+  always @(posedge clk) begin
+    if (cycles_released >= 0) begin
+      cycles_released++;
+      if (cycles_released >= SYNC_EDGES + SWEEP_CYCLES + MARGIN_CYCLES) core_cleared = 1;
+    end
+  end
 
   task automatic apb_reset(input int low_cycles);
     @(negedge pclk) presetn = 0;
