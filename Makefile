@@ -148,9 +148,9 @@ checks: $(BUILD)/7_final.gds $(BUILD)/views/hge.lef
 	scripts/reset_sim.sh $(BUILD)/views/hge.v
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
-signoff: $(BUILD)/7_final.gds
-	signoff run $(SIGNOFF) -j $(THREADS)
-	$(MAKE) checks
+# The own checks run whatever the verdict, and the target fails if either fails.
+signoff: $(BUILD)/7_final.gds $(BUILD)/views/hge.lef
+	signoff run $(SIGNOFF) -j $(THREADS); verdict=$$?; $(MAKE) checks && exit $$verdict
 
 # CI
 ci: model-test bench ci-flow

@@ -80,6 +80,33 @@ without macros. Each run has its record beside this table.
      - 
      - 149,568
      - ``cts.rst``
+   * - full RTL, global route
+     - global route
+     - -53.8
+     - -36,103
+     - +20.3 SS, +10.0 FF
+     - none (26.3% usage)
+     - 
+     - 
+     - ``route.rst``
+   * - full RTL, detailed route with ten threads
+     - stopped by the kernel (43.5 GB) in iteration 9
+     - 
+     - 
+     - 
+     - 
+     - 39 after iteration 8
+     - 
+     - ``route.rst``
+   * - full RTL, routed and signed off
+     - GDS, full ``signoff run``
+     - -26.0
+     - -1,203
+     - +11.0 SS, +4.1 FF
+     - 
+     - 29 (router's checker), 0 judged by the DRC deck
+     - 145,083 / 14,640
+     - ``signoff.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages;
 the full RTL's run is the one whose figures the README gives.

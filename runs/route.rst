@@ -58,3 +58,26 @@ The stage had written ``6_1_grt.odb`` after the global route, but no wires. We s
 in two: global route with its repair (``flow/grt.tcl``, ``6_1_grt.odb``) and detailed route
 (``flow/route.tcl``), which saves ``6_2_guided.odb`` after eight iterations and then runs the
 rest in a second call, with eight threads.
+
+Detailed route
+--------------
+
+The detailed stage then ran from ``6_1_grt.odb`` with eight threads and the same router
+settings, and reached 39 markers after its eighth iteration (about 70 minutes, 35.9 GB peak)::
+
+    [INFO DRT-0199]   Number of violations = 39.
+    Viol/Layer          M2     M3     M4
+    Corner Spacing       0      2      0
+    Metal Spacing        1     27      0
+    Recheck              2      6      1
+    Total wire length = 481418 um.
+
+A second call of the router from the saved wires reran pin access and rose to 52 markers in
+its first pass, with no bound on its iterations, so we stopped it. The stage now ends after
+iteration 8 (``flow/route.tcl`` of 330d2da), and that database is the one that was finished
+and signed off (``signoff.rst``). Signoff's own run of the router's checker finds 29 markers,
+all spacing on M3, and 27 of them are between ``scan_en`` and VSS rails. ``scan_en`` has no
+buffer tree (4,084 pins on one net), which is its own miss.
+
+Setup at SS on the extracted routed database is -26.0 ps, 28 ps better than the global
+route's estimate after repair, and hold is met at every corner.

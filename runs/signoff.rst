@@ -1,0 +1,104 @@
+First full sign-off of hge
+==========================
+
+``signoff run signoff/hge.toml -j 6 --record`` on the routed database of ``route.rst``
+(``build/hge/7_final.odb`` and ``7_final.gds``), with the RTL of 0e5a814, the flow of 330d2da
+and the bench of d56f7b0. Verdict::
+
+    SIGNOFF FAIL hge (not signed off): 22 passed; failed: routing, ir, slack, clocks,
+    electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``ir`` failure was only the stale pending row ``hge:ir`` (the drop passes), which was
+removed after this run. Every other failure has a row in ``signoff/pending``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core
+     - 152.442 x 182.520 um (27,823.7 um2), 150.282 x 180.360 um (27,104.9 um2)
+   * - placed cells, cell area, macro area
+     - 145,083, 14,640.4 um2, 2,949.4 um2
+   * - utilization (cells, taps and macros over the core)
+     - 65.4%
+   * - setup slack, func, SS / TT / FF
+     - -26.0 / +213.3 / +318.8 ps
+   * - hold slack, func, SS / TT / FF
+     - +11.0 / +7.2 / +4.1 ps
+   * - setup / hold slack, shift, worst corner
+     - +926.8 / +4.1 ps
+   * - core_clk latency at SS, skew, port skew
+     - 281.9 ps, 83.6 ps, 43.6 ps (limit 62.5 ps)
+   * - clock slew, worst pin at TT
+     - 75.8 ps (limit 60 ps)
+   * - power on the workload, of which macros
+     - 48.07 mW, 28.04 mW (estimate: typical-only macro views)
+   * - static IR drop
+     - 12.28 mV, 1.75% (limit 3%)
+   * - wire length, vias
+     - 481,418 um, 1,240,300
+   * - DRC (KLayout deck, 61 of 304 windows)
+     - 0 judged markers; 191,284 markers in 14 rules that stock blocks also break
+   * - router's checker
+     - 29 markers on M3
+
+Checks that passed: lock, size, placement, structure, design, crossings, bench, equiv,
+coverage, lvs, grid, parasitics, corners, power, rtl, constrained, exceptions, sdc, macros,
+gatesim, drc and mutants (29 of 30, one surviving macro write-clock mutant). LVS traces
+metal and vias to the cells' pins only, because the kit has no LVS deck, and both macros are
+black boxes taken as their LEF pins.
+
+Misses
+------
+
+- **Setup, func, SS: -26.0 ps**, 229 of 9,341 endpoints, -1.203 ns in all. The worst path
+  runs from a leader-sum addend register of the conflict stage into an upper tree adder of
+  another lane (``u_lanes.lane_slice[0].u_tree.addend[225]`` to
+  ``u_lanes.lane_slice[2].u_tree.level_node[3].live.add.u_add.b[30]``), one full FP32 add in
+  the cycle. A hold buffer (``HB4xp67``, 94 ps) sits right after the launching register, and
+  the capture register is clocked 40 ps later than the launch by a different gated branch.
+  The routed database was not repaired again.
+- **scan_en is unbuffered**: it drives 4,084 pins directly, so its slew reads 55 ns in both
+  modes, and 27 of the 29 routing markers are scan_en wires against VSS rails on M3. Both
+  flow SDCs hold scan_en constant, and repair_design leaves a constant net alone.
+- **37 input ports without a buffer** (APB address and write data among them). The flow runs
+  no ``buffer_ports``.
+- **Clock slew** of 75.8 ps at TT on two registers of lane 0's copy (limit 60 ps).
+- **Routing markers**: 29 spacing markers on M3. The detailed router stops after its eighth
+  iteration (``route.rst``).
+- The long-run rate goal, 7.054 against 8, as before.
+
+Own checks (``make checks``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SLVT share
+     - 9.3% (13,525 of 145,083 cells), limit 32%, passed
+   * - strap occupancy
+     - M6 19.2%, M7 21.7%, limit 30%, passed
+   * - empty upper layers in the GDS
+     - no shape on M8, M9, V7 or V8, passed
+   * - scan shift on the routed netlist
+     - 16 chains, passed
+   * - four-state reset simulation on the routed netlist
+     - 18 of 18 after a bench fix, passed
+   * - floorplan targets
+     - 10 of 10, passed
+
+The reset bench first failed on the routed netlist with no samples of ``req_ready`` and
+``res_valid``: the process that opened their windows was forked from an automatic task and
+never resumed in Icarus. It is now counted in an always block; the routed netlist passes,
+and with the core reset synchronizer's D pin cut the check fails 9 items.
+
+Hand-off views (``make views``) were written from the same database: abstract LEF, netlist,
+SPEF for each corner, the func SDC, and a Liberty model for each corner from a session with
+only that corner loaded. Their own timing read -26.0 ps setup at SS and +4.1 ps hold at FF,
+the same as sign-off.
