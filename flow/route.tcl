@@ -39,6 +39,11 @@ detailed_route \
   -droute_end_iter 8 \
   -verbose 1
 set detail_seconds [expr {[clock seconds] - $detail_start}]
+# The routed database is saved before the reports as well, under a name that a failed
+# stage does not delete, so that a report error costs no second detailed route. In the
+# first clean build the reports stopped on the wire length (dbWire getLength returns a
+# pointer in Tcl) and the stage's database was deleted; sign-off reports wire length.
+write_db $build/6_route_drt.odb
 set antennas [check_antennas -report_file $build/6_route_antennas.rpt]
 write_db $build/6_route.odb
 
@@ -47,18 +52,10 @@ set violations 0
 if {[file exists $build/6_route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [exec cat $build/6_route_drc.rpt]]
 }
-set length 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set length [expr {$length + [[$net getWire] getLength]}]
-}
 regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak_kb
 set report [open $build/6_route.rpt w]
 puts $report [format "drc_violations %d" $violations]
 puts $report [format "antenna_violations %d" $antennas]
-puts $report [format "wire_length_um %.0f" [ord::dbu_to_microns $length]]
 puts $report [format "routed %s" [expr {[design_is_routed] ? "yes" : "no"}]]
 puts $report [format "detailed_route_seconds %d" $detail_seconds]
 puts $report [format "peak_memory_mb %d" [expr {$peak_kb / 1024}]]
