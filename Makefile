@@ -8,6 +8,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME BUILD KIT LANES THREADS PYTHON_EXE
 
 SDC_FILES := constraints/hge_func.sdc constraints/hge_shift.sdc
+# Placement, clock tree and routing read the flow's own constraints as well.
+FLOW_SDC := constraints/hge_flow.sdc
 SIGNOFF := signoff/hge.toml
 
 # The RTL list comes from design.json, so that synthesis and sign-off read the same files.
@@ -73,7 +75,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
 place: $(BUILD)/4_place.odb
 
 $(BUILD)/4_place.inputs: $(BUILD)/3_pdn.odb FORCE
-	$(call digest,$(call stage_sources,place) $(wildcard flow/scan.py) $<,LANES=$(LANES))
+	$(call digest,$(call stage_sources,place) $(FLOW_SDC) $(wildcard flow/scan.py) $<,LANES=$(LANES))
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 	$(call openroad,4_place,place)
@@ -82,7 +84,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/5_cts.inputs: $(BUILD)/4_place.odb FORCE
-	$(call digest,$(call stage_sources,cts) $<,LANES=$(LANES))
+	$(call digest,$(call stage_sources,cts) $(FLOW_SDC) $<,LANES=$(LANES))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 	$(call openroad,5_cts,cts)
@@ -91,7 +93,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 grt: $(BUILD)/6_1_grt.odb
 
 $(BUILD)/6_1_grt.inputs: $(BUILD)/5_cts.odb FORCE
-	$(call digest,$(call stage_sources,grt) $<,LANES=$(LANES))
+	$(call digest,$(call stage_sources,grt) $(FLOW_SDC) $<,LANES=$(LANES))
 
 $(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.inputs
 	$(call openroad,6_1_grt,grt)
@@ -100,7 +102,7 @@ $(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.inputs
 route: $(BUILD)/6_route.odb
 
 $(BUILD)/6_route.inputs: $(BUILD)/6_1_grt.odb FORCE
-	$(call digest,$(call stage_sources,route) $<,LANES=$(LANES))
+	$(call digest,$(call stage_sources,route) $(FLOW_SDC) $<,LANES=$(LANES))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 	$(call openroad,6_route,route)

@@ -2,7 +2,7 @@ set input $::env(BUILD)/4_place.odb
 set corners {slow fast}
 source flow/common.tcl
 set block [ord::get_db_block]
-set sdc constraints/hge_func.sdc
+set sdc constraints/hge_flow.sdc
 read_sdc $sdc
 source $kit/routing.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
@@ -141,9 +141,12 @@ set after_setup [llength [$block getInsts]]
 
 # HOLD REPAIR
 # The HB delay cells are freed for hold only. The margin covers the few picoseconds by
-# which flat timing at the top reads worse than the block alone.
+# which flat timing at the top reads worse than the block alone. A hold buffer may not take
+# a path under 40 ps of setup slack: in the first pass one sat 94 ps after the launch on the
+# worst routed setup path (lane 0's tree addend to lane 2's upper adder), and placement
+# estimates read setup about 40 ps better than the routed wires.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 40
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
 
 # LEGALIZE

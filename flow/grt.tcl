@@ -3,7 +3,7 @@ set corners {slow fast}
 source flow/common.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-source constraints/hge_func.sdc
+source constraints/hge_flow.sdc
 source $kit/routing.tcl
 set start [clock seconds]
 
@@ -31,7 +31,8 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_timing -setup -repair_tns 20 -max_passes 5
-repair_timing -hold -hold_margin 10
+# Hold buffers keep off paths under 20 ps of setup slack, as after the tree.
+repair_timing -hold -hold_margin 10 -setup_margin 20
 global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {

@@ -2,7 +2,7 @@ set input $::env(BUILD)/3_pdn.odb
 source flow/common.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-read_sdc constraints/hge_func.sdc
+read_sdc constraints/hge_flow.sdc
 source $kit/routing.tcl
 
 proc slvt_share {} {
@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
+# scan_en has no buffer tree yet, and its 55 ns slew at the scan-enable pins would make
+# the worst slack that timing-driven placement weighs every net against. It is held
+# constant until its tree is built, as sign-off holds it in each mode.
+set_case_analysis 0 [get_ports scan_en]
 set density [expr {min(0.9, $cell_area / $free + 0.10)}]
 puts [format "placement density %.3f (cells %.1f%% of the free rows)" $density [expr {100 * $cell_area / $free}]]
 global_placement -timing_driven -routability_driven -density $density
@@ -136,6 +140,14 @@ write_db $build/4_2_scan.odb
 detailed_placement
 check_placement -verbose
 write_db $build/4_3_dpl.odb
+
+# PORT BUFFERS
+# Each input but the clocks meets one buffer at the die edge, so that the block's input load
+# and the wire behind it do not depend on the logic inside. scan_en's buffer then heads the
+# tree that repair_design builds for its 4,084 pins.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs
+detailed_placement
 
 # REPAIR
 estimate_parasitics -placement

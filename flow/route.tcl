@@ -3,7 +3,7 @@ set corners {slow fast}
 source flow/common.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-source constraints/hge_func.sdc
+source constraints/hge_flow.sdc
 source $kit/routing.tcl
 
 # ANTENNAS
