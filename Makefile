@@ -17,7 +17,7 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 endif
 
-.PHONY: all kit synth floorplan pdn place cts grt route finish views bench model model-test signoff checks ci ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts grt route eco finish views bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -30,6 +30,8 @@ define digest
 	@sha256sum $(1) > $@.new && echo "$(2)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 define openroad
 	openroad -no_init -exit -threads $(THREADS) -log $(BUILD)/$(1).log flow/$(2).tcl
@@ -107,10 +109,30 @@ $(BUILD)/6_route.inputs: $(BUILD)/6_1_grt.odb FORCE
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 	$(call openroad,6_route,route)
 
+# POST-ROUTE ECO
+eco: $(BUILD)/6_eco.odb
+
+$(BUILD)/6_eco.inputs: $(BUILD)/6_route.odb FORCE
+	$(call digest,$(call stage_sources,eco) $(FLOW_SDC) $<,LANES=$(LANES))
+
+# Up to four rounds of analysis on the routed database, each but the last followed by the
+# Vt swaps that it lists; a round that lists none ends the loop.
+ECO_ROUNDS := 4
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
+	rm -f $(BUILD)/6_eco_round* $(BUILD)/6_eco_swaps_* $(BUILD)/6_eco_setup_* $(BUILD)/6_eco_hold_*
+	cp $(BUILD)/6_route.odb $(BUILD)/6_eco_work.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round $(call openroad,6_eco_round$$round,eco) || exit 1; \
+	  [ -s $(BUILD)/6_eco_swaps_$$round.txt ] && [ $$round -lt $(ECO_ROUNDS) ] || break; \
+	  $(OPENROAD_PYTHON) flow/eco.py $(BUILD)/6_eco_work.odb $(BUILD)/6_eco_swaps_$$round.txt || exit 1; \
+	done; \
+	cat $(BUILD)/6_eco_round*.rpt > $(BUILD)/6_eco.rpt
+	mv $(BUILD)/6_eco_work.odb $@
+
 # FINISH
 finish: $(BUILD)/7_final.gds
 
-$(BUILD)/7_final.inputs: $(BUILD)/6_route.odb FORCE
+$(BUILD)/7_final.inputs: $(BUILD)/6_eco.odb FORCE
 	$(call digest,$(call stage_sources,finish) $<,LANES=$(LANES))
 
 $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(BUILD)/7_final.inputs
@@ -140,7 +162,6 @@ model-test:
 
 # OWN CHECKS
 # These cover what signoff does not measure.
-OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 checks: $(BUILD)/7_final.gds $(BUILD)/views/hge.lef
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(BUILD)/7_final.odb
