@@ -98,7 +98,7 @@ without macros. Each run has its record beside this table.
      - 39 after iteration 8
      - 
      - ``route.rst``
-   * - full RTL, routed and signed off
+   * - full RTL, routed, full sign-off run
      - GDS, full ``signoff run``
      - -26.0
      - -1,203
@@ -107,6 +107,69 @@ without macros. Each run has its record beside this table.
      - 29 (router's checker), 0 judged by the DRC deck
      - 145,083 / 14,640
      - ``signoff.rst``
+   * - full RTL, ``make signoff THREADS=8`` from a clean checkout of cea9c05
+     - detailed route done (39 markers, as in the first pass); stopped in the stage's reports
+     -
+     -
+     -
+     - none
+     - 39
+     -
+     - ``second_pass.rst``
+   * - second pass, placement (scan_en tree, input buffers)
+     - placement
+     - +3.8
+     - 0
+     -
+     -
+     -
+     - 142,151
+     - ``second_pass.rst``
+   * - second pass, clock tree
+     - clock tree
+     - +0.1
+     - 0
+     - +24.4 SS, +9.5 FF
+     -
+     -
+     - 149,778
+     - ``second_pass.rst``
+   * - second pass, global route
+     - global route
+     - -47.2
+     - -28,656
+     - +27.9 SS, +8.1 FF
+     - none (26.3% usage)
+     -
+     -
+     - ``second_pass.rst``
+   * - second pass, detailed route with ten threads (peak 46.6 GB)
+     - detailed route
+     - -10.3 (own extraction)
+     - -112
+     - +21.3 SS, +0.1 FF
+     -
+     - 7
+     -
+     - ``second_pass.rst``
+   * - second pass, ECO, four rounds, 2,494 Vt swaps
+     - ECO
+     - +10.2 (own extraction)
+     - 0
+     - +21.3 SS, +0.1 FF
+     -
+     - 7
+     -
+     - ``eco.rst``, ``second_pass.rst``
+   * - second pass, routed, full sign-off run
+     - GDS, full ``signoff run``
+     - +10.2
+     - 0
+     - +25.1 SS, +0.07 FF
+     -
+     - 7 (router's checker), 0 judged by the DRC deck
+     - 145,487 / 14,703
+     - ``signoff.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages;
-the full RTL's run is the one whose figures the README gives.
+the second pass's sign-off is the one whose figures the README gives.

@@ -1,5 +1,75 @@
+Sign-off runs of hge
+====================
+
+Second full sign-off
+--------------------
+
+``signoff run signoff/hge.toml -j 8 --record`` on the second pass's database
+(``runs/second_pass.rst``: ``build/n/7_final.odb`` and ``7_final.gds``, linked as
+``build/hge``), with the RTL of 0e5a814, the flow of 9c21f89 and the bench of d56f7b0.
+Verdict::
+
+    SIGNOFF OPEN hge (not signed off): 24 passed; open: routing, clocks, electrical, goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first run on the same database ended SIGNOFF FAIL only because the pending row for setup
+at SS no longer had a miss under it ("remove the row"); the row was removed and the run
+repeated, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core
+     - 152.442 x 182.520 um (27,823.7 um2), 150.282 x 180.360 um (27,104.9 um2)
+   * - placed cells, cell area, macro area
+     - 145,487, 14,703.2 um2, 2,949.4 um2
+   * - utilization (cells, taps and macros over the core)
+     - 65.6%
+   * - setup slack, func, SS / TT / FF
+     - +10.2 / +269.2 / +359.8 ps
+   * - hold slack, func, SS / TT / FF
+     - +25.1 / +13.2 / +0.07 ps
+   * - setup / hold slack, shift, worst corner
+     - +942.2 / +0.07 ps
+   * - core_clk latency at SS, skew, port skew
+     - 281.6 ps, 83.9 ps, 41.6 ps (limit 62.5 ps)
+   * - clock slew, worst pin at TT
+     - 74.3 ps on five pins (limit 60 ps)
+   * - power on the workload, of which macros
+     - 48.16 mW, 28.04 mW (estimate: typical-only macro views)
+   * - static IR drop
+     - 12.3 mV, 1.76% (limit 3%)
+   * - wire length, vias
+     - 482,815 um, 1,242,965
+   * - DRC (KLayout deck, 61 of 304 windows)
+     - 0 judged markers; 191,815 markers in 15 rules that stock blocks also break
+   * - router's checker
+     - 7 markers on M3
+
+Misses, each in ``signoff/pending``:
+
+- **Clock slew** of 74.3 ps at TT on five clock pins of lane 0's copy
+  (``u_lanes.lane_slice[0].u_copy.fetch_update`` and neighbours), one long leaf net.
+- **Slew** of 336 ps (limit 320 ps) at SS in both modes on ``hold61836``, an HB4xp67 hold
+  buffer that drives two write-data pins of lane 5's copy macro.
+- **Port buffers**: 22 outputs (``apb_prdata``, ``apb_pslverr`` and others) are driven by
+  logic directly. Every input now has a buffer.
+- **Routing markers**: 7 metal spacing markers on M3 between VSS and nets of scan_en's tree
+  driven by BUFx24 cells.
+- The long-run rate goal, 7.054 against 8, as before.
+
+Hold at FF passes by 0.07 ps, on ``u_lanes.lane_slice[4].u_tree.in_bin[6]`` to
+``stage[1].track.bin_q[6]``; it is listed in the README as a weakness.
+
+The own checks (``make checks BUILD=build/n``) passed: SLVT 9.6% (14,027 of 145,487 cells),
+M6 and M7 straps 19.2% and 21.7%, no shape on M8, M9, V7 or V8 in the GDS, scan shift through
+all 16 chains of the routed netlist, the four-state reset simulation 18 of 18, and the
+floorplan targets 10 of 10.
+
 First full sign-off of hge
-==========================
+--------------------------
 
 ``signoff run signoff/hge.toml -j 6 --record`` on the routed database of ``route.rst``
 (``build/hge/7_final.odb`` and ``7_final.gds``), with the RTL of 0e5a814, the flow of 330d2da
@@ -12,7 +82,7 @@ The ``ir`` failure was only the stale pending row ``hge:ir`` (the drop passes), 
 removed after this run. Every other failure has a row in ``signoff/pending``.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +123,7 @@ metal and vias to the cells' pins only, because the kit has no LVS deck, and bot
 black boxes taken as their LEF pins.
 
 Misses
-------
+~~~~~~
 
 - **Setup, func, SS: -26.0 ps**, 229 of 9,341 endpoints, -1.203 ns in all. The worst path
   runs from a leader-sum addend register of the conflict stage into an upper tree adder of
@@ -73,7 +143,7 @@ Misses
 - The long-run rate goal, 7.054 against 8, as before.
 
 Own checks (``make checks``)
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -16,36 +16,46 @@ the integration notes). The block is flat, so flat timing across a hierarchy doe
 
 ## Status
 
-**Not signed off.** The first full pass reached GDS and a full `signoff run` of both modes
-at every corner, which ended SIGNOFF FAIL with every miss listed in `signoff/pending`. The
-figures below come from that run (`runs/signoff.rst`): RTL of 0e5a814, flow of 330d2da,
-bench of d56f7b0, recorded in `runs/signoff.csv`.
+**Not signed off.** The second pass reached GDS and a full `signoff run` of both modes at
+every corner, which ends SIGNOFF OPEN: every check that fails is listed in
+`signoff/pending`. Setup and hold now pass at every corner. The figures below come from that
+run (`runs/signoff.rst`): RTL of 0e5a814, flow of 9c21f89, bench of d56f7b0, recorded in
+`runs/signoff.csv`. The database was built by `make` in a build folder that started from the
+first pass's synthesized netlist (the same RTL, synthesis script and kit), floorplan onward
+(`runs/second_pass.rst`); it is not a build from a clean checkout.
+
+**From a clean checkout**, `make signoff` of cea9c05 (the first pass's flow) ran synthesis
+through detailed routing and stopped in the detailed route stage's reports, after its
+70-minute route (a wire-length sum on a pointer), and make deleted the routed database.
+That is fixed in 60f69f5, which also keeps the routed database under a second name. A
+complete `make signoff` from a clean checkout has not yet been run on the current flow.
 
 **RTL freeze** is declared on the RTL of 0e5a814 (the files of `rtl/`, unchanged since). Later
-RTL changes need a reason from a report, a review or a failing test. At freeze the design has
-117,217 synthesized cells, 145,083 placed cells with 14,640.4 um2 of cell area and ten macros
-of 2,949.4 um2, a core of 150.282 x 180.360 um (27,104.9 um2), a die of 152.442 x 182.520 um
-(27,823.7 um2), 55.94% starting and 65.4% final utilization.
+RTL changes need a reason from a report, a review or a failing test. In the second pass the
+design has 117,217 synthesized cells, 145,487 placed cells with 14,703.2 um2 of cell area and
+ten macros of 2,949.4 um2, a core of 150.282 x 180.360 um (27,104.9 um2), a die of 152.442 x
+182.520 um (27,823.7 um2), 55.94% starting and 65.6% final utilization.
 
 | target | measured | run |
 |---|---|---|
 | 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | bench `workload`, `single_bin` |
 | flush within 1,200 cycles | 274 (longest counted, 335 over all runs) | bench |
 | long-run rate with a flush every 2,048 beats | 7.054, **open** | bench `long_run` |
-| bench on RTL, synthesized and routed netlists | 12 of 12 runs; gatesim 24 of 24 | `runs/signoff.rst` |
-| mutants, coverage | 29 of 30 caught, control draw passed; coverage passed | `runs/signoff.rst` |
+| bench on RTL, synthesized and routed netlists | 16 of 16 items; gatesim 24 of 24 | `runs/signoff.rst` |
+| mutants, coverage | 29 of 30 caught, control draw passed; 99.6% lines, 99.1% branches | `runs/signoff.rst` |
 | equivalence and RTL match of the routed netlist | passed (scan_en = 0) | `runs/signoff.rst` |
 | clock-domain crossings, structure | passed, with listed schemes and reserved APB bits | `runs/signoff.rst` |
-| setup at SS, TT, FF (func) | -26.0 ps **open**, +213.3 ps, +318.8 ps | `runs/signoff.rst` |
-| hold at SS, TT, FF (func and shift) | +11.0, +7.2, +4.1 ps | `runs/signoff.rst` |
-| clock latency, skew, port skew at SS | 281.9 ps, 83.6 ps, 43.6 ps | `runs/signoff.rst` |
-| clock slew at TT, at most 60 ps | 75.8 ps on two pins, **open** | `runs/signoff.rst` |
-| slew, capacitance, port buffers | scan_en unbuffered (4,084 pins), 37 ports without buffer, **open** | `runs/signoff.rst` |
-| routing on M2 to M7, no marker | 29 M3 spacing markers, **open** | `runs/route.rst` |
+| setup at SS, TT, FF (func) | +10.2 ps, +269.2 ps, +359.8 ps | `runs/signoff.rst` |
+| hold at SS, TT, FF (func and shift) | +25.1, +13.2, +0.07 ps (FF: no margin, see below) | `runs/signoff.rst` |
+| clock latency, skew, port skew at SS | 281.6 ps, 83.9 ps, 41.6 ps (port skew at most 62.5 ps) | `runs/signoff.rst` |
+| clock slew at TT, at most 60 ps | 74.3 ps on five pins, **open** | `runs/signoff.rst` |
+| slew, capacitance | one hold buffer at 336 ps against 320 ps, **open** | `runs/signoff.rst` |
+| port buffers | inputs buffered; 22 outputs without a buffer, **open** | `runs/signoff.rst` |
+| routing on M2 to M7, no marker | 7 M3 spacing markers on scan_en's tree, **open** | `runs/signoff.rst` |
 | DRC, LVS | passed (LVS traces metal to cell pins, since the kit has no LVS deck) | `runs/signoff.rst` |
-| static IR drop at most 3% | 12.3 mV, 1.75% at 48.1 mW (macro power an estimate) | `runs/signoff.rst` |
+| static IR drop at most 3% | 12.3 mV, 1.76% at 48.2 mW (macro power an estimate) | `runs/signoff.rst` |
 | no shapes on M8, M9, V7, V8 | none in the GDS | `make checks` |
-| SLVT at most 32% of cells | 9.3% | `make checks` |
+| SLVT at most 32% of cells | 9.6% | `make checks` |
 | M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | `make checks` |
 | scan shift through every chain | 16 chains on the routed netlist | `make checks` |
 | four-state reset simulation | 18 of 18 on the routed netlist | `make checks` |
@@ -54,21 +64,33 @@ of 2,949.4 um2, a core of 150.282 x 180.360 um (27,104.9 um2), a die of 152.442 
 
 Closed: the specification, the reference model and both Murphi models, the full RTL at
 eight lanes, the bench, mutants and coverage in CI, the flow from kit derivation through
-synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS to hand-off
-views, and the own checks.
+synthesis, floorplan, power grid, scan, placement, clock tree, routing, the post-route ECO
+and GDS to hand-off views, and the own checks. Setup at SS, which missed by 26.0 ps in the
+first pass, passes after the ECO's Vt swaps (`runs/eco.rst`, `runs/second_pass.rst`).
+scan_en now has a buffer tree, and every input port a buffer.
 
 Open, each listed in `signoff/pending`:
 
-- Setup at SS misses by 26.0 ps on 229 endpoints, at the inputs of the upper tree adders,
-  where a full FP32 addition fills the cycle. The routed database was not repaired again.
-- scan_en has no buffer tree, so its slew fails in both modes and its wires make most of the
-  29 routing markers. Both flow SDCs hold it constant, which keeps repair_design off it.
-  37 input ports have no buffer.
-- Clock slew of 75.8 ps at TT on two clock pins of lane 0's copy.
-- The detailed router stops after eight iterations, because the next one ran out of the
-  machine's 47 GB at ten threads.
+- Clock slew of 74.3 ps at TT on five clock pins of lane 0's copy, on one long leaf net;
+  the flow's 45 ps clock-path limit did not reach the routed leaf.
+- One hold buffer drives two write-data pins of lane 5's copy macro at 336 ps of slew
+  against 320 ps: hold repair on global routes follows the slew repair, and the routed
+  database gets no slew repair.
+- 22 outputs (apb_prdata, apb_pslverr and others) have no output buffer; placement buffers
+  the inputs only.
+- 7 M3 spacing markers, each between VSS and a net of scan_en's tree driven by a BUFx24.
+  The detailed router stops after eight iterations; at 10 threads it peaked at 46.6 GB of
+  the machine's 47 GB, so detailed routing runs at 8 threads.
 - The long-run rate with periodic flushes is 7.054, because the ingress closes for the
   merge (the second review's third case).
+- A `make signoff` from a clean checkout of the current flow.
+
+Weaknesses that pass today but are listed:
+
+- Hold at FF passes by 0.07 ps (lane 4's tree input register to its first stage). Repair
+  kept 8.1 ps on global routes, and the routed wires took it. Flat timing at a chip's top
+  can read hold a few picoseconds worse than the block alone, so this path needs margin
+  before hand-off.
 - Cells are 2.3 times the plan's estimate. Six lanes would come nearest 50,000 cells
   (77,776) but give six increments per cycle, so LANES stays 8 (`runs/synth_lanes.rst`).
 - One mutant survives (a copy macro's write clock inverted), which needs a timed macro model
@@ -90,7 +112,9 @@ The test command, as CI runs it:
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`,
 the flow through placement, the floorplan, SLVT and strap checks, and `signoff run --early`
 on the placed database. Other targets: `make model` (Murphi, outside CI), `make place`,
+`make route` (global and detailed routing), `make eco` (post-route Vt swaps),
 `make finish` (GDS), `make views` (LEF, Liberty for SS and FF, netlist, SPEF, SDC),
 `make signoff` (the whole flow from a clean checkout, `signoff run` and the own checks of
-`make checks`). The full flow takes about three hours on 8 to 10 threads and needs about
-36 GB of memory in detailed routing.
+`make checks`). The full flow takes about four hours at `THREADS=8`; detailed routing needs
+about 33 GB of memory at 8 threads and peaked at 46.6 GB at 10, so keep it at 8 on a
+48 GB machine and run nothing large beside it.
