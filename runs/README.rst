@@ -170,6 +170,16 @@ without macros. Each run has its record beside this table.
      - 7 (router's checker), 0 judged by the DRC deck
      - 145,487 / 14,703
      - ``signoff.rst``
+   * - release run, ``make signoff`` from a clean checkout of 886b24a, 8 threads
+     - GDS, full ``signoff run``, ``make checks``
+     - +10.2
+     - 0
+     - +25.1 SS, +0.07 FF
+     - 0
+     - 7 (router's checker), 0 judged by the DRC deck
+     - 145,487 / 14,703
+     - ``signoff.rst``
 
-The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages;
-the second pass's sign-off is the one whose figures the README gives.
+The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
+The release run reproduced the second pass's sign-off figure for figure, and it is the run
+whose figures the README gives.

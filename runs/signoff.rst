@@ -1,6 +1,64 @@
 Sign-off runs of hge
 ====================
 
+Release run from a clean checkout
+---------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of 886b24a, with ``build`` linked to an empty
+folder: the whole flow from kit derivation and synthesis to GDS and hand-off views, then
+``signoff run signoff/hge.toml -j 8`` and ``make checks``. Started 03:12 and ended 06:13 UTC
+on 2026-12-23 (3 h 01 min). Verdict::
+
+    SIGNOFF OPEN hge (not signed off): 24 passed; open: routing, clocks, electrical, goals;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 18 of 18: every figure equals the second sign-off's row in
+``signoff.csv``. The routed netlist (``views/hge.v``) and the synthesized netlist are
+byte-identical to those of the second pass's build; the GDS differs in its bytes. ``lock``
+was not applicable because the clone stood where the specification's limit folder is not
+beside it; in the project's own work tree the same configuration was compared with the
+lock and passed (second sign-off below). Every miss is the second sign-off's, and each has
+its row in ``signoff/pending``. ``make checks`` passed: SLVT, straps, no upper-layer
+shapes, scan shift through all 16 chains, the reset simulation 18 of 18, and the floorplan
+targets 10 of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - note
+   * - synthesis, floorplan, power grid
+     - 03:18
+     - 117,217 synthesized cells
+   * - placement
+     - 03:46
+     - setup +3.8 ps at SS (ideal clocks), 142,151 cells
+   * - clock tree
+     - 03:58
+     - 606 tree buffers, 2,294 hold buffers; setup +0.1 ps, hold +24.4 / +9.5 ps
+   * - global route
+     - 04:11
+     - no overflow
+   * - detailed route
+     - 05:31
+     - 4,732 s, 7 markers, peak memory 46,268 MB at 8 threads
+   * - ECO, fill and GDS
+     - 05:41
+     - ECO -10.3 to +10.2 ps at SS in three rounds of swaps
+   * - hand-off views
+     - 05:45
+     - LEF, netlist, SPEF, SDC, Liberty for SS and FF, each corner in a session of its own
+   * - ``signoff run``
+     - 06:06
+     - 1,278 s for the slowest check (routing)
+   * - ``make checks``
+     - 06:13
+     -
+
+Detailed routing's guided-tile iterations took the memory to 46.3 GB of the machine's 47 GB
+at 8 threads, not the 33 GB of its first iterations: nothing else may run beside it.
+
 Second full sign-off
 --------------------
 
@@ -51,7 +109,9 @@ repeated, with the same figures.
 Misses, each in ``signoff/pending``:
 
 - **Clock slew** of 74.3 ps at TT on five clock pins of lane 0's copy
-  (``u_lanes.lane_slice[0].u_copy.fetch_update`` and neighbours), one long leaf net.
+  (``u_lanes.lane_slice[0].u_copy.fetch_update`` and neighbours). Read after this run: they
+  are on the level-2 trunk net ``clknet_2_2_0_clk_regs``, which also drives ten leaf buffers
+  and three macro clock buffers over 78 x 76 um, not on a leaf net.
 - **Slew** of 336 ps (limit 320 ps) at SS in both modes on ``hold61836``, an HB4xp67 hold
   buffer that drives two write-data pins of lane 5's copy macro.
 - **Port buffers**: 22 outputs (``apb_prdata``, ``apb_pslverr`` and others) are driven by

@@ -16,22 +16,17 @@ the integration notes). The block is flat, so flat timing across a hierarchy doe
 
 ## Status
 
-**Not signed off.** The second pass reached GDS and a full `signoff run` of both modes at
-every corner, which ends SIGNOFF OPEN: every check that fails is listed in
-`signoff/pending`. Setup and hold now pass at every corner. The figures below come from that
-run (`runs/signoff.rst`): RTL of 0e5a814, flow of 9c21f89, bench of d56f7b0, recorded in
-`runs/signoff.csv`. The database was built by `make` in a build folder that started from the
-first pass's synthesized netlist (the same RTL, synthesis script and kit), floorplan onward
-(`runs/second_pass.rst`); it is not a build from a clean checkout.
-
-**From a clean checkout**, `make signoff` of cea9c05 (the first pass's flow) ran synthesis
-through detailed routing and stopped in the detailed route stage's reports, after its
-70-minute route (a wire-length sum on a pointer), and make deleted the routed database.
-That is fixed in 60f69f5, which also keeps the routed database under a second name. A
-complete `make signoff` from a clean checkout has not yet been run on the current flow.
+**Not signed off.** `make signoff` from a clean checkout of 886b24a built hge from
+synthesis to GDS and hand-off views in 3 hours at `THREADS=8` and ran a full `signoff run`
+of both modes at every corner, which ends SIGNOFF OPEN: 24 checks pass and every check that
+fails is listed in `signoff/pending`. Setup and hold pass at every corner. The figures below
+come from that release run (`runs/signoff.rst`, "Release run from a clean checkout"): RTL of
+0e5a814, flow of 9c21f89, bench of d56f7b0. They equal the second sign-off's row in
+`runs/signoff.csv` (the `record` check passed 18 of 18), and the routed netlist is
+byte-identical to the second pass's.
 
 **RTL freeze** is declared on the RTL of 0e5a814 (the files of `rtl/`, unchanged since). Later
-RTL changes need a reason from a report, a review or a failing test. In the second pass the
+RTL changes need a reason from a report, a review or a failing test. In the release run the
 design has 117,217 synthesized cells, 145,487 placed cells with 14,703.2 um2 of cell area and
 ten macros of 2,949.4 um2, a core of 150.282 x 180.360 um (27,104.9 um2), a die of 152.442 x
 182.520 um (27,823.7 um2), 55.94% starting and 65.6% final utilization.
@@ -71,19 +66,19 @@ scan_en now has a buffer tree, and every input port a buffer.
 
 Open, each listed in `signoff/pending`:
 
-- Clock slew of 74.3 ps at TT on five clock pins of lane 0's copy, on one long leaf net;
-  the flow's 45 ps clock-path limit did not reach the routed leaf.
+- Clock slew of 74.3 ps at TT on five clock pins of one level-2 trunk net of the tree, led
+  by a flop of lane 0's copy: the tree builder left two flops on that net, which also drives
+  ten leaf buffers and, hung on it by the flow, three macro clock buffers, over 78 x 76 um.
 - One hold buffer drives two write-data pins of lane 5's copy macro at 336 ps of slew
   against 320 ps: hold repair on global routes follows the slew repair, and the routed
   database gets no slew repair.
 - 22 outputs (apb_prdata, apb_pslverr and others) have no output buffer; placement buffers
   the inputs only.
 - 7 M3 spacing markers, each between VSS and a net of scan_en's tree driven by a BUFx24.
-  The detailed router stops after eight iterations; at 10 threads it peaked at 46.6 GB of
-  the machine's 47 GB, so detailed routing runs at 8 threads.
+  The detailed router stops after eight iterations, and its guided-tile iterations peaked
+  at 46.3 GB of the machine's 47 GB at 8 threads (46.6 GB at 10).
 - The long-run rate with periodic flushes is 7.054, because the ingress closes for the
   merge (the second review's third case).
-- A `make signoff` from a clean checkout of the current flow.
 
 Weaknesses that pass today but are listed:
 
@@ -115,6 +110,6 @@ on the placed database. Other targets: `make model` (Murphi, outside CI), `make 
 `make route` (global and detailed routing), `make eco` (post-route Vt swaps),
 `make finish` (GDS), `make views` (LEF, Liberty for SS and FF, netlist, SPEF, SDC),
 `make signoff` (the whole flow from a clean checkout, `signoff run` and the own checks of
-`make checks`). The full flow takes about four hours at `THREADS=8`; detailed routing needs
-about 33 GB of memory at 8 threads and peaked at 46.6 GB at 10, so keep it at 8 on a
-48 GB machine and run nothing large beside it.
+`make checks`). The full flow took 3 hours from a clean checkout at `THREADS=8`, 80
+minutes of it in detailed routing, which peaked at 46.3 GB of memory at 8 threads: on a
+48 GB machine run nothing large beside it.
