@@ -142,11 +142,11 @@ check_placement -verbose
 write_db $build/4_3_dpl.odb
 
 # PORT BUFFERS
-# Each input but the clocks meets one buffer at the die edge, so that the block's input load
-# and the wire behind it do not depend on the logic inside. scan_en's buffer then heads the
-# tree that repair_design builds for its 4,084 pins.
+# Each port but the clocks meets one buffer at the die edge, so that the block's input load,
+# its output drive and the wire behind either do not depend on the logic inside. scan_en's
+# buffer then heads the tree that repair_design builds for its 4,084 pins.
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs
+buffer_ports -inputs -outputs
 detailed_placement
 
 # REPAIR
