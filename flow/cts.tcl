@@ -84,6 +84,56 @@ foreach net [$block getNets] {
 }
 puts "[llength $leaves] ungated leaf buffers"
 
+# REGISTERS ON TRUNK NETS
+# The tree builder leaves a few registers on a net that also drives leaf buffers. They are
+# clocked a leaf buffer early, and their trunk net is the longest that a register sees: in
+# the second pass two flops of lane 0's copy sat on a level-2 net of 78 x 76 um and slewed
+# 110 ps at SS on global routes. Each moves to the nearest leaf buffer that drives registers
+# only.
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set trunks {}
+set pure_leaves {}
+foreach leaf $leaves {
+  if {[drives_buffers [[$leaf findITerm Y] getNet]]} {
+    lappend trunks $leaf
+  } else {
+    lappend pure_leaves $leaf
+  }
+}
+set moved_registers 0
+foreach trunk $trunks {
+  foreach iterm [[[$trunk findITerm Y] getNet] getITerms] {
+    if {![dict exists $register_clocks $iterm]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 1e30
+    foreach leaf $pure_leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "%s moved from %s to %s (%.1f um away)" [[$iterm getInst] getName] [$trunk getName] \
+      [$nearest getName] [expr {$best / 1000.0}]]
+    incr moved_registers
+  }
+}
+puts "$moved_registers registers moved off trunk nets"
+set leaves $pure_leaves
+
 set db [ord::get_db]
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 # The mean also brings the timing up to date for the arrivals below.
@@ -123,6 +173,47 @@ dict for {inst pins} $macro_pins {
   puts [format "%s: %s fed from %s (%.1f ps at slow, leaf %s)" [$inst getName] [$buffer getName] \
     [$feed getName] $arrival [$nearest getName]]
   incr index
+}
+
+# MACRO BRANCHES
+# Fed straight from a leaf's feed net, the macro buffers stretched that trunk net to the die
+# edge: in the second pass one level-2 net carried three macro buffers, ten leaf buffers
+# and two flops over 78 x 76 um, and its flops' clock pins slewed 74 ps at TT. Each feed
+# net that got macro buffers now passes them to a buffer of their own, driven from the
+# feed net's own input, so that the macros keep the registers' depth and the trunk its
+# length.
+set by_feed {}
+for {set i 0} {$i < $index} {incr i} {
+  set buffer [$block findInst clkbuf_macro_$i]
+  dict lappend by_feed [[$buffer findITerm A] getNet] $buffer
+}
+set branch 0
+dict for {feed buffers} $by_feed {
+  set parent [[$feed getFirstOutput] getInst]
+  set upstream [[$parent findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    set x [expr {$x + $bx}]
+    set y [expr {$y + $by}]
+  }
+  set count [llength $buffers]
+  set head [odb::dbInst_create $block $macro_buffer clkbuf_macro_branch_$branch]
+  set net [odb::dbNet_create $block clknet_macro_branch_$branch]
+  $net setSigType CLOCK
+  [$head findITerm A] connect $upstream
+  [$head findITerm Y] connect $net
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  $head setLocation [expr {$x / $count}] [expr {$y / $count - [ord::microns_to_dbu 4.0]}]
+  $head setPlacementStatus PLACED
+  puts [format "%s: %d macro buffers moved off %s, fed from %s" [$head getName] $count \
+    [$feed getName] [$upstream getName]]
+  incr branch
 }
 global_connect
 detailed_placement
