@@ -31,8 +31,13 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_timing -setup -repair_tns 20 -max_passes 5
-# Hold buffers keep off paths under 20 ps of setup slack, as after the tree.
-repair_timing -hold -hold_margin 10 -setup_margin 20
+# Hold buffers keep off paths under 20 ps of setup slack, as after the tree. The routed
+# wires took 8 ps of the fast corner's hold margin in the second pass, so the margin here
+# is 20 ps.
+repair_timing -hold -hold_margin 20 -setup_margin 20
+# Slew and load after the hold buffers: in the second pass a hold buffer (HB4xp67) drove
+# two write-data pins of a copy macro at 336 ps against the 320 ps limit.
+repair_design
 global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
