@@ -179,6 +179,15 @@ without macros. Each run has its record beside this table.
      - 7 (router's checker), 0 judged by the DRC deck
      - 145,487 / 14,703
      - ``signoff.rst``
+   * - third pass, output buffers, trunk registers, macro branches, 20 ps hold at global route
+     - global route (stopped there)
+     - -49.6 (global-route estimate)
+     - -27,606
+     - +41.7 SS, +18.4 FF
+     - 0
+     -
+     - 149,741 cells after the tree
+     - ``third_pass.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

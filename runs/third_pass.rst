@@ -1,0 +1,77 @@
+Third pass, to global route: output buffers, clock-tree trunks and the hold margin
+=================================================================================
+
+Build ``build/hge`` of a separate work tree, ``make grt THREADS=6``: the synthesized
+netlist of the second pass (RTL 0e5a814, same synthesis script and kit) was reused, and
+make rebuilt the floorplan, power grid, placement, clock tree and global route. The flow
+is that of commits 959ad76, c7be80a and 68a4943 (the files were built uncommitted, with the
+same content). The run was stopped at global route on
+purpose: detailed routing peaks at 46.3 GB of the machine's 47 GB (release run,
+``signoff.rst``), so it could not run beside the release run. Detailed routing, the ECO,
+GDS and sign-off of this flow have **not** been run; the figures below are placement and
+global-route estimates only.
+
+What changed against the second pass, and why (each from a miss in ``signoff.rst``):
+
+- Placement buffers the output ports too (``buffer_ports -inputs -outputs``): 68 BUFx2
+  output buffers, for the 22 outputs that sign-off's port-buffer check found driven by
+  logic.
+- Clock tree: the tree builder had left two flops of lane 0's copy (fetch_update and
+  partial_valid) on the level-2 net clknet_2_2_0_clk_regs, which also drove ten leaf
+  buffers and, hung on it by the flow, three macro clock buffers; it spanned 78 x 76 um,
+  and sign-off read 74.3 ps of clock slew at TT there. Registers on a trunk net now move to
+  the nearest leaf buffer that drives registers only (16.2 and 23.0 um away), and the
+  macro buffers of each feed net hang on a BUFx12 of their own, driven from that feed
+  net's input, so that a macro keeps the registers' depth and the trunk keeps its length
+  (four such branches).
+- Global route: hold repair aims at 20 ps in place of 10, since the routed wires took
+  8 ps of the fast corner's margin in the second pass, and repair_design follows the hold
+  buffers, since one of them (hold61836, HB4xp67) drove two write-data pins of lane 5's
+  copy at 334.4 ps against 320 ps on global routes and 336 ps at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - second pass (``build/n``)
+     - third pass
+   * - placement, setup WNS / TNS at SS (ps), cells
+     - +3.8 / 0, 142,151
+     - +4.2 / 0, 142,225
+   * - after the tree and repair, setup WNS at SS; hold WNS SS / FF (ps)
+     - +0.1; +24.4 / +9.5
+     - -5.9 (TNS -42.5); +24.4 / +9.5
+   * - core_clk skew at SS / FF, own measurement (ps)
+     - 82.8 / 52.0
+     - 85.9 / 48.7
+   * - macro clock arrivals at SS (ps), register mean about 300
+     - 327.9 to 380.4
+     - 322.0 to 345.5
+   * - global route before repair, setup WNS / TNS at SS (ps); hold WNS SS / FF
+     - -94.4 / -55,786; +20.4 / -14.2
+     - -100.8 / -54,639; +20.6 / -7.4
+   * - global route after repair, setup WNS / TNS at SS (ps); hold WNS SS / FF
+     - -47.2 / -28,656; +27.9 / +8.1
+     - -49.6 / -27,606; +41.7 / +18.4
+   * - hold buffers inserted on global routes
+     - 316
+     - 126
+   * - worst register clock-pin slew at SS on global routes (ps)
+     - 110.1 (fetch_update)
+     - 74.3 (lane 4's partial_in)
+   * - slew and capacitance violators on global routes (SS)
+     - 1 (hold61836, 334.4 ps)
+     - 0
+
+Global route: no overflow; usage 26.3% in all, M2 43.6%, M3 55.1%, M4 13.6%, M5 21.9%,
+M6 4.7%, M7 1.1%. Stage times at 6 threads beside the release run: clock tree 734 s,
+global route 1,311 s.
+
+The clock-pin slews were read by a short OpenSTA session on ``6_1_grt.odb`` of each
+build (``scripts/grt_slew.tcl``: slow corner, the flow SDC, ``estimate_parasitics
+-global_routing``, ``slew_max`` of every pin of ``all_registers -clock_pins`` and of the
+result banks' clk pins, and ``report_check_types -max_slew -max_capacitance -violators``),
+which is a measurement and not part of the flow.
+
+Not addressed here: the 7 M3 spacing markers of ``signoff.rst`` (VSS against nets of
+scan_en's tree), which show only after detailed routing, and the long-run rate.

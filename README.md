@@ -64,6 +64,16 @@ and GDS to hand-off views, and the own checks. Setup at SS, which missed by 26.0
 first pass, passes after the ECO's Vt swaps (`runs/eco.rst`, `runs/second_pass.rst`).
 scan_en now has a buffer tree, and every input port a buffer.
 
+**Flow after the release run.** Commits 959ad76, c7be80a and 68a4943 change placement, the
+clock tree and global routing for three of the misses below: output ports get buffers,
+registers that the tree builder left on a trunk net move to a leaf, macro clock buffers
+hang on branches of their own, and global routing repairs hold to 20 ps and then slew. On
+global routes they take the worst register clock slew at SS from 110.1 to 74.3 ps, FF hold
+from +8.1 to +18.4 ps and the slew violators from one to none, at a cost of 2.4 ps of setup
+at SS before the ECO (`runs/third_pass.rst`). That flow has **not** been routed in detail or
+signed off: the figures and the verdict above are those of 886b24a's flow, and the open
+items below are its misses.
+
 Open, each listed in `signoff/pending`:
 
 - Clock slew of 74.3 ps at TT on five clock pins of one level-2 trunk net of the tree, led
