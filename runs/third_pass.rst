@@ -73,5 +73,12 @@ build (``scripts/grt_slew.tcl``: slow corner, the flow SDC, ``estimate_parasitic
 result banks' clk pins, and ``report_check_types -max_slew -max_capacitance -violators``),
 which is a measurement and not part of the flow.
 
+With output buffers, ``scripts/check_floorplan.py`` failed "chains connected as listed" on
+all 16 scan_out ports in a CI run of these commits, since it stopped at any net with a port
+on it. It now stops at input ports only and traces an output port back through its buffer.
+On that run's placed database it passes 10 of 10; on a copy where the buffer of
+``scan_out[3]`` was moved to the source of ``scan_out[4]`` it fails that check ("scan_out[3]
+is not driven by the last flop"), 9 of 10.
+
 Not addressed here: the 7 M3 spacing markers of ``signoff.rst`` (VSS against nets of
 scan_en's tree), which show only after detailed routing, and the long-run rate.

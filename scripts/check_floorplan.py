@@ -74,10 +74,11 @@ def net_of(inst, pin):
 
 def upstream(net):
     # The net behind any buffers and inverter pairs that repair has inserted, and the
-    # number of inversions on the way
+    # number of inversions on the way. An input port's net is a source; an output port's
+    # net is traced back through its port buffer like any other.
     inversions = 0
     for _ in range(64):
-        if net is None or net.getBTerms():
+        if net is None or any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
             return net, inversions
         drivers = [i for i in net.getITerms() if i.isOutputSignal()]
         if len(drivers) != 1:
