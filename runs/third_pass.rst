@@ -81,4 +81,9 @@ On that run's placed database it passes 10 of 10; on a copy where the buffer of
 is not driven by the last flop"), 9 of 10.
 
 Not addressed here: the 7 M3 spacing markers of ``signoff.rst`` (VSS against nets of
-scan_en's tree), which show only after detailed routing, and the long-run rate.
+scan_en's tree), which show only after detailed routing, and the long-run rate. A trial on
+the release run's ECO database (not part of the flow) destroyed the wires of the seven nets
+between ``global_route -start_incremental`` and ``-end_incremental`` and ran
+``detailed_route`` at 4 threads: the router read guides for every net, not only the seven,
+and worked over the whole die at 31 GB in its first iteration, so it was stopped after 9
+minutes. A repair of those markers needs guides for the touched nets alone.
