@@ -180,13 +180,22 @@ without macros. Each run has its record beside this table.
      - 145,487 / 14,703
      - ``signoff.rst``
    * - third pass, output buffers, trunk registers, macro branches, 20 ps hold at global route
-     - global route (stopped there)
+     - global route
      - -49.6 (global-route estimate)
      - -27,606
      - +41.7 SS, +18.4 FF
      - 0
      -
      - 149,741 cells after the tree
+     - ``third_pass.rst``
+   * - third pass, detailed route, ECO and GDS (no sign-off run)
+     - GDS
+     - +10.1 (own extraction, after the ECO)
+     - 0
+     - +41.4 SS, +7.6 FF
+     - 0
+     - 12 (router's checker)
+     -
      - ``third_pass.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.

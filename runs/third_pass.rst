@@ -7,9 +7,8 @@ make rebuilt the floorplan, power grid, placement, clock tree and global route. 
 is that of commits 959ad76, c7be80a and 68a4943 (the files were built uncommitted, with the
 same content). The run was stopped at global route on
 purpose: detailed routing peaks at 46.3 GB of the machine's 47 GB (release run,
-``signoff.rst``), so it could not run beside the release run. Detailed routing, the ECO,
-GDS and sign-off of this flow have **not** been run; the figures below are placement and
-global-route estimates only.
+``signoff.rst``), so it could not run beside the release run. It was routed in detail,
+through the ECO and to GDS later (below); sign-off of this flow has **not** been run.
 
 What changed against the second pass, and why (each from a miss in ``signoff.rst``):
 
@@ -62,6 +61,37 @@ What changed against the second pass, and why (each from a miss in ``signoff.rst
    * - slew and capacitance violators on global routes (SS)
      - 1 (hold61836, 334.4 ps)
      - 0
+
+Detailed route, ECO and GDS
+---------------------------
+
+After the CI check of these commits, ``make finish THREADS=8`` went on in the same build
+from global route. Sign-off (``signoff run``) of this database was **not** run, so its clock
+slew, slew, port-buffer and timing figures at sign-off are unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - release run (886b24a's flow)
+     - third pass
+   * - detailed route: time, peak memory at 8 threads
+     - 4,732 s, 46,268 MB
+     - 4,680 s, 47,631 MB
+   * - router's markers
+     - 7 (M3 spacing, VSS against scan_en tree nets)
+     - 12: 8 M3 spacing between VSS and nets of the same kind (net613xx), and 4 Recheck
+       markers on net61333 (M3 and M4)
+   * - ECO, own extraction at SS: setup WNS before / after; Vt swaps listed
+     - -10.3 / +10.2 ps; 2,429, 50, 15
+     - -18.4 / +10.1 ps; 2,127, 104, 0
+   * - ECO, own extraction: hold WNS SS / FF
+     - +21.3 / +0.1 ps
+     - +41.4 / +7.6 ps
+
+Peak memory rose to 47.6 GB of the machine's 47 GB (with swap off), so the detailed route
+stands at the edge of this machine at 8 threads. The markers grew from 7 to 12; the new
+Recheck kind is the router's own unfinished check on one net.
 
 Global route: no overflow; usage 26.3% in all, M2 43.6%, M3 55.1%, M4 13.6%, M5 21.9%,
 M6 4.7%, M7 1.1%. Stage times at 6 threads beside the release run: clock tree 734 s,

@@ -70,9 +70,13 @@ registers that the tree builder left on a trunk net move to a leaf, macro clock 
 hang on branches of their own, and global routing repairs hold to 20 ps and then slew. On
 global routes they take the worst register clock slew at SS from 110.1 to 74.3 ps, FF hold
 from +8.1 to +18.4 ps and the slew violators from one to none, at a cost of 2.4 ps of setup
-at SS before the ECO (`runs/third_pass.rst`). That flow has **not** been routed in detail or
-signed off: the figures and the verdict above are those of 886b24a's flow, and the open
-items below are its misses.
+at SS before the ECO (`runs/third_pass.rst`). Routed in detail, through the ECO and to GDS
+in the same build, it ends at +10.1 ps of setup at SS and +7.6 ps of hold at FF on the
+flow's own extraction (against +10.2 and +0.1 for 886b24a's flow), with 12 router markers
+against 7, and detailed routing peaked at 47.6 GB. bcbec7f makes the floorplan check trace
+scan_out through its new port buffer; `.ci/run` on a clean clone of bcbec7f with an empty
+HOME passed. That flow has **not** been signed off: the figures and the verdict above are
+those of 886b24a's flow, and the open items below are its misses.
 
 Open, each listed in `signoff/pending`:
 
