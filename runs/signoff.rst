@@ -56,7 +56,7 @@ targets 10 of 10.
      - 06:13
      -
 
-Detailed routing's guided-tile iterations took the memory to 46.3 GB of the machine's 47 GB
+Detailed routing's guided-tile iterations took the memory to 46.3 GB of the machine's 48.3 GB
 at 8 threads, not the 33 GB of its first iterations: nothing else may run beside it.
 
 Second full sign-off

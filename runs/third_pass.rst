@@ -6,7 +6,7 @@ netlist of the second pass (RTL 0e5a814, same synthesis script and kit) was reus
 make rebuilt the floorplan, power grid, placement, clock tree and global route. The flow
 is that of commits 959ad76, c7be80a and 68a4943 (the files were built uncommitted, with the
 same content). The run was stopped at global route on
-purpose: detailed routing peaks at 46.3 GB of the machine's 47 GB (release run,
+purpose: detailed routing peaks at 46.3 GB of the machine's 48.3 GB (release run,
 ``signoff.rst``), so it could not run beside the release run. It was routed in detail,
 through the ECO and to GDS later (below); sign-off of this flow has **not** been run.
 
@@ -89,7 +89,7 @@ slew, slew, port-buffer and timing figures at sign-off are unknown.
      - +21.3 / +0.1 ps
      - +41.4 / +7.6 ps
 
-Peak memory rose to 47.6 GB of the machine's 47 GB (with swap off), so the detailed route
+Peak memory rose to 47.6 GB of the machine's 48.3 GB (no swap), so the detailed route
 stands at the edge of this machine at 8 threads. The markers grew from 7 to 12; the new
 Recheck kind is the router's own unfinished check on one net.
 

@@ -90,7 +90,7 @@ Open, each listed in `signoff/pending`:
   the inputs only.
 - 7 M3 spacing markers, each between VSS and a net of scan_en's tree driven by a BUFx24.
   The detailed router stops after eight iterations, and its guided-tile iterations peaked
-  at 46.3 GB of the machine's 47 GB at 8 threads (46.6 GB at 10).
+  at 46.3 GB of the machine's 48.3 GB at 8 threads (46.6 GB at 10).
 - The long-run rate with periodic flushes is 7.054, because the ingress closes for the
   merge (the second review's third case).
 
