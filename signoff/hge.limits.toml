@@ -74,3 +74,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_flush_cycles"
 max = 1200
+
+# Outline frozen with the RTL: die 152.442 x 182.520 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27824
