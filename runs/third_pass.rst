@@ -117,3 +117,51 @@ between ``global_route -start_incremental`` and ``-end_incremental`` and ran
 ``detailed_route`` at 4 threads: the router read guides for every net, not only the seven,
 and worked over the whole die at 31 GB in its first iteration, so it was stopped after 9
 minutes. A repair of those markers needs guides for the touched nets alone.
+
+Sign-off of the third pass
+--------------------------
+
+A full ``signoff run`` of the third-pass build (flow of d651db5, RTL of 0e5a814, both
+modes at every corner, 4 cores) took 28 minutes and ended SIGNOFF FAIL, only because
+three rows of ``signoff/pending`` no longer had anything under them::
+
+    FAIL  electrical   13 of 15 items passed
+            fail pending/slew/*: nothing fails under the pending row hge:electrical:slew/*: remove the row
+            fail pending/port_buffers: nothing fails under the pending row hge:electrical:port_buffers: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/slew/*: nothing fails under the pending row hge:clocks:slew/*: remove the row
+    OPEN  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M3: 8 in .../routing/violations.txt: VSS and net61301 at 8.685 149.016 um, ...
+
+The three rows were removed. What remains open is the routing markers and the long-run goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release run, flow of 886b24a
+     - third pass, flow of d651db5
+   * - setup func SS / TT / FF
+     - +10.2 / +269.2 / +359.8 ps
+     - +10.1 / +219.6 / +323.4 ps
+   * - hold SS / TT / FF (func and shift)
+     - +25.1 / +13.2 / +0.07 ps
+     - +41.4 / +26.6 / +7.6 ps
+   * - clock slew at TT, worst clock pin
+     - 74.3 ps (limit 60)
+     - 58.8 ps
+   * - slew and capacitance violators; outputs without a buffer
+     - 1; 22
+     - 0; 0
+   * - core_clk latency / skew / port skew at SS
+     - 281.6 / 83.9 / 41.6 ps
+     - 282.9 / 83.8 / 48.4 ps
+   * - router markers (sign-off count)
+     - 7 M3 spacing
+     - 8 M3 spacing, all VSS against scan_en tree nets
+   * - placed cells, cell area, utilization
+     - 145,487, 14,703.2 um2, 65.6%
+     - 147,530, 14,910.0 um2, 66.4%
+   * - power, IR drop
+     - 48.16 mW, 12.3 mV (1.76%)
+     - 48.38 mW, 12.3 mV (1.76%)
