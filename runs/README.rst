@@ -197,6 +197,15 @@ without macros. Each run has its record beside this table.
      - 12 (router's checker)
      -
      - ``third_pass.rst``
+   * - third pass, full ``signoff run``
+     - sign-off
+     - +10.1
+     - 0
+     - +41.4 SS, +7.6 FF
+     - 0
+     - 8 (router's checker), 0 judged by the DRC deck
+     - 147,530 / 14,910
+     - ``third_pass.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run
