@@ -163,3 +163,75 @@ The revised plan was reviewed again in the same way.
        must take cycles from the ingress (about 7.5 at best). The rate of eight holds
        between commands.
      - bench run ``long_run`` (7.054 measured)
+
+Flush wait with the ingress open
+--------------------------------
+
+A flush that finds no free bank now waits with ``req_ready`` high, and its beats join the
+ending epoch. These findings concern that change and the command handshake around it.
+The results are from ``signoff run --only design,bench`` on the RTL and bench of this
+change, in which all twelve bench runs passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-18
+     - Both banks full, ``res_ready`` low, a flush to FP32 taken. ``presetn`` pulses during
+       the wait and the APB command word returns to INT32. When a bank frees, the core
+       sweeps and opens the new epoch in INT32.
+     - serious
+     - The core copies the whole command word when it takes the request and uses only that
+       copy. A refused write changes no register.
+     - bench run ``wait_resets`` (APB reset alone during the wait of a flush with a format
+       change, against the model), passed. Model test
+       ``test_apb_reset_during_wait_keeps_the_taken_word`` passed
+   * - DR-19
+     - The APB side sets the done interrupt when it sees the acknowledge. Software writes
+       the next flush one APB cycle later, while busy and the acknowledge still read 1,
+       so the write gets ``apb_pslverr``.
+     - serious
+     - Done is set only when the synchronized busy and acknowledge both read 0 again, and
+       ``STATUS`` busy reads 0 from that edge.
+     - bench run ``irq_back_to_back``, passed. Murphi invariant "busy reads 0 from the done
+       edge" passed
+   * - DR-20
+     - The busy and acknowledge synchronizers reset to 1 and need two APB cycles to carry
+       the core's zeros, so a command written in the first cycle after an APB reset is
+       refused with the core idle.
+     - serious
+     - ``apb_pready`` stays low for two more ``pclk`` edges after the reset ends, until
+       those synchronizers have settled.
+     - bench run ``apb_reset_command``, passed. Murphi invariant "an idle core takes the
+       first command after an APB reset" passed
+   * - DR-21
+     - An APB reset drops the request during the wait. The core completes later, sees the
+       request low and drops busy and the acknowledge within a few core cycles, which the
+       APB side may not sample, so the interrupt is random.
+     - serious
+     - The APB side acts on the acknowledge only while its own request is pending. That
+       completion raises no interrupt and shows only as busy falling.
+     - bench run ``wait_resets`` (the DR-18 case with ``IRQ_STATUS``, ``irq`` and
+       ``STATUS`` checked), passed
+   * - DR-22
+     - The core reset reaches the ingress two edges after ``rst_n`` falls, so beats offered
+       at those edges are accepted and then lost. With the ingress open during the wait
+       this now carries traffic.
+     - minor
+     - The interface specification states that a core reset takes effect at the second
+       rising edge after the pin falls, and that beats at the first and second edges are
+       accepted and discarded.
+     - bench run ``reset_latency`` (core reset in mid-traffic), passed
+   * - DR-23
+     - No test covers the wait itself.
+     - minor
+     - A bench run with both banks full, ``res_ready`` low, beats streaming and a flush
+       written. It checks ``req_ready`` high through the wait, every beat accepted before
+       ``req_ready`` falls in the flushed epoch and every beat after it rises in the next.
+     - bench run ``flush_wait``, passed. Model test
+       ``test_beats_during_wait_join_the_ending_epoch`` passed

@@ -93,7 +93,7 @@ Every port is on the west or east edge. ``LANES`` is a parameter of the level ``
    * - ``apb_pready``
      - out
      - apb_clk
-     - low while the APB domain is in reset, else high
+     - low during an APB reset and its settling time (see Resets), else high
    * - ``apb_pslverr``
      - out
      - apb_clk
@@ -114,7 +114,7 @@ Every port is on the west or east edge. ``LANES`` is a parameter of the level ``
 Both resets are asynchronous at the pins and are synchronized in their own domain by two
 flops, so each reset takes effect at the second rising edge of its clock after the pin
 falls and ends at the second rising edge after it rises. Both clocks must run during
-reset.
+reset. The exact edges at the ports are given under Resets.
 
 Requests
 --------
@@ -151,9 +151,9 @@ takes no part in the beat. A beat whose lanes are all idle is accepted and chang
 nothing.
 
 ``req_ready`` is high whenever the core is out of reset, its reset clear is done and no
-command is in progress. Once ``req_ready`` is high, it stays high until a command is taken
-or ``rst_n`` is asserted. The block never stalls an accepted beat, so a steady stream of
-full beats gives eight increments every cycle whatever the bins.
+command has closed the ingress. Once ``req_ready`` is high, it stays high until a command
+closes the ingress or ``rst_n`` is asserted. The block never stalls an accepted beat, so a
+steady stream of full beats gives eight increments every cycle whatever the bins.
 
 Format
 ------
@@ -196,17 +196,33 @@ Commands
 
 Software writes a command word to ``COMMAND``. A flush merges the current epoch into a
 result bank, clears the bins and starts a new epoch in the next format. A clear does the
-same without a result. In both cases ``req_ready`` falls, every beat accepted before it
-fell is included in the ending epoch, and ``req_ready`` rises again when the new epoch
-starts. The command is then done.
+same without a result. The core takes the command a few core cycles after the write and
+keeps its own copy of the whole command word, which it uses until the command ends.
+
+When the core can start the merge or the clear, it closes the ingress: ``req_ready``
+falls, the beats in flight are drained, the bins are swept and ``req_ready`` rises again
+when the new epoch starts. The command is then done. The epoch of a beat is decided by
+``req_ready`` alone:
+
+- a beat accepted at any edge before ``req_ready`` falls belongs to the ending epoch,
+  including every beat accepted while a flush waits for a bank,
+- a beat accepted at or after the first edge at which ``req_ready`` is high again belongs
+  to the new epoch.
 
 The two result banks are filled alternately, bank 0 by the first flush after a core
 reset. A flush fills its bank only once the bank is empty, that is once the previous
-contents of that bank have streamed out completely. It waits for this with
-``req_ready`` low, without any time limit. A flush completes within 1,200 core cycles,
-counted from the end of its APB write to ``req_ready`` rising, when its bank is empty on
-arrival or the stream takes a beat in every cycle until it is. A clear completes within
-the same bound, whatever the stream does.
+contents of that bank have streamed out completely. If the bank is still full when the
+flush is taken, the flush waits for it with ``req_ready`` high and the ingress open,
+without any time limit. Beats accepted during the wait are added to the ending epoch
+as usual. ``req_ready`` falls only once the bank is empty, and the flush then proceeds as
+if it had just been taken. A clear needs no bank and closes the ingress as soon as it is
+taken, whatever the stream does.
+
+A flush completes within 1,200 core cycles, counted from the end of its APB write to
+``req_ready`` rising, when its bank is empty on arrival or the stream takes a beat in
+every cycle until it is. A clear completes within the same bound. A second command
+written while a command is pending, including during the wait, is refused (see
+Registers).
 
 Results
 -------
@@ -238,7 +254,7 @@ Registers are 32 bits at word addresses. Reads of bits that are not listed retur
      - ``COMMAND``
      - RW
      - [1:0] op (1 flush, 2 clear), [4] next format (0 INT32, 1 FP32). Reads the last
-       accepted command word
+       accepted command word, 0 after an APB reset
    * - 0x008
      - ``STATUS``
      - RO
@@ -254,8 +270,10 @@ Registers are 32 bits at word addresses. Reads of bits that are not listed retur
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose ``IRQ_ENABLE`` bit is set.
 An access to any other address, a write to ``ID`` or ``STATUS``, and a refused command
-write complete with ``apb_pslverr`` high and change nothing. Each access completes in
-its access phase (``apb_pready`` high) except during an APB reset.
+write complete with ``apb_pslverr`` high and change nothing. A refused command write
+leaves ``COMMAND`` and the command that is pending as they were. Each access completes in
+its access phase (``apb_pready`` high) except while ``apb_pready`` is low after an APB
+reset.
 
 A ``COMMAND`` write is accepted only when all of these hold. Otherwise it is refused with
 ``apb_pslverr``:
@@ -266,23 +284,31 @@ A ``COMMAND`` write is accepted only when all of these hold. Otherwise it is ref
 
 ``STATUS`` fields:
 
-- busy is 1 from the accepted ``COMMAND`` write until the APB side has seen the command
-  end, and until the core has released it. A read in the transfer right after the write
-  already returns 1. For the first two APB cycles after an APB reset it reads 1, and core
-  ready reads 0, whatever the core is doing, so a ``COMMAND`` write in those cycles is
-  refused. It then reads 1 only while the core finishes or releases a command.
+- busy is 1 from the accepted ``COMMAND`` write until the command is reported done or
+  dropped and the core has released it. A read in the transfer right after the write
+  already returns 1. It stays 1 through the whole wait of a flush for its bank. After an
+  APB reset, busy shows the core's own state from the first access, and reads 1 while
+  the core still carries out a command that it took before the reset.
 - core ready is 0 while the core is in reset or clearing its copies after reset, as seen
   through a synchronizer. A command write is refused while it reads 0.
 - bank 0 full and bank 1 full are 1 from the end of the flush that filled the bank until
-  its last beat is taken. active format is the format of the current epoch. Each is
+  its last beat is taken. During the wait of a flush both read 1. active format is the
+  format of the current epoch, and changes only when the new epoch starts. Each is
   synchronized to ``pclk`` on its own, so two of them can change in different APB cycles.
 
-``IRQ_STATUS`` done is set when the end of a command has crossed to the APB side, two to
-three APB cycles after ``req_ready`` rises. ``STATUS`` busy falls a few APB cycles later,
-once the core has released the command. Dropped is set when a pending command is
-withdrawn because the core was reset. A command is reported exactly once, as done or as
-dropped, unless an APB reset clears the report. Where the end of a command and a core
-reset are seen in the same APB cycle, the command is reported as done.
+``IRQ_STATUS`` done is set at the first ``pclk`` edge at which the APB side, having seen
+the end of its own pending command, sees the core's busy and acknowledge both low again.
+This edge comes no later than the eighth rising edge of ``pclk`` after ``req_ready``
+rises at the end of the command. From that edge ``STATUS`` busy reads 0, and ``irq``
+rises at the same edge if done is enabled. A ``COMMAND`` write in the first APB cycle
+after ``irq`` rises is therefore accepted, provided core ready reads 1. No interrupt is
+raised during the wait of a flush.
+
+Dropped is set when a pending command is withdrawn because the core was reset. A command
+is reported exactly once, as done or as dropped, unless an APB reset clears the report.
+Where the end of a command and a core reset are seen in the same APB cycle, the command
+is reported as done. A command that the core completes after an APB reset raises no
+interrupt (see Resets).
 
 Resets
 ------
@@ -291,15 +317,20 @@ A reset of one domain alone leaves the other running.
 
 Core reset alone (``rst_n``):
 
+- The reset takes effect at the second rising edge of ``clk`` after ``rst_n`` falls.
+  ``req_ready`` and ``res_valid`` are still high, where they were, up to that edge and
+  fall just after it. While ``req_ready`` is high, a beat offered at the first or the
+  second rising edge after ``rst_n`` falls is therefore accepted, and it is then
+  discarded with the rest of the epoch. From the third edge on no beat is accepted and no result is offered until the
+  sweep after the reset ends.
 - All beats in flight are discarded. The bins are cleared by a 128-cycle sweep, the
   format becomes INT32 and both banks become empty. The next flush fills bank 0.
-- ``req_ready`` and ``res_valid`` are low from the second rising edge of ``clk`` after
-  ``rst_n`` falls until the sweep after the reset ends. No beat is accepted and no result
-  is offered in that time. A readout in progress ends without ``res_last``, so the
-  fabric's receive port must share the core reset.
+- A readout in progress ends without ``res_last``, so the fabric's receive port must
+  share the core reset.
 - The APB registers keep their values. A command that is pending is withdrawn and
-  reported as dropped. A command that was taken by the core before the reset may have
-  been partly carried out. Only the dropped report is given for it.
+  reported as dropped. This includes a flush waiting for its bank, whose beats are
+  discarded like any others. A command that was taken by the core before the reset may
+  have been partly carried out. Only the dropped report is given for it.
 - After the reset, and only once its clear sweep has ended, the core takes a command only
   after the request has been seen low, so a command is never carried out twice. The
   sweep keeps core ready low for 16 APB cycles, so the APB side always sees it fall.
@@ -309,12 +340,17 @@ Core reset alone (``rst_n``):
 APB reset alone (``presetn``):
 
 - The APB registers return to their reset values and ``IRQ_STATUS`` is cleared.
-  ``apb_pready`` is low from the second rising edge of ``pclk`` after ``presetn`` falls to
-  the second rising edge after it rises. An access in that time waits, and an access in
-  the first cycle after it completes normally.
-- A command that the core has taken is carried out to its end with the command word that
-  the core took. Its done report is lost. ``STATUS`` busy reads 1 until the core has
-  released it, and a new command write is refused until then.
+  ``apb_pready`` falls at the second rising edge of ``pclk`` after ``presetn`` falls and
+  rises at the fourth rising edge after ``presetn`` rises. The two edges after the reset
+  ends let the status synchronizers carry the core's state, so the first access
+  completes against it. An access while ``apb_pready`` is low waits, and an access in the
+  first cycle after it rises completes normally. A ``COMMAND`` write there is accepted
+  when the core is idle.
+- A command that the core has taken, including a flush waiting for its bank, is carried
+  out to its end with the command word that the core took, even though ``COMMAND`` now
+  reads 0. That completion sets no bit of ``IRQ_STATUS`` and is seen only as ``STATUS``
+  busy falling. Busy reads 1 until the core has released the command, and a new command
+  write is refused until then.
 - A command written shortly before the APB reset and not yet taken by the core can still
   be taken in the two core cycles that the request needs to cross. It is then carried out
   with its written word, and no report is given for it.
@@ -338,14 +374,16 @@ Where requests meet
      - every beat accepted before ``req_ready`` fell belongs to the ending epoch, and
        none after it
    * - a flush against a bank still streaming
-     - the flush waits until that bank has streamed bin 255, then fills it. The other
-       bank keeps streaming meanwhile
-   * - a command write against a pending command
+     - the flush waits with ``req_ready`` high until that bank has streamed bin 255, then
+       closes the ingress and fills it. Beats accepted meanwhile join the ending epoch
+   * - a command write against a pending command, also during the wait of a flush
      - refused with ``apb_pslverr``. The pending command is unchanged
    * - a command write while the core is in reset or clearing
      - refused with ``apb_pslverr``
    * - a pending command against a core reset
      - withdrawn and reported as dropped
+   * - a taken command against an APB reset
+     - completed by the core with its own copy of the word, with no interrupt
    * - an APB access during an APB reset
      - waits with ``apb_pready`` low, then completes against reset values
    * - an APB access in the first cycle after an APB reset

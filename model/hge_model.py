@@ -272,6 +272,121 @@ class Histogram:
         return result
 
 
+# COMMANDS AND EPOCHS
+
+COMMAND_FLUSH = 1
+COMMAND_CLEAR = 2
+
+FIELD_OP = 0x3
+FIELD_FORMAT = 0x10
+
+IRQ_DONE = 0x1
+IRQ_DROPPED = 0x2
+
+
+class Engine:
+    """Command-level view of the block: epochs, result banks and the command word.
+
+    Time is not modelled. A beat belongs to the epoch that is open when it is
+    accepted, and a flush that finds both banks full keeps the ingress open
+    until the older bank has streamed out.
+    """
+
+    def __init__(self, lanes=8):
+        self.histogram = Histogram(lanes)
+        self.banks = []                 # filled banks in stream order
+        self.fills = 0
+        self.streamed = 0               # beats of banks[0] already taken
+        self.taken = None               # core copy of the command word
+        self.command_word = 0
+        self.request = False
+        self.irq_status = 0
+
+    @property
+    def fmt(self):
+        return self.histogram.fmt
+
+    @property
+    def busy(self):
+        return self.request or self.taken is not None
+
+    @property
+    def waiting(self):
+        return self.taken is not None
+
+    def bank_full(self):
+        full = [False, False]
+        for index in range(len(self.banks)):
+            full[(self.fills - len(self.banks) + index) % 2] = True
+        return full
+
+    # APB SIDE
+
+    def write_command(self, word):
+        op = word & FIELD_OP
+        if op not in (COMMAND_FLUSH, COMMAND_CLEAR) or self.busy:
+            return False
+        self.command_word = word & (FIELD_OP | FIELD_FORMAT)
+        self.request = True
+        self.taken = self.command_word
+        self._advance()
+        return True
+
+    def clear_irq(self, mask):
+        self.irq_status &= ~mask
+
+    # The core keeps its copy of the word and completes the command alone.
+    # The APB side has no request left, so that completion is not reported.
+    def apb_reset(self):
+        self.command_word = 0
+        self.request = False
+        self.irq_status = 0
+
+    # CORE SIDE
+
+    def accept_beat(self, bins, weights, ops):
+        self.histogram.apply_beat(bins, weights, ops)
+
+    def take_result(self):
+        if not self.banks:
+            return None
+        bin_index = self.streamed
+        value = self.banks[0][bin_index]
+        self.streamed += 1
+        if self.streamed == BINS:
+            self.banks.pop(0)
+            self.streamed = 0
+            self._advance()
+        return bin_index, value, bin_index == BINS - 1
+
+    def core_reset(self):
+        if self.request:
+            self.irq_status |= IRQ_DROPPED
+        self.request = False
+        self.taken = None
+        self.banks = []
+        self.fills = 0
+        self.streamed = 0
+        self.histogram.reset()
+
+    def _advance(self):
+        if self.taken is None:
+            return
+        op = self.taken & FIELD_OP
+        next_fmt = FORMAT_FP32 if self.taken & FIELD_FORMAT else FORMAT_INT32
+        if op == COMMAND_FLUSH:
+            if len(self.banks) == 2:
+                return
+            self.banks.append(self.histogram.flush(next_fmt))
+            self.fills += 1
+        else:
+            self.histogram.clear(next_fmt)
+        if self.request:
+            self.irq_status |= IRQ_DONE
+        self.request = False
+        self.taken = None
+
+
 # BEAT ENCODING
 
 def pack_beat(bins, weights, ops):

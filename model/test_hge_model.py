@@ -519,6 +519,125 @@ def test_beat_encoding_round_trip(lanes):
     assert op_bus == 0b100000000011
 
 
+
+# COMMANDS AND EPOCHS
+
+FLUSH_INT32 = model.COMMAND_FLUSH
+FLUSH_FP32 = model.COMMAND_FLUSH | model.FIELD_FORMAT
+CLEAR_INT32 = model.COMMAND_CLEAR
+
+COUNT_BEAT = ([7] * 8, [0] * 8, [OP_COUNT] * 8)
+
+
+def stream_bank(engine):
+    beats = [engine.take_result() for _ in range(256)]
+    assert [beat[0] for beat in beats] == list(range(256))
+    assert [beat[2] for beat in beats] == [False] * 255 + [True]
+    return [beat[1] for beat in beats]
+
+
+def engine_with_banks_full():
+    engine = model.Engine(8)
+    for count in (1, 2):
+        for _ in range(count):
+            engine.accept_beat(*COUNT_BEAT)
+        assert engine.write_command(FLUSH_INT32)
+        engine.clear_irq(model.IRQ_DONE)
+    assert engine.bank_full() == [True, True]
+    assert not engine.busy
+    return engine
+
+
+def test_flush_with_free_bank_completes_at_once():
+    engine = model.Engine(8)
+    engine.accept_beat(*COUNT_BEAT)
+    assert engine.write_command(FLUSH_FP32)
+    assert not engine.busy and engine.irq_status == model.IRQ_DONE
+    assert engine.bank_full() == [True, False]
+    assert engine.fmt == FORMAT_FP32
+    assert stream_bank(engine)[7] == 8
+    assert engine.bank_full() == [False, False]
+
+
+def test_beats_during_wait_join_the_ending_epoch():
+    engine = engine_with_banks_full()
+    engine.accept_beat(*COUNT_BEAT)
+    assert engine.write_command(FLUSH_FP32)
+    assert engine.waiting and engine.busy and engine.irq_status == 0
+    for _ in range(4):
+        engine.accept_beat(*COUNT_BEAT)
+    assert engine.fmt == FORMAT_INT32
+
+    assert stream_bank(engine)[7] == 8
+    assert not engine.busy and engine.irq_status == model.IRQ_DONE
+    assert engine.fmt == FORMAT_FP32
+    assert engine.bank_full() == [True, True]
+    engine.accept_beat(*COUNT_BEAT)
+
+    assert stream_bank(engine)[7] == 16
+    assert stream_bank(engine)[7] == 40
+    assert engine.write_command(FLUSH_INT32)
+    assert stream_bank(engine)[7] == bits(8.0)
+
+
+def test_command_during_wait_is_refused_and_changes_nothing():
+    engine = engine_with_banks_full()
+    assert engine.write_command(FLUSH_FP32)
+    for word in (CLEAR_INT32, FLUSH_INT32, 0, 3):
+        assert not engine.write_command(word)
+        assert engine.command_word == FLUSH_FP32 and engine.taken == FLUSH_FP32
+    stream_bank(engine)
+    assert engine.fmt == FORMAT_FP32
+
+
+def test_clear_never_waits_for_a_bank():
+    engine = engine_with_banks_full()
+    engine.accept_beat(*COUNT_BEAT)
+    assert engine.write_command(CLEAR_INT32 | model.FIELD_FORMAT)
+    assert not engine.busy and engine.fmt == FORMAT_FP32
+    assert engine.bank_full() == [True, True]
+    assert stream_bank(engine)[7] == 8
+    assert stream_bank(engine)[7] == 16
+    assert engine.write_command(FLUSH_FP32)
+    assert stream_bank(engine) == [0] * 256
+
+
+def test_apb_reset_during_wait_keeps_the_taken_word():
+    engine = engine_with_banks_full()
+    engine.accept_beat(*COUNT_BEAT)
+    assert engine.write_command(FLUSH_FP32)
+    engine.apb_reset()
+    assert engine.command_word == 0 and engine.busy and engine.irq_status == 0
+    assert not engine.write_command(FLUSH_INT32)
+    engine.accept_beat(*COUNT_BEAT)
+
+    stream_bank(engine)
+    assert not engine.busy
+    assert engine.irq_status == 0
+    assert engine.fmt == FORMAT_FP32
+    engine.accept_beat(*COUNT_BEAT)
+    stream_bank(engine)
+    assert stream_bank(engine)[7] == 16
+    assert engine.write_command(FLUSH_INT32)
+    assert stream_bank(engine)[7] == bits(8.0)
+
+
+def test_core_reset_during_wait_drops_the_command():
+    engine = engine_with_banks_full()
+    engine.accept_beat(*COUNT_BEAT)
+    assert engine.write_command(FLUSH_FP32)
+    engine.accept_beat(*COUNT_BEAT)
+    engine.core_reset()
+    assert engine.irq_status == model.IRQ_DROPPED
+    assert not engine.busy and engine.fmt == FORMAT_INT32
+    assert engine.bank_full() == [False, False]
+    assert engine.take_result() is None
+    engine.accept_beat(*COUNT_BEAT)
+    assert engine.write_command(FLUSH_INT32)
+    assert engine.bank_full() == [True, False]
+    assert stream_bank(engine)[7] == 8
+
+
 # TEST VECTORS
 
 def case_results(name, lanes):

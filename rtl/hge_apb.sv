@@ -52,7 +52,8 @@ module hge_apb (
   );
 
   // Busy and acknowledge reset to 1, so that after an APB reset alone no
-  // command is taken until the core is seen idle.
+  // command is taken until the core is seen idle. apb_pready is held low
+  // until they have carried the core's own values.
   hge_sync #(.RESET_VALUE(1'b1)) u_sync_core_busy (
     .clk(pclk),
     .reset,
@@ -88,20 +89,36 @@ module hge_apb (
     .q(active_format_sync)
   );
 
+  // SETTLING AFTER RESET
+  // Two edges after the reset ends every synchronizer holds a value sampled
+  // outside reset. The reset gates apb_pready directly, so that it falls at
+  // the edge that asserts the reset.
+  logic [1:0] settle;
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign apb_pready = settle[1] & ~reset;
+
   // ACCESS DECODE
   logic [9:0] word;
   logic access;
   logic write;
   logic busy;
+  logic command_finishing;        // end seen, waiting for the core to release
   logic command_allowed;
   logic command_accept;
 
-  assign apb_pready = ~reset;
   assign word = apb_paddr[11:2];
   assign access = apb_psel & apb_penable & apb_pready;
   assign write = access & apb_pwrite;
 
-  assign busy = command_request | core_busy_sync | core_acknowledge_sync;
+  assign busy = command_request | command_finishing | core_busy_sync | core_acknowledge_sync;
   assign command_allowed = ((apb_pwdata[1:0] == OP_FLUSH) | (apb_pwdata[1:0] == OP_CLEAR)) & ~busy & core_ready_sync;
   assign command_accept = write & (word == WORD_COMMAND) & command_allowed;
 
@@ -148,13 +165,19 @@ module hge_apb (
   assign apb_pslverr = access & error;
 
   // INTERRUPTS
+  // The acknowledge only counts while this side has its own request pending,
+  // so a command completed after an APB reset raises nothing. Done is held
+  // back until the core has released the command, so that busy already reads
+  // 0 when the interrupt is seen.
+  logic command_ending;
   logic command_done;
   logic command_dropped;
   logic [1:0] irq_clear;
   logic [1:0] irq_status_next;
   logic [1:0] irq_enable_next;
 
-  assign command_done = command_request & core_acknowledge_sync;
+  assign command_ending = command_request & core_acknowledge_sync;
+  assign command_done = command_finishing & ~core_busy_sync & ~core_acknowledge_sync;
   assign command_dropped = command_request & ~core_acknowledge_sync & ~core_ready_sync;
 
   assign irq_clear = (write & (word == WORD_IRQ_STATUS)) ? apb_pwdata[1:0] : 2'b00;
@@ -175,6 +198,7 @@ module hge_apb (
   always_ff @(posedge pclk) begin
     if (reset) begin
       command_request <= 1'b0;
+      command_finishing <= 1'b0;
       command_written <= 1'b0;
       irq_status <= 2'b00;
       irq_enable <= 2'b11;
@@ -183,13 +207,22 @@ module hge_apb (
       if (command_accept) begin
         command_request <= 1'b1;
         command_written <= 1'b1;
-      end else if (command_done | command_dropped) begin
+      end else if (command_ending | command_dropped) begin
         command_request <= 1'b0;
+      end
+      if (command_ending) begin
+        command_finishing <= 1'b1;
+      end else if (command_done) begin
+        command_finishing <= 1'b0;
       end
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
       irq <= |(irq_status_next & irq_enable_next);
     end
   end
+
+  // ASSERTIONS
+  done_frees_busy: assert property (@(posedge pclk) reset | ~$past(command_done) | ~busy);
+  single_phase: assert property (@(posedge pclk) reset | ~(command_request & command_finishing));
 
 endmodule

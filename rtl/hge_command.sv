@@ -25,9 +25,9 @@ module hge_command (
   typedef enum logic [2:0] {
     STATE_RESET,
     STATE_IDLE,
+    STATE_WAIT,
     STATE_CLOSE,
     STATE_DRAIN,
-    STATE_BANK,
     STATE_LAUNCH,
     STATE_SWEEP_BEGIN,
     STATE_SWEEP
@@ -50,6 +50,7 @@ module hge_command (
   logic [1:0] op;
   logic next_format;
   logic flush;
+  logic close;
   logic ready;
 
   assign take = (state == STATE_IDLE) & request_sync & armed & ~busy;
@@ -66,7 +67,8 @@ module hge_command (
   end
 
   // The APB side holds the word stable while the request is high, so it is
-  // copied once here and never read again for this command.
+  // copied once here. Only the copy is used afterwards, because an APB reset
+  // during the command may drop the request and the word.
   always_ff @(posedge clk) begin
     if (reset) begin
       op <= 2'd0;
@@ -82,6 +84,9 @@ module hge_command (
   // is a clear.
   logic sweep_end;
 
+  // A flush keeps the ingress open until its bank is empty. The bank can only
+  // be refilled by this sequencer, so once empty it stays empty.
+  assign close = (state == STATE_WAIT) & (~flush | fill_bank_empty);
   assign sweep_end = (state == STATE_SWEEP) & ~sweep_busy;
 
   always_ff @(posedge clk) begin
@@ -96,23 +101,21 @@ module hge_command (
         end
         STATE_IDLE: begin
           if (take) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          if (close) begin
             state <= STATE_CLOSE;
           end
         end
         // One cycle of margin before pipe_empty is trusted, in case it lags
-        // a beat accepted at the edge that took the command.
+        // a beat accepted at the edge that closed the ingress.
         STATE_CLOSE: begin
           state <= STATE_DRAIN;
         end
         STATE_DRAIN: begin
-          if (pipe_empty & flush) begin
-            state <= STATE_BANK;
-          end else if (pipe_empty) begin
-            state <= STATE_LAUNCH;
-          end
-        end
-        STATE_BANK: begin
-          if (fill_bank_empty) begin
+          if (pipe_empty) begin
             state <= STATE_LAUNCH;
           end
         end
@@ -143,7 +146,7 @@ module hge_command (
       core_ready <= 1'b0;
       active_format <= 1'b0;
     end else begin
-      if (take) begin
+      if (close) begin
         ready <= 1'b0;
       end else if (sweep_end) begin
         ready <= 1'b1;
@@ -180,6 +183,7 @@ module hge_command (
 
   // ASSERTIONS
   sweep_start_idle: assert property (@(posedge clk) reset | ~sweep_start | (pipe_empty & ~sweep_busy));
-  ready_only_idle: assert property (@(posedge clk) reset | ~ready | (state == STATE_IDLE));
+  ready_only_open: assert property (@(posedge clk) reset | ~ready | (state == STATE_IDLE) | (state == STATE_WAIT));
+  merge_bank_empty: assert property (@(posedge clk) reset | ~sweep_start | ~flush | fill_bank_empty);
 
 endmodule

@@ -3,6 +3,7 @@
 const
   COMMANDS     : 2;  -- command instances told apart by the ghost id
   SWEEP_EDGES  : 4;  -- pclk edges after a core reset before core ready rises
+  SETTLE_EDGES : 2;  -- pclk edges after an APB reset with apb_pready low
 
 -- TYPES
 
@@ -11,6 +12,7 @@ type
   op_type    : enum { FLUSH_COMMAND, CLEAR_COMMAND };
   format     : enum { INT32, FP32 };
   sweep_wait : 0..SWEEP_EDGES;
+  settle_wait : 0..SETTLE_EDGES;
 
   command_word : record
     op  : op_type;
@@ -24,6 +26,7 @@ type
     stage1 : boolean;
     stage2 : boolean;
     held   : boolean;
+    steady : boolean;  -- input unchanged since the APB reset
   end;
 
 -- STATE
@@ -31,6 +34,8 @@ type
 var
   -- APB domain
   req         : boolean;
+  finishing   : boolean;             -- end seen, waiting for the core to release
+  settled     : settle_wait;         -- apb_pready high at SETTLE_EDGES
   word        : command_word;        -- hold register that the core copies from
   done        : boolean;
   dropped     : boolean;
@@ -55,12 +60,15 @@ var
   taken       : array [command_id] of boolean;
   written     : array [command_id] of command_word;
   calm        : boolean;             -- no more resets
+  just_done   : boolean;             -- done was set at the last pclk edge
+  idle_since_apb_reset : boolean;    -- core idle and untouched since the APB reset
 
 -- HELPERS
 
 function id_free(k : command_id) : boolean;
 begin
   if pending[k] then return false; endif;
+  if (req | finishing) & word.id = k then return false; endif;
   if busy & copy.id = k then return false; endif;
   if (core_req[1] | core_req[2]) & word.id = k then return false; endif;
   for s : 1..2 do
@@ -76,9 +84,14 @@ begin
   return core_req[1] = req & core_req[2] = req;
 end;
 
+function status_free() : boolean;
+begin
+  return !req & !finishing & !sync_busy.stage2 & !sync_ack.stage2;
+end;
+
 function can_accept() : boolean;
 begin
-  return !req & sync_ready.stage2 & !sync_busy.stage2 & !sync_ack.stage2;
+  return settled = SETTLE_EDGES & status_free() & sync_ready.stage2;
 end;
 
 procedure sample(var sync : synchronizer; input : boolean; hold : boolean);
@@ -92,9 +105,10 @@ begin
   endif;
 end;
 
+-- An input that has not moved since the APB reset is sampled cleanly.
 function hold_allowed(sync : synchronizer; input : boolean; hold : boolean) : boolean;
 begin
-  return !hold | (!sync.held & sync.stage1 != input);
+  return !hold | (!sync.held & !sync.steady & sync.stage1 != input);
 end;
 
 procedure sample_core(hold_ready : boolean; hold_busy : boolean; hold_ack : boolean);
@@ -123,6 +137,9 @@ end;
 procedure apb_reset_state();
 begin
   req := false;
+  finishing := false;
+  settled := 0;
+  just_done := false;
   done := false;
   dropped := false;
   sync_ready.stage1 := false;
@@ -134,6 +151,9 @@ begin
   sync_ready.held := false;
   sync_busy.held := false;
   sync_ack.held := false;
+  sync_ready.steady := true;
+  sync_busy.steady := true;
+  sync_ack.steady := true;
   undefine ack_id;
 end;
 
@@ -158,6 +178,16 @@ begin
   endif;
 end;
 
+procedure core_outputs_moved(old_ready : boolean; old_busy : boolean; old_ack : boolean);
+begin
+  if core_ready != old_ready then sync_ready.steady := false; endif;
+  if busy != old_busy then sync_busy.steady := false; endif;
+  if ack != old_ack then sync_ack.steady := false; endif;
+  if core_ready != old_ready | busy != old_busy | ack != old_ack then
+    idle_since_apb_reset := false;
+  endif;
+end;
+
 -- POWER-UP
 
 startstate "both resets"
@@ -168,6 +198,7 @@ begin
   core_req[1] := false;
   core_req[2] := false;
   core_reset_state();
+  idle_since_apb_reset := false;
   for k : command_id do
     pending[k] := false;
     taken[k] := false;
@@ -189,13 +220,21 @@ ruleset hold_ready : boolean; hold_busy : boolean; hold_ack : boolean do
     & hold_allowed(sync_ack, ack, hold_ack)
   ==>
   begin
-    -- end of a pending command
+    just_done := false;
+
+    -- The acknowledge ends only this side's own request. Done waits until
+    -- the core has released the command, so that busy already reads 0.
     if req & sync_ack.stage2 then
       assert ack_id[2] = word.id "acknowledge taken for another command";
       assert pending[word.id] "command reported twice";
-      pending[word.id] := false;
       req := false;
+      finishing := true;
+    elsif finishing & !sync_busy.stage2 & !sync_ack.stage2 then
+      assert pending[word.id] "command reported twice";
+      pending[word.id] := false;
+      finishing := false;
       done := true;
+      just_done := true;
     elsif req & !sync_ready.stage2 then
       assert pending[word.id] "command reported twice";
       pending[word.id] := false;
@@ -204,6 +243,9 @@ ruleset hold_ready : boolean; hold_busy : boolean; hold_ack : boolean do
     endif;
 
     sample_core(hold_ready, hold_busy, hold_ack);
+    if settled < SETTLE_EDGES then
+      settled := settled + 1;
+    endif;
     count_pclk_edge();
     retire_free_ids();
   end;
@@ -220,6 +262,8 @@ ruleset hold_ready : boolean; hold_busy : boolean; hold_ack : boolean do
     begin
       sample_core(hold_ready, hold_busy, hold_ack);
 
+      just_done := false;
+      idle_since_apb_reset := false;
       req := true;
       word.op := op;
       word.fmt := fmt;
@@ -240,11 +284,12 @@ rule "pclk edge in APB reset"
   !calm & core_settled()
 ==>
 begin
-  -- pending command lost
-  if req then
+  -- pending command lost, the core may still carry it out
+  if req | finishing then
     pending[word.id] := false;
   endif;
 
+  idle_since_apb_reset := !req & !busy & !ack & core_ready;
   apb_reset_state();
   count_pclk_edge();
   retire_free_ids();
@@ -258,9 +303,13 @@ ruleset finish : boolean do
   ==>
   var seen_req : boolean;
       was_ready : boolean;
+      was_busy : boolean;
+      was_ack : boolean;
   begin
     seen_req := core_req[2];
     was_ready := core_ready;
+    was_busy := busy;
+    was_ack := ack;
     core_req[2] := core_req[1];
     core_req[1] := req;
 
@@ -298,6 +347,7 @@ ruleset finish : boolean do
       undefine copy;
     endif;
 
+    core_outputs_moved(was_ready, was_busy, was_ack);
     retire_free_ids();
   end;
 endruleset;
@@ -305,8 +355,15 @@ endruleset;
 rule "clk edge in core reset"
   !calm
 ==>
+var was_ready : boolean;
+    was_busy : boolean;
+    was_ack : boolean;
 begin
+  was_ready := core_ready;
+  was_busy := busy;
+  was_ack := ack;
   core_reset_state();
+  core_outputs_moved(was_ready, was_busy, was_ack);
   retire_free_ids();
 end;
 
@@ -320,8 +377,15 @@ end;
 -- PROPERTIES
 
 invariant "request matches the pending command"
-  req = exists k : command_id do pending[k] endexists
-  & (req -> pending[word.id]);
+  (req | finishing) = exists k : command_id do pending[k] endexists
+  & ((req | finishing) -> pending[word.id])
+  & !(req & finishing);
+
+invariant "busy reads 0 from the done edge"
+  just_done -> status_free();
+
+invariant "an idle core takes the first command after an APB reset"
+  idle_since_apb_reset & settled = SETTLE_EDGES -> can_accept();
 
 invariant "one command in flight"
   forall a : command_id do forall b : command_id do
