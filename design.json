@@ -53,17 +53,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=single_bin",
-      "+test=forward",
+      "+test=forward,single_bin",
       "+test=specials",
-      "+test=format",
-      "+test=stall",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=commands",
-      "+test=flush_traffic",
-      "+test=long_run",
-      "+test=random +seed=1"
+      "+test=format,flush_traffic",
+      "+test=commands,stall",
+      "+test=core_reset,apb_reset",
+      "+test=long_run,random +seed=1",
+      "+test=flush_wait",
+      "+test=wait_resets",
+      "+test=irq_back_to_back",
+      "+test=apb_reset_command",
+      "+test=reset_latency"
     ]
   },
   "spec": "doc/plan.rst",

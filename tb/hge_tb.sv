@@ -17,6 +17,8 @@ module hge_tb;
   localparam realtime TIME_LIMIT = 250000.0;
 
   localparam int SWEEP_CYCLES = 128;
+  localparam int RESULT_BANKS = 2;
+  localparam int APB_READY_EDGES = 4;      // apb_pready rises at this pclk edge after presetn rises
   localparam int COMMAND_LIMIT = 1200;
   localparam int TAKE_LIMIT = 400;
   localparam int STATUS_POLLS = 2000;
@@ -401,12 +403,17 @@ module hge_tb;
   int command_op = 0;
   int command_format = INT32;
   int command_cycles = 0;
+  int command_take_cycles = 0;
   int command_drain_mark = 0;
   bit command_steady = 1;
   bit command_take_late = 0;
   int commands_done = 0;
   int commands_dropped = 0;
   int last_command_cycles = 0;
+  longint wait_beats = 0;                  // beats accepted while a flush waits for its bank
+  realtime command_end_time = 0.0;         // req_ready rose at the end of the last command
+  bit command_completed = 0;
+  bit command_report_lost = 0;             // an APB reset came after the command write
 
   longint ready_rise_edge = 0;
   longint first_accept_edge = -1;
@@ -471,7 +478,7 @@ module hge_tb;
 
     if (core_running) begin
       // result hold
-      if (rst_n && last_running && last_res_valid && !last_res_ready &&
+      if ((rst_n || reset_fall_edges <= 2) && last_running && last_res_valid && !last_res_ready &&
           (result_valid !== 1'b1 || result_data !== last_res_data || result_last !== last_res_last))
         fail("result beat changed or was withdrawn while res_ready was low");
 
@@ -485,17 +492,34 @@ module hge_tb;
         COMMAND_IDLE:
           if (!ready && rst_n)
             fail("req_ready low with no command or reset");
+          else if (!ready)
+            fail($sformatf("req_ready fell before the second edge after rst_n fell (edge %0d)",
+                           reset_fall_edges));
+
+        // A flush whose bank is still full waits with the ingress open, for as long as the
+        // stream holds that bank. The take limit runs only once the bank is free.
         COMMAND_WAITING:
           if (!ready) begin
+            if (rst_n && command_op == OP_FLUSH && packet_count >= RESULT_BANKS)
+              fail("req_ready fell while the flush waited for a full bank");
             close_epoch(command_op, command_format);
             command_state = COMMAND_CLOSED;
-          end else if (command_cycles > TAKE_LIMIT && !command_take_late) begin
-            fail("command not taken by the core");
-            command_take_late = 1;
+          end else if (command_op == OP_FLUSH && packet_count >= RESULT_BANKS) begin
+            command_take_cycles = 0;
+            if (valid)
+              wait_beats++;
+          end else begin
+            command_take_cycles++;
+            if (command_take_cycles > TAKE_LIMIT && !command_take_late) begin
+              fail("command not taken by the core");
+              command_take_late = 1;
+            end
           end
         COMMAND_CLOSED:
           if (ready) begin
             command_state = COMMAND_IDLE;
+            command_end_time = $realtime - period_ns;
+            command_completed = 1;
             commands_done++;
             last_command_cycles = command_cycles - 1;
             ready_rise_edge = clk_edges;
@@ -561,6 +585,7 @@ module hge_tb;
   // APB MONITOR
 
   bit apb_armed = 0;
+  bit irq_quiet = 0;                       // no report may be raised
   logic presetn_last = 1'b1;
   int apb_fall_edges = 0;
   int apb_rise_edges = 0;
@@ -578,10 +603,13 @@ module hge_tb;
     if (apb_fall_edges >= 3)
       apb_armed = 1;
     if (apb_armed) begin
-      if (apb_pready && ((!presetn && apb_fall_edges >= 3) || (presetn && apb_rise_edges <= 2)))
-        fail("apb_pready high during APB reset");
-      if (!apb_pready && presetn && apb_rise_edges > 2)
-        fail("apb_pready low outside APB reset");
+      if (apb_pready && ((!presetn && apb_fall_edges >= 3) || (presetn && apb_rise_edges <= APB_READY_EDGES)))
+        fail($sformatf("apb_pready high during APB reset or its settling time (edge %0d after presetn rose)",
+                       apb_rise_edges));
+      if (!apb_pready && presetn && apb_rise_edges > APB_READY_EDGES)
+        fail("apb_pready low after the settling time of the APB reset");
+      if (irq_quiet && irq !== 1'b0)
+        fail("irq raised by a command that completed after an APB reset");
       if ($isunknown({apb_pready, apb_pslverr, apb_prdata, irq}))
         fail("unknown value on an APB output");
     end
@@ -735,6 +763,21 @@ module hge_tb;
     expect_read(ADDR_STATUS, expected, 32'h1F, what);
   endtask
 
+  // Rising pclk edges lie at APB_PHASE + k * APB_PERIOD and never meet a clk edge.
+  function automatic realtime pclk_edge_after(realtime moment, int count);
+    int first = int'($ceil((moment - APB_PHASE) / APB_PERIOD));
+    return APB_PHASE + real'(first + count - 1) * APB_PERIOD;
+  endfunction
+
+  // The done report, and busy reading 0, must come by the eighth pclk edge after req_ready
+  // rises at the end of the command.
+  localparam int REPORT_EDGES = 8;
+
+  function automatic bit report_late(realtime moment);
+    return command_completed && !command_report_lost &&
+           moment > pclk_edge_after(command_end_time, REPORT_EDGES) + 0.01;
+  endfunction
+
   // COMMANDS
 
   task automatic write_command(logic [31:0] word, bit expect_accept, string what);
@@ -749,6 +792,9 @@ module hge_tb;
       command_op = int'(word[1:0]);
       command_format = int'(word[4]);
       command_cycles = int'(clk_edges - apb_complete_edge);
+      command_take_cycles = command_cycles;
+      command_completed = 0;
+      command_report_lost = 0;
       command_steady = 1;
       command_take_late = 0;
       command_drain_mark = packets_drained + drains;
@@ -775,6 +821,8 @@ module hge_tb;
         fail($sformatf("%s: STATUS read completed with pslverr", what));
       if (!status[0] && command_state != COMMAND_IDLE)
         fail($sformatf("%s: STATUS busy cleared before the command ended in the core", what));
+      if (status[0] && report_late(apb_complete_time))
+        fail($sformatf("%s: STATUS busy still 1 after the eighth pclk edge after req_ready rose", what));
     end while (status[0] && polls < STATUS_POLLS);
     if (status[0])
       fail($sformatf("%s: STATUS busy did not clear", what));
@@ -847,6 +895,7 @@ module hge_tb;
 
   task automatic apb_reset(int cycles);
     @(negedge pclk);
+    command_report_lost = 1;
     presetn = 1'b0;
     repeat (cycles) @(negedge pclk);
     presetn = 1'b1;
@@ -1493,7 +1542,7 @@ module hge_tb;
     finish_command("second flush");
     expect_status(STATUS_READY | STATUS_BANK0 | STATUS_BANK1 | STATUS_FP32, "both banks full");
 
-    // The third flush waits for bank 0 behind the stalled stream.
+    // The third flush waits for bank 0 behind the stalled stream, with the ingress open.
     push_random_beats(400, FP32, 100, 0, 255, 0);
     wait_beats_sent();
     command(OP_FLUSH, INT32, 1, "waiting flush");
@@ -1501,13 +1550,13 @@ module hge_tb;
       @(posedge clk);
       stall_cycles++;
       if (stall_cycles == 700) begin
-        if (command_state != COMMAND_CLOSED)
-          fail("waiting flush: req_ready did not fall");
+        if (command_state != COMMAND_WAITING || req_ready !== 1'b1)
+          fail("waiting flush: the ingress closed while both banks were full");
         expect_status(STATUS_BUSY | STATUS_READY | STATUS_BANK0 | STATUS_BANK1 | STATUS_FP32,
                       "flush waiting for bank 0");
       end
     end
-    if (command_state != COMMAND_CLOSED || packet_count != 3)
+    if (command_state != COMMAND_WAITING || packet_count != RESULT_BANKS)
       fail("waiting flush: left its wait while the stream was stalled");
     sink_mode = SINK_ALWAYS;
     finish_command("waiting flush");
@@ -1649,9 +1698,10 @@ module hge_tb;
 
   // APB RESET
 
-  // The reset ends at the second edge after presetn rises, so a waiting access ends at the third.
+  // presetn rises at a falling pclk edge and apb_pready at the fourth rising edge after it, so
+  // an access that waits through the reset completes at the fifth.
   task automatic check_first_cycle(string what);
-    if (apb_complete_time - presetn_rise_time > 2.5 * APB_PERIOD + 0.1)
+    if (apb_complete_time - presetn_rise_time > (APB_READY_EDGES + 0.5) * APB_PERIOD + 0.1)
       fail($sformatf("%s: completed %0.1f ns after presetn rose", what, apb_complete_time - presetn_rise_time));
   endtask
 
@@ -1667,13 +1717,13 @@ module hge_tb;
     wait_beats_sent();
     command(OP_FLUSH, FP32, 1, "flush waiting at APB reset");
     wait_clk(100);
-    if (command_state != COMMAND_CLOSED)
-      fail("flush did not start waiting for a bank");
+    if (command_state != COMMAND_WAITING || req_ready !== 1'b1)
+      fail("flush did not wait for a bank with the ingress open");
     expect_write(ADDR_IRQ_ENABLE, 32'h1, 0, "non-default IRQ_ENABLE");
     expect_read(ADDR_IRQ_STATUS, IRQ_DONE, 32'h3, "done before APB reset");
 
-    // Accesses started during the reset wait and complete in the first cycle after it. The
-    // first is a command, which the core must refuse while it still holds the waiting flush.
+    // Accesses started during the reset wait and complete in the first cycle that apb_pready
+    // is high. The first is a command, which is refused while the core holds the waiting flush.
     fork
       apb_reset(5);
     join_none
@@ -1936,17 +1986,319 @@ module hge_tb;
     flush_and_check(INT32, "final flush");
   endtask
 
+  // FLUSH WAIT
+
+  function automatic logic [31:0] format_status(int format);
+    return (format == FP32) ? STATUS_FP32 : 32'h0;
+  endfunction
+
+  // Fills both banks behind a stalled stream, with the epoch's format kept.
+  task automatic fill_banks(string what);
+    sink_mode = SINK_STALL;
+    for (int bank = 0; bank < RESULT_BANKS; bank++) begin
+      push_random_beats(120, epoch_format, 100, 0, 255, 0);
+      wait_beats_sent();
+      command(OP_FLUSH, epoch_format, 1, $sformatf("%s, filling bank %0d", what, bank));
+      finish_command($sformatf("%s, filling bank %0d", what, bank));
+    end
+    expect_status(STATUS_READY | STATUS_BANK0 | STATUS_BANK1 | format_status(epoch_format),
+                  {what, ", both banks full"});
+    expect_write(ADDR_IRQ_STATUS, 32'h3, 0, {what, ", clear reports"});
+  endtask
+
+  // Beats are pushed with BF16 weights of moderate exponent, which read as plain INT16
+  // values in an INT32 epoch, so that one stream can cross a format change.
+  task automatic flush_wait_round(int next_format, int wait_cycles, string what);
+    longint beats_before;
+
+    fill_banks(what);
+    valid_percent = 100;
+    push_random_beats(wait_cycles + 1500, FP32, 90, 0, 255, 0);
+    wait_clk(20);
+    beats_before = wait_beats;
+    command(OP_FLUSH, next_format, 1, what);
+    wait_clk(wait_cycles);
+    if (command_state != COMMAND_WAITING || req_ready !== 1'b1)
+      fail($sformatf("%s: the ingress closed while both banks were full", what));
+    expect_status(STATUS_BUSY | STATUS_READY | STATUS_BANK0 | STATUS_BANK1 | format_status(epoch_format),
+                  {what, ", waiting"});
+    if (wait_beats - beats_before < longint'(wait_cycles / 2))
+      fail($sformatf("%s: %0d beats accepted in %0d cycles of the wait", what, wait_beats - beats_before,
+                     wait_cycles));
+
+    sink_mode = SINK_ALWAYS;
+    wait (command_state == COMMAND_IDLE);
+    expect_first_beat(what);
+    $display("%s: %0d beats accepted during the wait", what, wait_beats - beats_before);
+    finish_command(what);
+    wait_beats_sent();
+    expect_status(STATUS_READY | format_status(next_format), {what, ", new epoch"});
+    flush_and_check(next_format, {what, ", new epoch"});
+  endtask
+
+  task automatic test_flush_wait();
+    flush_wait_round(INT32, 500, "flush waiting with beats");
+    flush_wait_round(FP32, 500, "flush to FP32 waiting with beats");
+    flush_wait_round(INT32, 300, "flush back to INT32 waiting with beats");
+
+    // The stream takes a beat in every cycle from the write on, so this wait counts for the bound.
+    fill_banks("flush behind a streaming bank");
+    push_random_beats(1200, FP32, 90, 0, 255, 0);
+    sink_mode = SINK_ALWAYS;
+    command(OP_FLUSH, INT32, 1, "flush behind a streaming bank");
+    finish_command("flush behind a streaming bank");
+    if (!command_steady || last_command_cycles <= BINS)
+      fail($sformatf("flush behind a streaming bank: %0d cycles, steady %0b", last_command_cycles, command_steady));
+    wait_beats_sent();
+    flush_and_check(INT32, "after the flush behind a streaming bank");
+  endtask
+
+  // RESETS DURING THE WAIT
+
+  task automatic test_wait_resets();
+    int dropped_before;
+
+    // APB reset alone, while a flush to FP32 waits and beats stream in
+    fill_banks("APB reset in the wait");
+    push_random_beats(3000, FP32, 90, 0, 255, 0);
+    wait_clk(20);
+    command(OP_FLUSH, FP32, 1, "flush to FP32 waiting at APB reset");
+    irq_quiet = 1;
+    wait_clk(150);
+    command(OP_FLUSH, INT32, 0, "flush to INT32 during the wait");
+    expect_read(ADDR_COMMAND, 32'h0000_0011, 32'hFFFF_FFFF, "COMMAND keeps the accepted word during the wait");
+    apb_reset(4);
+    expect_read(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND after APB reset");
+    expect_read(ADDR_STATUS, STATUS_BUSY | STATUS_READY | STATUS_BANK0 | STATUS_BANK1, 32'h1F,
+                "busy through the wait after APB reset");
+    command(OP_CLEAR, INT32, 0, "clear to INT32 after APB reset, during the wait");
+    expect_read(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "refused write leaves COMMAND");
+    wait_clk(200);
+    if (command_state != COMMAND_WAITING || req_ready !== 1'b1)
+      fail("APB reset in the wait: the flush left its wait while the stream was stalled");
+
+    sink_mode = SINK_ALWAYS;
+    wait (command_state == COMMAND_IDLE);
+    expect_first_beat("flush that crossed the APB reset");
+    finish_command("flush that crossed the APB reset");
+    wait_beats_sent();
+    expect_status(STATUS_READY | STATUS_FP32, "FP32 epoch after the flush that crossed the APB reset");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, 32'h3, "no report for the completion after APB reset");
+    wait_pclk(20);
+    irq_quiet = 0;
+    flush_and_check(INT32, "FP32 epoch after the APB reset");
+    expect_read(ADDR_IRQ_STATUS, IRQ_DONE, 32'h3, "done for the next flush");
+    expect_write(ADDR_IRQ_STATUS, 32'h3, 0, "clear done");
+
+    // core reset alone, while a flush to FP32 waits and beats stream in
+    fill_banks("core reset in the wait");
+    push_random_beats(1500, INT32, 90, 0, 255, 0);
+    wait_clk(20);
+    command(OP_FLUSH, FP32, 1, "flush to FP32 waiting at core reset");
+    wait_clk(200);
+    if (command_state != COMMAND_WAITING || req_ready !== 1'b1)
+      fail("core reset in the wait: the ingress closed while both banks were full");
+    dropped_before = commands_dropped;
+    core_reset(20);
+    wait_core_ready("core reset in the wait");
+    if (commands_dropped != dropped_before + 1)
+      fail("core reset in the wait: the waiting flush was not withdrawn");
+    expect_status(STATUS_READY, "INT32 with empty banks after the core reset");
+    expect_read(ADDR_IRQ_STATUS, IRQ_DROPPED, 32'h3, "dropped report for the waiting flush");
+    expect_irq(1'b1, "dropped raises irq");
+    expect_write(ADDR_IRQ_STATUS, 32'h3, 0, "clear dropped");
+    sink_mode = SINK_ALWAYS;
+    wait_clk(400);
+    wait_beats_sent();
+
+    // the next flush fills bank 0
+    sink_mode = SINK_STALL;
+    command(OP_FLUSH, INT32, 1, "first flush after the core reset");
+    finish_command("first flush after the core reset");
+    expect_status(STATUS_READY | STATUS_BANK0, "bank 0 filled after the core reset");
+    sink_mode = SINK_ALWAYS;
+    drain_results("first flush after the core reset");
+  endtask
+
+  // INTERRUPT AND NEXT COMMAND
+
+  localparam int IRQ_POLLS = 400;
+
+  // irq is sampled a drive delay after each pclk edge, so the first sample that reads it high
+  // lies in the first APB cycle after it rose.
+  task automatic wait_irq_rise(string what, output bit seen);
+    int cycles = 0;
+
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high before the command ended", what));
+    do begin
+      @(posedge pclk);
+      #(APB_DRIVE_DELAY);
+      cycles++;
+    end while (irq !== 1'b1 && cycles < IRQ_POLLS);
+    seen = (irq === 1'b1);
+    if (!seen)
+      fail($sformatf("%s: no done interrupt", what));
+  endtask
+
+  // The setup phase is driven at once, in the current APB cycle.
+  task automatic check_setup_now(realtime start, string what);
+    if (apb_complete_time - start > 2.0 * APB_PERIOD)
+      fail($sformatf("%s: completed %0.1f ns after the transfer was posted", what, apb_complete_time - start));
+  endtask
+
+  task automatic test_irq_back_to_back();
+    localparam int ROUNDS = 6;
+    bit seen;
+    realtime start;
+
+    sink_mode = SINK_ALWAYS;
+    valid_percent = 100;
+    expect_write(ADDR_IRQ_STATUS, 32'h3, 0, "clear reports");
+    push_random_beats(4000, FP32, 90, 0, 255, 0);
+    wait_clk(50);
+    command(OP_FLUSH, FP32, 1, "flush 0");
+    for (int round = 1; round <= ROUNDS; round++) begin
+      wait_irq_rise($sformatf("flush %0d", round - 1), seen);
+      if (!seen)
+        break;
+      if (report_late($realtime - APB_DRIVE_DELAY))
+        fail($sformatf("flush %0d: irq rose %0.2f ns after req_ready, later than the eighth pclk edge",
+                       round - 1, $realtime - APB_DRIVE_DELAY - command_end_time));
+      start = $realtime;
+      apb_idle_time = start;
+      if (round < ROUNDS) begin
+        command(OP_FLUSH, (round % 2 == 0) ? FP32 : INT32, 1, $sformatf("flush %0d in the first cycle after irq", round));
+        check_setup_now(start, $sformatf("flush %0d", round));
+      end else begin
+        expect_read(ADDR_STATUS, STATUS_READY, STATUS_BUSY | STATUS_READY, "STATUS in the first cycle after irq");
+        check_setup_now(start, "STATUS read");
+      end
+      expect_read(ADDR_IRQ_STATUS, IRQ_DONE, 32'h3, $sformatf("done of flush %0d", round - 1));
+      expect_write(ADDR_IRQ_STATUS, IRQ_DONE, 0, "clear done");
+      expect_irq(1'b0, "done cleared");
+    end
+    wait_beats_sent();
+    flush_and_check(INT32, "after back-to-back flushes");
+    if (commands_done != ROUNDS + 1)
+      fail($sformatf("%0d commands ran, expected %0d", commands_done, ROUNDS + 1));
+  endtask
+
+  // COMMAND AFTER APB RESET
+
+  task automatic test_apb_reset_command();
+    realtime start;
+
+    sink_mode = SINK_ALWAYS;
+    valid_percent = 100;
+    push_random_beats(3000, FP32, 90, 0, 255, 0);
+
+    // written while presetn is low, completed in the first cycle that apb_pready is high
+    fork
+      apb_reset(4);
+    join_none
+    wait_pclk(2);
+    command(OP_FLUSH, INT32, 1, "flush written during APB reset");
+    check_first_cycle("flush written during APB reset");
+    finish_command("flush written during APB reset");
+    expect_read(ADDR_IRQ_STATUS, IRQ_DONE, 32'h3, "done for the flush written during APB reset");
+    expect_write(ADDR_IRQ_STATUS, IRQ_DONE, 0, "clear done");
+
+    // setup phase in the first cycle after the reset ends
+    apb_reset(4);
+    wait_pclk(2);
+    #(APB_DRIVE_DELAY);
+    apb_idle_time = $realtime;
+    command(OP_FLUSH, FP32, 1, "flush written as the APB reset ends");
+    check_first_cycle("flush written as the APB reset ends");
+    finish_command("flush written as the APB reset ends");
+    expect_read(ADDR_IRQ_STATUS, IRQ_DONE, 32'h3, "done for the flush written as the APB reset ends");
+    expect_write(ADDR_IRQ_STATUS, IRQ_DONE, 0, "clear done");
+
+    // setup phase in the first cycle that apb_pready is high
+    apb_reset(4);
+    wait (apb_pready === 1'b1);
+    #(APB_DRIVE_DELAY);
+    start = $realtime;
+    apb_idle_time = start;
+    command(OP_FLUSH, INT32, 1, "flush written as apb_pready rises");
+    check_setup_now(start, "flush written as apb_pready rises");
+    finish_command("flush written as apb_pready rises");
+    expect_read(ADDR_IRQ_STATUS, IRQ_DONE, 32'h3, "done for the flush written as apb_pready rises");
+
+    wait_beats_sent();
+    flush_and_check(INT32, "after commands across APB resets");
+    if (commands_done != 4)
+      fail($sformatf("%0d commands ran, expected 4", commands_done));
+  endtask
+
+  // CORE RESET LATENCY
+
+  task automatic reset_after_edge(realtime offset, int cycles);
+    @(posedge clk);
+    #(offset);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Beats and a held result are offered through the reset. The beats taken at the first two
+  // edges are discarded with the epoch, which the next flush shows.
+  task automatic test_reset_latency();
+    realtime offsets [3];
+    logic ready;
+    logic result_valid;
+    logic offered;
+
+    offsets = '{0.1, period_ns / 2.0, period_ns - 0.1};
+    valid_percent = 100;
+    foreach (offsets[index]) begin
+      sink_mode = SINK_STALL;
+      push_random_beats(100, INT32, 100, 0, 255, 0);
+      wait_beats_sent();
+      flush(INT32, "flush before the reset");
+      push_random_beats(800, INT32, 100, 0, 255, 0);
+      wait_clk(100);
+
+      fork
+        reset_after_edge(offsets[index], 8);
+      join_none
+      wait (!rst_n);
+      for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+        @(posedge clk);
+        ready = req_ready;
+        result_valid = res_valid;
+        offered = req_valid;
+        if (edge_number <= 2 && !(ready === 1'b1 && offered === 1'b1 && result_valid === 1'b1))
+          fail($sformatf("reset %0.2f ns after an edge: edge %0d after rst_n fell has req_ready %0b, req_valid %0b, res_valid %0b",
+                         offsets[index], edge_number, ready, offered, result_valid));
+        if (edge_number > 2 && (ready !== 1'b0 || result_valid !== 1'b0))
+          fail($sformatf("reset %0.2f ns after an edge: edge %0d after rst_n fell has req_ready %0b, res_valid %0b",
+                         offsets[index], edge_number, ready, result_valid));
+      end
+      wait (rst_n);
+      wait_core_ready("reset in traffic");
+      wait_status_ready("reset in traffic");
+      sink_mode = SINK_ALWAYS;
+      wait_beats_sent();
+      flush_and_check(INT32, "flush after the reset in traffic");
+      expect_write(ADDR_IRQ_STATUS, 32'h3, 0, "clear reports");
+    end
+  endtask
+
   // RUNS
 
   // Each run sits in its own process, which keeps every generated function small enough
   // for a quick C++ build.
-  localparam int RUN_NAMES = 12;
+  localparam int RUN_NAMES = 17;
   localparam string RUN_NAME [RUN_NAMES] = '{
     "workload", "single_bin", "forward", "specials", "format", "stall",
-    "core_reset", "apb_reset", "commands", "flush_traffic", "random", "long_run"
+    "core_reset", "apb_reset", "commands", "flush_traffic", "random", "long_run",
+    "flush_wait", "wait_resets", "irq_back_to_back", "apb_reset_command", "reset_latency"
   };
 
   int run = -1;
+  bit run_done = 0;
 
   task automatic end_run();
     wait_clk(50);
@@ -1956,13 +2308,10 @@ module hge_tb;
       fail("filled banks were never streamed out");
     if (beat_queue.size() != 0)
       fail("beats were never taken");
-    finish_run();
+    run_done = 1;
   endtask
 
-  initial begin
-    automatic string test = "workload";
-
-    void'($value$plusargs("test=%s", test));
+  task automatic power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (40) @(posedge clk);
@@ -1972,14 +2321,51 @@ module hge_tb;
     presetn = 1'b1;
     wait_core_ready("power-up");
     wait_status_ready("power-up");
+  endtask
 
-    for (int index = 0; index < RUN_NAMES; index++)
-      if (test == RUN_NAME[index])
-        run = index;
-    if (run < 0) begin
-      fail($sformatf("unknown test %s", test));
-      finish_run();
+  // Runs named together (+test=stall,commands) share one simulation. Both resets are applied
+  // again before each later run, and the counters that runs check are cleared, so every run
+  // starts from the state it finds after power-up.
+  initial begin
+    automatic string list = "workload";
+    string names [$];
+    int start = 0;
+    int found;
+
+    void'($value$plusargs("test=%s", list));
+    for (int position = 0; position <= list.len(); position++)
+      if (position == list.len() || list[position] == ",") begin
+        names.push_back(list.substr(start, position - 1));
+        start = position + 1;
+      end
+
+    power_up();
+    foreach (names[part]) begin
+      found = -1;
+      for (int index = 0; index < RUN_NAMES; index++)
+        if (names[part] == RUN_NAME[index])
+          found = index;
+      for (int earlier = 0; earlier < part; earlier++)
+        if (names[earlier] == names[part])
+          found = -1;
+      if (found < 0) begin
+        fail($sformatf("unknown or repeated test %s", names[part]));
+        break;
+      end
+      if (part > 0) begin
+        sink_mode = SINK_ALWAYS;
+        valid_percent = 100;
+        power_up();
+        commands_done = 0;
+        commands_dropped = 0;
+      end
+      $display("run %s", names[part]);
+      run_done = 0;
+      run = found;
+      wait (run_done);
+      run = -1;
     end
+    finish_run();
   end
 
   initial begin wait (run == 0); test_workload(); end_run(); end
@@ -1994,5 +2380,10 @@ module hge_tb;
   initial begin wait (run == 9); test_flush_traffic(); end_run(); end
   initial begin wait (run == 10); test_random(); end_run(); end
   initial begin wait (run == 11); test_long_run(); end_run(); end
+  initial begin wait (run == 12); test_flush_wait(); end_run(); end
+  initial begin wait (run == 13); test_wait_resets(); end_run(); end
+  initial begin wait (run == 14); test_irq_back_to_back(); end_run(); end
+  initial begin wait (run == 15); test_apb_reset_command(); end_run(); end
+  initial begin wait (run == 16); test_reset_latency(); end_run(); end
 
 endmodule
