@@ -1,4 +1,3 @@
-import math
 import re
 import sys
 
@@ -8,8 +7,7 @@ COPY = "fakeregfile_128x64"
 BANK = "fakeram7_256x32"
 SITE = "asap7sc7p5t"
 
-UTILIZATION = 0.56
-ASPECT = 1.2  # core height over width
+DIE = (152.442, 182.520)  # frozen outline, um
 CORE_MARGIN = 1.08  # die edge to core, four rows and twenty sites
 HALO_X = 1.08  # east and west of every macro
 HALO_Y = 0.54  # north and south of every macro
@@ -51,7 +49,7 @@ def macros(block, name):
     return [inst for inst in block.getInsts() if inst.getMaster().getName() == name]
 
 
-# CORE SIZE
+# OUTLINE
 
 def scan_master(db, master):
     match = re.match(r"DFFHQNx(\d)(_ASAP7_75t_\w+)$", master.getName())
@@ -75,17 +73,20 @@ def core_size(block, out):
         if twin:
             flops += 1
             scan_extra += area(block, twin) - area(block, master)
-
     total = cells + scan_extra + macro_area
-    width = math.sqrt(total / UTILIZATION / ASPECT)
 
-    # Height in whole rows, width in whole sites
+    # The die is a fixed input, and the core must still come out in whole rows and sites.
     site = find_site(db)
-    row = microns(block, site.getHeight())
-    step = microns(block, site.getWidth())
-    rows = round(ASPECT * width / row)
-    height = rows * row
-    width = round(height / ASPECT / step) * step
+    die = (0, 0, dbu(block, DIE[0]), dbu(block, DIE[1]))
+    margin = dbu(block, CORE_MARGIN)
+    core = (margin, margin, die[2] - margin, die[3] - margin)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    if width % site.getWidth() or height % site.getHeight():
+        sys.exit(f"floorplan: core {microns(block, width):.3f} x {microns(block, height):.3f} um "
+                 "is not a whole number of sites and rows")
+    width = microns(block, width)
+    height = microns(block, height)
 
     # Copy columns need a channel for the update unit, and the east column holds both banks.
     lanes = len(macros(block, COPY))
@@ -96,17 +97,16 @@ def core_size(block, out):
     if width < minimum:
         sys.exit(f"floorplan: core width {width:.2f} um is below the {minimum:.2f} um that the columns need")
 
-    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height)
-    die = (0.0, 0.0, round(core[2] + CORE_MARGIN, 3), round(core[3] + CORE_MARGIN, 3))
     with open(out, "w") as tcl:
-        tcl.write(f"set die_area {{{' '.join(f'{v:.3f}' for v in die)}}}\n")
-        tcl.write(f"set core_area {{{' '.join(f'{v:.3f}' for v in core)}}}\n")
+        tcl.write(f"set die_area {{{' '.join(f'{microns(block, v):.3f}' for v in die)}}}\n")
+        tcl.write(f"set core_area {{{' '.join(f'{microns(block, v):.3f}' for v in core)}}}\n")
         tcl.write(f"set site {SITE}\n")
 
     print(f"cells          {cells:10.1f} um2")
     print(f"scan flops     {int(flops):10d} (+{scan_extra:.1f} um2 as SDFH)")
     print(f"macros         {macro_area:10.1f} um2")
     print(f"total          {total:10.1f} um2")
+    print(f"die            {DIE[0]:.3f} x {DIE[1]:.3f} um (frozen)")
     print(f"core           {width:.3f} x {height:.3f} um = {width * height:.1f} um2")
     print(f"utilization    {100 * total / (width * height):10.2f} %")
     print(f"aspect         {height / width:10.4f}")

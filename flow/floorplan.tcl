@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 write_db $build/2_1_netlist.odb
 
 # CORE
-# The core is sized from the netlist's area, scan flops included.
+# The die is a fixed input and no longer follows the netlist. The script writes it out and
+# reports the starting utilization, scan flops included.
 run_python flow/floorplan.py core $build/2_1_netlist.odb $build/2_1_core.tcl
 source $build/2_1_core.tcl
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site

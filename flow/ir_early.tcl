@@ -1,80 +1,121 @@
-if {[[ord::get_db] getChip] eq "NULL"} {
-  set input $::env(BUILD)/3_pdn.odb
-  source flow/common.tcl
-}
+set build $::env(BUILD)
+set kit [expr {[info exists ::env(KIT)] ? $::env(KIT) : "build/kit"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $build/3_pdn.odb
 set block [ord::get_db_block]
-set supply 0.63
-set limit [expr {0.03 * $supply}]
 
-# CELL POWER
-# The cells are not placed yet, so their estimate is spread evenly over the tap cells,
-# which sit in every row at a fixed pitch.
-read_sdc constraints/hge_func.sdc
-report_power > $build/3_pdn_power.rpt
-set cell_power 0
-foreach line [split [exec cat $build/3_pdn_power.rpt] "\n"] {
-  if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> total]} {
-    set cell_power $total
+# TT VIEWS
+# Sign-off takes power and drop at TT unless told otherwise, so this session loads TT
+# alone and does not share the flow's SS timing views.
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+  foreach family {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_*]
   }
 }
+read_liberty $kit/fakeregfile_128x64.lib
+read_liberty $kit/fakeram7_256x32.lib
+read_sdc constraints/hge_func.sdc
+set supply 0.70  ;# TT
+set limit [expr {0.03 * $supply}]
+
+# RESISTANCES
+# PSM reads the database's layer resistances, which the tech LEF leaves at zero. The
+# platform's RC table sets them, the same values that sign-off uses for its drop.
+source $kit/rc.tcl
+set ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[regexp {^(M[1-7]|V[1-6])$} [$layer getName]]} {
+    if {[$layer getResistance] <= 0} {
+      error "ir_early: [$layer getName] has no resistance"
+    }
+    lappend ohms [format "%s %.3f" [$layer getName] [$layer getResistance]]
+  }
+}
+
+# CELL POWER
+# The cells are not placed yet, so their power is spread evenly over the tap cells, which
+# sit in every row at a fixed pitch. Activity is the timer's default, since no workload
+# has run on this netlist.
+report_power > $build/3_pdn_power.rpt
+set cell_power ""
+foreach line [split [exec cat $build/3_pdn_power.rpt] "\n"] {
+  regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> cell_power
+}
+if {![string is double -strict $cell_power]} {
+  error "ir_early: no total in $build/3_pdn_power.rpt"
+}
 set taps {}
-set copies {}
-set banks {}
 foreach inst [$block getInsts] {
-  switch -glob [[$inst getMaster] getName] {
-    TAPCELL* {lappend taps [$inst getName]}
-    fakeregfile_128x64 {lappend copies [$inst getName]}
-    fakeram7_256x32 {lappend banks [$inst getName]}
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend taps $inst
   }
 }
 set tap_power [expr {$cell_power / [llength $taps]}]
-foreach name $taps {
-  set_pdnsim_inst_power -inst $name -power $tap_power
+foreach inst $taps {
+  set_pdnsim_inst_power -inst [$inst getName] -power $tap_power
 }
 
 # MACRO POWER
-foreach name $copies {
-  set_pdnsim_inst_power -inst $name -power 0.003
-}
-foreach name $banks {
-  set_pdnsim_inst_power -inst $name -power 0.002
-}
-
-# SOURCES
-# Current enters only at the M7 pins on the strap ends, as at the top level.
-set report [open $build/3_pdn_ir.rpt w]
-puts $report [format "cells %.2f mW over %d taps, copies %d x 3 mW, banks %d x 2 mW" \
-  [expr {1000 * $cell_power}] [llength $taps] [llength $copies] [llength $banks]]
-foreach {net_name voltage} [list VDD $supply VSS 0] {
-  set sources [open $build/3_pdn_$net_name.vsrc w]
-  foreach bpin [[$block findBTerm $net_name] getBPins] {
-    foreach box [$bpin getBoxes] {
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set size [ord::dbu_to_microns [$box getDX]]
-      puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $voltage]
-    }
+# Taken from the limits file, where sign-off reads it too.
+set macro_mw {}
+set section ""
+foreach line [split [exec cat signoff/hge.limits.toml] "\n"] {
+  if {[regexp {^\s*\[(.*)\]\s*$} $line -> section]} {
+    continue
   }
-  close $sources
+  if {$section eq "power.macro_mw" && [regexp {^\s*(\w+)\s*=\s*([0-9.]+)} $line -> master mw]} {
+    dict set macro_mw $master $mw
+  }
+}
+set macro_power 0
+set macro_count {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $macro_mw $master]} {
+    error "ir_early: no power for $master under \[power.macro_mw\] in signoff/hge.limits.toml"
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {1e-3 * [dict get $macro_mw $master]}]
+  set macro_power [expr {$macro_power + 1e-3 * [dict get $macro_mw $master]}]
+  dict incr macro_count $master
+}
 
-  # DROP
+set report [open $build/3_pdn_ir.rpt w]
+puts $report [format "TT %.2f V, cells %.2f mW over %d taps, macros %.2f mW (%s), total %.2f mW" \
+  $supply [expr {1000 * $cell_power}] [llength $taps] [expr {1000 * $macro_power}] \
+  [join [lmap {master count} $macro_count {format "%d %s" $count $master}] ", "] \
+  [expr {1000 * ($cell_power + $macro_power)}]]
+puts $report "ohms per square or cut: [join $ohms {, }]"
+
+# DROP
+# No source file is given, so each net is fed over its own M7 pins at the strap ends,
+# exactly the points that sign-off feeds.
+foreach {net_name voltage} [list VDD $supply VSS 0] {
   set_pdnsim_net_voltage -net $net_name -voltage $voltage
-  analyze_power_grid -net $net_name -vsrc $build/3_pdn_$net_name.vsrc \
-    -voltage_file $build/3_pdn_$net_name.voltage.csv -error_file $build/3_pdn_$net_name.ir_errors.rpt
-  set worst 0
-  foreach line [lrange [split [exec cat $build/3_pdn_$net_name.voltage.csv] "\n"] 1 end] {
-    set fields [split $line ","]
-    if {[llength $fields] < 4} {
-      continue
+  analyze_power_grid -net $net_name -voltage_file $build/3_pdn_$net_name.voltage.csv \
+    -error_file $build/3_pdn_$net_name.ir_errors.rpt
+  set worst ""
+  set instances 0
+  foreach line [lrange [split [string trim [exec cat $build/3_pdn_$net_name.voltage.csv]] "\n"] 1 end] {
+    set node_voltage [lindex [split $line ","] end]
+    if {![string is double -strict $node_voltage]} {
+      error "ir_early: unparsed line in $build/3_pdn_$net_name.voltage.csv: $line"
     }
-    set drop [expr {abs([lindex $fields end] - $voltage)}]
-    if {$drop > $worst} {
+    set drop [expr {abs($node_voltage - $voltage)}]
+    if {$worst eq "" || $drop > $worst} {
       set worst $drop
     }
+    incr instances
+  }
+  if {$instances == 0} {
+    error "ir_early: no instances in $build/3_pdn_$net_name.voltage.csv"
   }
   set verdict [expr {$worst <= $limit ? "PASS" : "FAIL"}]
-  puts $report [format "%s worst drop %.2f mV (%.2f%%), limit %.1f mV %s" \
-    $net_name [expr {1000 * $worst}] [expr {100 * $worst / $supply}] [expr {1000 * $limit}] $verdict]
+  puts $report [format "%s worst drop %.2f mV (%.2f%%) over %d instances, limit %.1f mV %s" \
+    $net_name [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $instances [expr {1000 * $limit}] $verdict]
 }
 close $report
 puts [exec cat $build/3_pdn_ir.rpt]

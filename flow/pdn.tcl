@@ -141,4 +141,5 @@ puts [exec cat $build/3_pdn_occupancy.rpt]
 write_db $build/3_pdn.odb
 
 # EARLY IR DROP
-source flow/ir_early.tcl
+# It runs in a session of its own, since it needs TT views and this one holds SS.
+puts [exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/ir_early.tcl 2>@ stderr]

@@ -7,6 +7,8 @@ from pathlib import Path
 
 import odb
 
+DIE = (152.442, 182.520)  # frozen outline, um
+CORE = (150.282, 180.360)
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01  # relative
 UTILIZATION = 56.0
@@ -57,6 +59,10 @@ def load(path):
 
 def um(block, value):
     return value / block.getDbUnitsPerMicron()
+
+
+def dbu(block, value):
+    return int(round(value * block.getDbUnitsPerMicron()))
 
 
 def is_tap(master):
@@ -138,6 +144,32 @@ def sources(net, depth=4):
 
 
 # FLOORPLAN
+
+def outline(block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    failures = []
+    if (die.xMin(), die.yMin()) != (0, 0) or (die.dx(), die.dy()) != tuple(dbu(block, v) for v in DIE):
+        failures.append(f"die ({um(block, die.xMin()):.3f}, {um(block, die.yMin()):.3f}) "
+                        f"{um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um")
+    if (core.dx(), core.dy()) != tuple(dbu(block, v) for v in CORE):
+        failures.append(f"core {um(block, core.dx()):.3f} x {um(block, core.dy()):.3f} um")
+    return failures
+
+
+@check("die and core as frozen, floorplan")
+def check_outline_floorplan(block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    print(f"      die {um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um, "
+          f"core {um(block, core.dx()):.3f} x {um(block, core.dy()):.3f} um")
+    return outline(block)
+
+
+@check("die and core as frozen, placed")
+def check_outline_placed(block):
+    return outline(block)
+
 
 @check("core aspect 1.2 within 1%")
 def check_aspect(block):
@@ -379,9 +411,11 @@ def main():
         print(f"FAIL  placed database and chains {error!r}")
 
     if floorplan:
+        check_outline_floorplan(floorplan)
         check_aspect(floorplan)
         check_utilization(floorplan)
     if placed:
+        check_outline_placed(placed)
         check_macros(placed)
         check_orientation(placed)
         check_pins(placed, chains)
