@@ -139,16 +139,43 @@ $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(BUILD)/7_final.inputs
 	$(call openroad,7_final,finish)
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session that has only its own corner loaded.
-views: $(BUILD)/views/hge.lef
+# Each timing model is written in a session that has only its own corner loaded, and each
+# mode's SDC in a session of its own.
+VERSION ?= 1.0
+RELEASE := $(BUILD)/release/hge-$(VERSION)
+VIEW_CORNERS := slow typical fast
+
+views: $(RELEASE)/manifest.sha256
 
 $(BUILD)/8_views.inputs: $(BUILD)/7_final.odb FORCE
 	$(call digest,$(call stage_sources,views) $<,LANES=$(LANES))
 
 $(BUILD)/views/hge.lef: $(BUILD)/8_views.inputs
 	$(call openroad,8_views,views)
-	VIEW_CORNER=slow $(call openroad,8_views_slow,views)
-	VIEW_CORNER=fast $(call openroad,8_views_fast,views)
+	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(call openroad,8_views_$$corner,views) || exit 1; done
+	for mode in func shift; do VIEW_MODE=$$mode $(call openroad,8_views_$$mode,views) || exit 1; done
+
+# RELEASE
+# The pin order is the file that pins.py wrote when it placed the pins, copied unchanged.
+RELEASE_FILES := hge.gds hge.lef hge.v hge_pins.csv hge_func.sdc hge_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),hge_$(corner).lib hge_$(corner).spef)
+
+$(RELEASE)/hge.lef: $(BUILD)/views/hge.lef $(BUILD)/7_final.gds $(BUILD)/2_3_pins.csv
+	rm -rf $(RELEASE)
+	mkdir -p $(RELEASE)
+	cp $(BUILD)/7_final.gds $(RELEASE)/hge.gds
+	cp $(BUILD)/2_3_pins.csv $(RELEASE)/hge_pins.csv
+	cp $(addprefix $(BUILD)/views/,$(filter-out hge.gds hge_pins.csv,$(RELEASE_FILES))) $(RELEASE)/
+
+# MANIFEST
+# The commit is that of the work tree when the folder was filled, and every file that differs
+# from it is listed, because the stages before may have run on uncommitted files.
+$(RELEASE)/manifest.sha256: $(RELEASE)/hge.lef
+	{ echo "# hge $(VERSION)"; \
+	  echo "# commit $$(git rev-parse HEAD)"; \
+	  git diff --name-only HEAD | sed 's/^/# modified /'; \
+	  cd $(RELEASE) && sha256sum $(RELEASE_FILES); } > $@.new
+	mv $@.new $@
 
 # VERIFICATION
 bench:
@@ -163,23 +190,34 @@ model-test:
 # OWN CHECKS
 # These cover what signoff does not measure.
 
-checks: $(BUILD)/7_final.gds $(BUILD)/views/hge.lef
+checks: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(BUILD)/7_final.odb
 	$(OPENROAD_PYTHON) scripts/check_straps.py $(BUILD)/7_final.odb
-	$(PYTHON_EXE) scripts/check_layers.py $(BUILD)/7_final.gds
+	cd $(RELEASE) && sha256sum --check --strict --quiet manifest.sha256
+	$(PYTHON_EXE) scripts/check_layers.py $(RELEASE)/hge.gds
+	$(OPENROAD_PYTHON) scripts/check_pin_order.py $(RELEASE)/hge_pins.csv $(BUILD)/7_final.odb $(RELEASE)/hge.lef
+	for corner in $(VIEW_CORNERS); do $(PYTHON) scripts/check_timing_model.py $(RELEASE) $$corner || exit 1; done
 	scripts/scan_shift.sh $(BUILD)/views/hge.v $(BUILD)/scan_chains.json
 	scripts/reset_sim.sh $(BUILD)/views/hge.v
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 # The own checks run whatever the verdict, and the target fails if either fails.
-signoff: $(BUILD)/7_final.gds $(BUILD)/views/hge.lef
-	signoff run $(SIGNOFF) -j $(THREADS); verdict=$$?; $(MAKE) checks && exit $$verdict
+# A clean-checkout run writes its figures to runs/signoff.csv for the record check.
+RECORD ?= --record
+signoff: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
+	signoff run $(SIGNOFF) -j $(THREADS) $(RECORD); verdict=$$?; $(MAKE) checks && exit $$verdict
 
 # CI
+# The flow stops at the legalized, scan-stitched placement. Under make -j the bench runs
+# beside synthesis, which takes one core.
 ci: model-test bench ci-flow
 
-ci-flow: $(BUILD)/4_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py
+$(BUILD)/4_3_dpl.odb: $(BUILD)/4_place.inputs flow/ci_place.tcl
+	rm -f $@
+	$(call openroad,4_place_ci,ci_place)
+
+ci-flow: $(BUILD)/4_3_dpl.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --placed $<
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $<
 	$(OPENROAD_PYTHON) scripts/check_straps.py $(BUILD)/3_pdn.odb
 	signoff run $(SIGNOFF) --early $< -j $(THREADS) --out build/signoff-early

@@ -1,95 +1,85 @@
 Ussel-HGE integration notes
 ===========================
 
-Ussel-HGE is closed flat as the level ``hge``, one instance for each memory-side slice. It
-is a hard block on the seven-metal ASAP7 stack, with its request lanes on the west edge
-and its result stream and APB on the east edge. Its behaviour at the ports is given in the
+Ussel-HGE is closed flat as the level ``hge`` and is delivered as a hard block on the
+seven-metal ASAP7 stack (M1 to M7, no M8 or M9). The chip uses 16 instances of it. Its
+request lanes are on the west edge, its result stream and APB on the east edge, and its
+supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
-Views
------
+Figures marked *third pass* come from the third-pass build and from its sign-off run, with
+the views written from that database for these notes. They are not release figures. The
+release run will replace them.
 
-Every view is built by the Makefile from the same run of the flow.
+Release folder
+--------------
 
-============ ==========================================================================
-view         content
-============ ==========================================================================
-GDS          layout on M1 to M7
-LEF          abstract with the size, the signal and supply pins, and obstructions on M1
-             to M7 over the whole block
-Liberty      timing model of the routed block for each sign-off corner (SS and FF)
-netlist      Verilog of the routed block, with the scan chains stitched
-SPEF         parasitics of the routed block for each corner
-SDC          constraints of the ``func`` and ``shift`` modes
-============ ==========================================================================
+``make views`` writes one folder per release, ``$(BUILD)/release/hge-VERSION`` (``VERSION``
+is 1.0 unless given), from the final database. Every file in it is generated.
 
-The SRAM macros have typical-only timing views, which the block derates by 10%. Figures
-that rest on them, including paths through the macros in the Liberty model, are
-estimates.
+=================== ===========================================================================
+file                content
+=================== ===========================================================================
+``hge.gds``         layout, streamed with the seven-metal layer map, no shape on M8, M9, V7, V8
+``hge.lef``         abstract: size, signal pins, VDD and VSS pins on M7, obstructions
+``hge_slow.lib``    timing model at SS, written in a session with only SS loaded
+``hge_typical.lib`` timing model at TT, the corner of sign-off's power and IR analysis
+``hge_fast.lib``    timing model at FF
+``hge.v``           routed netlist with the scan chains stitched (no fill, tap or decap cells)
+``hge_*.spef``      parasitics for each corner, identical because the kit has one rule set
+``hge_func.sdc``    constraints of the functional mode, as written by the timer
+``hge_shift.sdc``   constraints of the scan shift mode
+``hge_pins.csv``    pin order, written when the pins were placed
+``manifest.sha256`` sha256 of every file above, the commit and the files that differed from it
+=================== ===========================================================================
 
-Pins
-----
+The manifest can be checked with ``sha256sum --check manifest.sha256`` in the folder. Its
+commit is that of the work tree when the folder was filled, and the files listed as
+modified were not committed at that time. A release must be built from a clean checkout,
+so that the list is empty.
 
-Signal pins are on M4, with at least two free tracks between neighbours. The exact
-positions are in the LEF abstract. Buses run from the most significant bit at the north.
+Outline and orientation
+-----------------------
 
-========= ======================================================================================
-edge      order from north to south
-========= ======================================================================================
-west      within the band between the macro rows: lanes 0 to ``LANES``/2 - 1, then
-          ``req_valid``, ``req_ready``, ``clk``, ``rst_n``, ``scan_en``, then lanes
-          ``LANES``/2 to ``LANES`` - 1. The core chains' ``scan_in`` and ``scan_out`` pairs are
-          spread along the whole edge.
-east      north of the banks: ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,
-          ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``irq``, ``apb_paddr``,
-          ``apb_pwdata``, ``apb_prdata`` and the APB chain's scan pins. South of the banks:
-          ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
-========= ======================================================================================
+================== ===================================
+item               value
+================== ===================================
+outline (die)      152.442 x 182.520 um
+core               150.282 x 180.360 um, 1.080 um in
+origin             lower-left corner of the outline
+metal              M1 to M7
+================== ===================================
 
-Each lane's pins are kept together in the order ``req_op``, ``req_bin``, ``req_weight``
-(bits ``[2k+1:2k]``, ``[8k+7:8k]`` and ``[16k+15:16k]`` for lane k). No signal pin is placed
-on the north or south edge.
+The block is placed in R0 or MX. Both keep the request pins on the west and the result
+and APB pins on the east, and MX also keeps the M7 supply pins at the same x positions.
+MX reverses the north-to-south pin order that the pin file gives. MY and R180 move the
+request pins to the east edge and are not intended.
 
-Metal stack and supply
-----------------------
+The LEF obstructs M1 to M7, and the implant layers, over the whole outline, so the top
+routes nothing across the block. Every signal pin is a 0.192 x 0.024 um M4 shape at the
+west or east edge.
 
-The block uses M1 to M7 only, and its GDS holds no shape on M8, M9, V7 or V8. The LEF
-obstructs M1 to M7 over the whole block, so the top routes no signal across it.
+Placing the 16 instances
+------------------------
 
-The VDD and VSS pins are short M7 shapes at the north and south ends of the block's M7
-straps. With no M8 on the chip, the top must feed them by M7 straps of its grid, continuing
-the block's straps at the same positions and widths from both the north and the south.
-Every pin shape of both nets must be fed. A pin left open raises the drop in its column
-above the figure at which the block was signed off.
-
-The block's IR drop is analysed from those pin shapes only, at 3 mW a copy macro and 2 mW
-a result bank, and is limited to 3% of the supply on each rail. The drop of the chip's
-grid up to the pins adds to the block's own, so in a hierarchy the IR-drop limit has to
-be divided between the levels. The block's share is its measured drop, which is
-stated here once the sign-off run has measured it. No figure is stated yet.
-
-Clocks and resets
------------------
-
-- ``clk`` (core_clk, 1.25 ns) and ``pclk`` (apb_clk, 10 ns) are asynchronous to each
-  other, and both must run during reset.
-- The APB ports are timed against ``pclk`` at the block's pin. If the chip derives
-  apb_clk by dividing another clock, the divided clock itself must be brought to ``pclk``.
-- ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each is sampled by
-  plain flops in its domain, so it must stay low for at least three cycles of that clock
-  to be seen.
-- A core reset ends a readout without ``res_last``. The fabric's receive port for this
-  block must therefore share ``rst_n``, so that it drops a partial packet.
-- After a core reset, ``req_ready`` stays low for the 128-cycle clear of the copies.
-- ``scan_en`` is held low in functional operation. The scan chains are kept within one
-  clock domain and invert at every flop, because the ASAP7 scan flop has only a QN output.
+- No two instances abut. The west and east edges hold the signal pins, which need the
+  top's routing on M4 and above right at the edge.
+- The north and south edges hold the supply pins. Two instances stacked north to south
+  can face each other across a channel, but not share an edge. With no metal above M7,
+  a block is fed only at its strap ends, and a stacked block would draw its current
+  through its neighbour's straps. The channel must hold the top's own supply straps that
+  feed both rows of pins (see Supplies).
+- The request-side neighbour sits to the west and the fabric to the east, because the
+  port budgets below assume short routes to them.
 
 Port budgets
 ------------
 
-The budgets are set in the block's SDC against the mean clock arrival at its port
-registers. Input delays are the time that the top uses before the pin, and output delays
-the time that it needs after the pin.
+The budgets count from the mean clock arrival at the block's port registers. An input
+budget is the time that the top uses before the pin, an output budget the time that it
+needs after the pin. The request-side neighbour must therefore deliver ``req_*`` within
+450 ps of that reference and can use 500 ps after the pin for ``req_ready``. The fabric
+must deliver ``res_ready`` within 550 ps and can use 600 ps for the result outputs.
 
 ======================================================= ======================
 ports                                                   budget
@@ -104,9 +94,193 @@ other ports in ``shift``                                2.5 ns each way
 driver at every input                                   ``BUFx4_ASAP7_75t_L``
 ======================================================= ======================
 
-Timing across the hierarchy
----------------------------
+The reference (mean clock arrival at the port registers, *third pass*):
 
-The block is flat. It contains no hardened sub-block, so a flat timing check across a
-hierarchy does not apply to it. The top times the block from its Liberty model, or
-flat from its netlist and SPEF.
+====== ============ ============ ===========================
+corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5)
+====== ============ ============ ===========================
+SS     282.9 ps     56.0 ps      48.4 ps
+TT     210.3 ps     41.7 ps      35.5 ps
+FF     168.9 ps     33.6 ps      29.3 ps
+====== ============ ============ ===========================
+
+The top must clock the neighbour's and the fabric's registers at that arrival, or move
+their budgets by the difference.
+
+Pins
+----
+
+Signal pins are on M4, with at least two free tracks between neighbours. The pin file
+``hge_pins.csv`` is written by the floorplan stage from the same positions that it places,
+and the release folder takes a copy. ``scripts/check_pin_order.py`` compares it with the
+pins of the final database and of the LEF.
+
+========== ===================================================================
+column     content
+========== ===================================================================
+``port``   port name, bus bits as ``name[bit]``
+``side``   ``west`` or ``east``
+``layer``  ``M4``
+``x_um``   x of the pin centre, um from the origin
+``y_um``   y of the pin centre, um from the origin
+``index``  position along its edge, 1 at the north end
+========== ===================================================================
+
+========= ======================================================================================
+edge      order from north to south
+========= ======================================================================================
+west      within the band between the macro rows: lanes 0 to 3, then ``req_valid``,
+          ``req_ready``, ``clk``, ``rst_n``, ``scan_en``, then lanes 4 to 7. The 15 core
+          chains' ``scan_in`` and ``scan_out`` pairs are spread along the whole edge, so some
+          fall between the lane pins.
+east      north of the banks: ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,
+          ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``irq``, ``apb_paddr``,
+          ``apb_pwdata``, ``apb_prdata``, ``scan_in[15]``, ``scan_out[15]``. South of the banks:
+          ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
+========= ======================================================================================
+
+Each lane's pins are kept together in the order ``req_op``, ``req_bin``, ``req_weight``
+(bits ``[2k+1:2k]``, ``[8k+7:8k]`` and ``[16k+15:16k]`` for lane k), most significant bit
+first. The west edge holds 243 pins and the east edge 121.
+
+Supplies
+--------
+
+VDD and VSS are M7 pins, 0.544 um wide and 1.080 um long, at the north and south ends of
+the block's M7 straps (121 shapes per net in the LEF). The top must continue every strap
+with an M7 strap of its own grid at the same position and width, from both the north and
+the south, and feed those straps from its M6 straps in the channel. A pin left open raises
+the drop in its column above the figure at which the block was signed off.
+
+Static IR drop is limited to 3% of the supply for the block and the top's grid together,
+because their drops add. The block's share is its own drop, analysed with the grid fed at
+its pin shapes only.
+
+======= ================================ ===================== =======================
+corner  block drop                       left to the top       run
+======= ================================ ===================== =======================
+TT      VSS 12.3 mV (1.76%), VDD 11.7 mV VSS 1.24%, VDD 1.32%  sign-off, *third pass*
+        (1.68%) at 48.4 mW
+SS      **not measured yet**             **open**              none
+======= ================================ ===================== =======================
+
+The worst drop is at result bank 1. The top's grid, from its bumps to the block's pins,
+must stay within the share left at each corner. The SS share is open until the block's
+drop at SS has been measured.
+
+Clocks
+------
+
+- ``clk`` (core_clk, 1.25 ns) and ``pclk`` (apb_clk, 10 ns) are asynchronous to each
+  other, and both must run during reset.
+- The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
+  by dividing another clock, the divided clock itself must be brought to ``pclk``.
+
+Insertion delay, from the timing models (*third pass*), for the top's clock balancing:
+
+====== ========================= ========================
+corner ``clk`` min to max        ``pclk`` min to max
+====== ========================= ========================
+SS     217.8 to 309.1 ps         46.3 to 49.8 ps
+TT     166.2 to 232.8 ps         35.0 to 37.9 ps
+FF     136.4 to 190.1 ps         28.6 to 31.3 ps
+====== ========================= ========================
+
+Sign-off reports a register clock skew of 83.8 ps in the worst corner and 58.8 ps of clock
+slew at TT (*third pass*).
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each is synchronized
+in its own domain and must be held low for at least three cycles of its clock.
+
+============================== ===========================================================
+reset alone                    effect at the ports
+============================== ===========================================================
+``rst_n``                      ``req_ready`` and ``res_valid`` fall at the second ``clk``
+                               edge and stay low until the 128-cycle clear ends. A readout
+                               ends without ``res_last``. APB keeps working, a command
+                               write is refused and a pending command is reported dropped.
+``presetn``                    ``apb_pready`` is low from the second ``pclk`` edge after the
+                               fall to the second after the rise. ``IRQ_STATUS`` is
+                               cleared, so ``irq`` goes low. The request and result ports carry on.
+============================== ===========================================================
+
+Because a core reset can end a readout mid-bank, the fabric's receive port for this block
+must share ``rst_n``, so that it drops the partial packet. The details are in the interface
+specification, Resets.
+
+Scan
+----
+
+The block has 16 chains, each within one clock domain. Every chain inverts at each flop,
+because the ASAP7 scan flop has only a QN output.
+
+============ ============================== ============== ============
+chains       ports                          flops          clock
+============ ============================== ============== ============
+0 to 14      ``scan_in``/``scan_out`` 0-14, 260 to 267     core_clk
+             west edge
+15           ``scan_in[15]``,               24             apb_clk
+             ``scan_out[15]``, east edge
+============ ============================== ============== ============
+
+Shift is timed at 100 MHz on both clocks (the ``shift`` SDC). ``scan_en`` drives a buffer
+tree to every scan flop and must be held low and static in functional operation. The
+``func`` SDC sets it to 0 by case analysis, so it carries no timing in that mode.
+
+Timing model
+------------
+
+Each model is written by ``write_timing_model`` from the functional SDC without
+``set_driving_cell``, with the clock source latency at zero. ``scripts/check_timing_model.py``
+compares each model with OpenSTA on the routed netlist and the same corner's SPEF:
+
+- setup and hold of every clocked input, within 5 ps,
+- clock-to-output of every output at its SDC load, within 30 ps.
+
+The model's clock-to-output is built from the output driver's table rather than from the
+path, which put it up to 27.7 ps from the path at SS. On the *third pass* views the
+largest differences are:
+
+====== ============ ============ ========================================
+corner setup        hold         clock-to-output
+====== ============ ============ ========================================
+SS     0.0 ps       0.0 ps       -27.7 ps (``req_ready`` fall, model early)
+TT     0.0 ps       0.0 ps       -20.9 ps (``req_ready`` fall)
+FF     0.0 ps       0.0 ps       -17.5 ps (``req_ready`` fall)
+====== ============ ============ ========================================
+
+The top must note what the models leave out:
+
+- The constraints carry neither the clock uncertainty nor the 5% derates (10% on the
+  macros). With them, the block's own timing asks up to 81.5 ps more setup
+  (``res_ready``) and 36.6 ps more hold (``req_valid``) at SS. The top must apply its own
+  uncertainty and derates to the block's arcs.
+- An output has one clock-to-output per edge, the latest. The earliest path to
+  ``req_ready`` is 305.2 ps sooner at SS and 190.0 ps sooner at FF, so hold at the top on
+  outputs of the block must be timed flat, from ``hge.v`` and the SPEF.
+- The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
+  bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
+- Hold inside the block passes at FF by 7.6 ps (*third pass*). Flat timing at a top can
+  read hold a few picoseconds worse than the block alone.
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros have typical-only timing views, which the block derates by 10% at every
+  corner. Paths through the macros, in the block and in its models, are estimates.
+- Macro power is an estimate (3 mW a copy macro, 2 mW a result bank, 28.0 mW of the
+  48.4 mW), and so is the IR drop that rests on it.
+
+What was not run
+----------------
+
+- The release run. Every figure marked *third pass* will be replaced by it.
+- The block's IR drop at SS.
+- Flat timing of the 16 instances at the top.
+- The models' combinational arcs (APB address to read data) are not compared with the
+  block, and the LEF obstructions and the GDS are not compared shape for shape.
+- ``make checks`` passed on the *third pass* views, including the pin order, layer, manifest
+  and model checks, the scan shift through all 16 chains and the reset simulation.

@@ -1,3 +1,5 @@
+import csv
+import os
 import re
 import sys
 
@@ -118,12 +120,20 @@ def main():
     # place_pin takes the pin's centre
     west_x = die.xMin() / units + PIN_LENGTH / 2
     east_x = die.xMax() / units - PIN_LENGTH / 2
-    with open(out, "w") as tcl:
+    # The pin order for the top is written here, from the same positions as the placement,
+    # and is only copied afterwards. Regenerating it from a later database would hide a pin
+    # that moved.
+    order_file = os.path.splitext(out)[0] + ".csv"
+    with open(out, "w") as tcl, open(order_file, "w", newline="") as order:
+        rows = csv.writer(order, lineterminator="\n")
+        rows.writerow(["port", "side", "layer", "x_um", "y_um", "index"])
         tcl.write(f"array set pin_size {{{LAYER} {{{PIN_LENGTH} 0.024}}}}\n")
         tcl.write("set pin_placement {\n")
-        for x, side, blocks in ((west_x, west, []), (east_x, east, blocked)):
-            for name, y in snap(block, side, blocks):
+        for x, side, edge, blocks in ((west_x, "west", west, []), (east_x, "east", east, blocked)):
+            placed = sorted(snap(block, edge, blocks), key=lambda pair: -pair[1])
+            for index, (name, y) in enumerate(placed, start=1):
                 tcl.write(f"  {{{{{name}}} {LAYER} {x:.3f} {y / units:.3f}}}\n")
+                rows.writerow([name, side, LAYER, f"{x:.3f}", f"{y / units:.3f}", index])
         tcl.write("}\n")
     print(f"pins: {len(west)} west, {len(east)} east, {apb_first} core chains, {apb_chains} APB chains")
 

@@ -2,16 +2,29 @@ set input $::env(BUILD)/7_final.odb
 set views $::env(BUILD)/views
 file mkdir $views
 
-# A timing model is written in a session that has only its own corner loaded. With both
+# TIMING MODEL
+# A timing model is written in a session that has only its own corner loaded. With several
 # loaded, the fast model took the slow corner's clock-to-output and hid hold misses at the top.
+# The session loads its corner here, because common.tcl knows only SS and FF.
 if {[info exists ::env(VIEW_CORNER)]} {
-  set corners $::env(VIEW_CORNER)
-  source flow/common.tcl
-  read_spef -corner $corners $views/hge_$corners.spef
+  set corner $::env(VIEW_CORNER)
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set kit $::env(KIT)
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_db $input
+  source $platform/liberty_suppressions.tcl
+  define_corners $corner
+  foreach vt {LVT SLVT} {
+    foreach family {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*]
+    }
+  }
+  read_liberty -corner $corner $kit/fakeregfile_128x64.lib
+  read_liberty -corner $corner $kit/fakeram7_256x32.lib
+  read_spef -corner $corner $views/hge_$corner.spef
 
-  # TIMING MODEL
-  # Input drive is left to the top, so the model is built from a copy of the SDC without
-  # set_driving_cell. The copy is generated and stays in the build folder.
+  # Input drive is left to the top, because write_timing_model counts the driving cell into
+  # every arc. The model is built from a generated copy of the SDC without set_driving_cell.
   set source [open constraints/hge_func.sdc]
   set model_sdc [open $views/hge_model.sdc w]
   foreach line [split [read $source] "\n"] {
@@ -24,11 +37,22 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set ::clock_tree_built 1
   source $views/hge_model.sdc
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $corners -library_name hge_$corners -cell_name hge $views/hge_$corners.lib
+  write_timing_model -scene $corner -library_name hge_$corner -cell_name hge $views/hge_$corner.lib
   exit
 }
 
-set corners {slow fast}
+# MODE CONSTRAINTS
+# Each mode is written in its own session, so that the two SDCs do not add up.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  source flow/common.tcl
+  read_spef -corner slow $views/hge_slow.spef
+  set ::clock_tree_built 1
+  source constraints/hge_$mode.sdc
+  write_sdc -no_timestamp $views/hge_$mode.sdc
+  exit
+}
+
 source flow/common.tcl
 set ::clock_tree_built 1
 
@@ -39,21 +63,9 @@ write_abstract_lef -bloat_occupied_layers $views/hge.lef
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/hge.v
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners get the same SPEF.
+# The kit has one set of extraction rules, so every corner gets the same SPEF.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-  write_spef $views/hge_$corner.spef
-}
-
-# CONSTRAINTS
-foreach corner $corners {
-  read_spef -corner $corner $views/hge_$corner.spef
-}
-source constraints/hge_func.sdc
-write_sdc -no_timestamp $views/hge.sdc
-foreach corner $corners {
-  puts [format "%s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
+write_spef $views/hge_slow.spef
+file copy -force $views/hge_slow.spef $views/hge_typical.spef
+file copy -force $views/hge_slow.spef $views/hge_fast.spef
