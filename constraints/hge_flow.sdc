@@ -13,6 +13,7 @@ unset_case_analysis [get_ports scan_en]
 # in place of the functional paths.
 
 # Clock slew
-# Sign-off's clock slew limit is 60 ps. The tree is repaired to 45 ps on estimated wires,
-# since a routed leaf net on M2 and M3 read 75.8 ps at TT where the estimate passed.
-set_max_transition -clock_path 45 [all_clocks]
+# Sign-off's clock slew limit is 60 ps. The tree is repaired to 40 ps on estimated wires,
+# since routed leaf nets on M2 and M3 read about 1.3 times the estimate: 45 ps here gave
+# 58.8 ps at TT at sign-off.
+set_max_transition -clock_path 40 [all_clocks]

@@ -108,9 +108,9 @@ Commands and flush
 A flush command runs in this order:
 
 1. The core takes the request, copies the command word and raises busy.
-2. ``req_ready`` falls and the beats in flight drain (eight or nine cycles).
-3. The core waits until the target bank is empty. The banks are filled alternately, bank 0
-   first after a core reset.
+2. The core waits until the target bank is empty, with ``req_ready`` still high. The banks
+   are filled alternately, bank 0 first after a core reset.
+3. ``req_ready`` falls and the beats in flight drain (eight or nine cycles).
 4. The 256 bins are swept at one bin a cycle. Copy k adds its stored value to the partial
    sum from the previous copy of its row, the join adder adds the two rows, and the result
    is written to bin b's address in the bank. Each copy word is written to +0 after both of
@@ -118,44 +118,54 @@ A flush command runs in this order:
 5. The format switches to the command's next format, ``req_ready`` rises and the core
    raises the acknowledge.
 
-A clear runs the same sweep without a bank or a readout. With a free bank a flush takes
-about 280 cycles. When the stream takes a beat every cycle, the target bank is at worst the
-older of two full banks, which streams first, so the wait is at most 256 beats and the
-flush stays near 540 cycles. The limit of 1,200 cycles therefore holds when a bank is free
-at the command's arrival or when the stream takes a beat every cycle until one is free.
-With the stream stalled, a flush waits for a bank without limit, with the ingress closed.
+A clear skips step 2 and runs the same sweep without a bank or a readout. With a free bank
+a flush takes about 280 cycles. When the stream takes a beat every cycle, the target bank
+is at worst the older of two full banks, which streams first, so the wait is at most 256
+beats and the flush stays near 540 cycles. The limit of 1,200 cycles therefore holds when
+a bank is free at the command's arrival or when the stream takes a beat every cycle until
+one is free. With the stream stalled, a flush waits for a bank without limit.
+
+The wait is kept with the ingress open, because the copies can still take updates while no
+bank is free. Beats accepted during the wait belong to the ending epoch. The sequencer
+closes the ingress only in the cycle after it sees the target bank empty, and the bank
+cannot fill again before the sweep, because only the sweep writes it. A clear needs no
+bank and closes the ingress in the cycle after it is taken.
 
 Throughput around commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress is closed for the drain, the wait for a bank and the sweep, so a periodic flush
-lowers the long-run rate below eight increments a cycle. With a flush every 2,048 full
-beats it comes to 8 x 2,048 / (2,048 + 280), about 7.0. The sustained rate of eight a
-cycle holds between commands, and that is where the bench measures it.
+The ingress is closed for the drain and the sweep, so a periodic flush lowers the
+long-run rate below eight increments a cycle. With a flush every 2,048 full beats it comes
+to 8 x 2,048 / (2,048 + 280), about 7.0. The sustained rate of eight a cycle holds between
+commands, and that is where the bench measures it. The wait for a bank no longer costs
+ingress cycles.
 
-We also looked at a merge that runs while the ingress stays open. It needs a free read
-slot in every copy for each of the copy's 128 words. A copy has one read port, and a copy
-whose lane leads in every beat reads in every cycle. Lane 0 leads whenever it is active,
-so under full traffic copy 0 never has a free slot. Such a merge either never finishes or
-must take cycles from the ingress. Taking one cycle a word for all copies at once would
-give 8 x 2,048 / (2,048 + 128 + 9), about 7.5. We keep the closed ingress for now. The
-long-run rate with periodic flushes is an open item of the design, and the bench run
-``long_run`` measures it (7.054 increments a cycle).
+A merge beside full traffic still closes the ingress for at least 128 cycles a flush.
+Every copy has one read port, and each leader lane reads the old value of its bin from its
+own copy. In a uniform stream of full beats nearly every lane leads in every beat, so every
+copy is read in every cycle or close to it. Lane 0 leads whenever it is active, so copy 0
+has no free read slot at all. A sweep needs 128 reads of each copy, one for each 64-bit
+word, and for copy 0 these can only come from cycles in which the ingress is closed. The
+best case, a merge that steals exactly those cycles, gives 8 x 2,048 / (2,048 + 128 + 9),
+about 7.5 increments a cycle. We keep the closed sweep of about 280 cycles. The long-run
+rate with periodic flushes is an open item of the design, and the bench run ``long_run``
+measures it (7.054 increments a cycle in the release run).
 
 Command handshake
 -----------------
 
 Commands cross from APB to the core by a four-phase request and acknowledge. The APB side
-takes a ``COMMAND`` write only when no request is pending and the synchronized core ready,
-busy and acknowledge read 1, 0 and 0. Otherwise the write gets ``apb_pslverr``. The word is
-held in APB registers until acknowledged.
+takes a ``COMMAND`` write only when no request is pending, no earlier command is still
+finishing and the synchronized core ready, busy and acknowledge read 1, 0 and 0. Otherwise
+the write gets ``apb_pslverr`` and changes no register. The word is held in APB registers
+until acknowledged.
 
 The core copies the whole command word (op and next format) into core-clock registers when
 it takes the request, and runs the command from that copy. An APB reset during a command
 therefore cannot change the format that the core applies. The APB word register has no
 reset and changes only at an accepted write. A write is accepted only while the
-synchronized busy and acknowledge read 0, which after an APB reset takes at least two APB
-cycles, so the word is stable whenever the core can copy it. An APB reset clears the
+synchronized busy and acknowledge read 0, so the word is stable whenever the core can copy
+it. An APB reset clears the
 request, and if the core still sees the request high for two core cycles and takes it, it
 copies the word that was written.
 
@@ -178,10 +188,23 @@ core ready        core to APB  0     no command is taken until the core is out o
 bank full, format core to APB  0     status only, each bit on its own synchronizer
 ================= ============ ===== ==============================================================
 
-``STATUS`` busy reads the pending request OR the synchronized busy, so a read in the
-transfer right after the write already shows it. When the synchronized core ready falls
-while a request is pending, the APB side withdraws the request and sets the sticky dropped
-bit and the interrupt.
+``STATUS`` busy reads the pending request OR the finishing flag OR the synchronized busy
+and acknowledge, so a read in the transfer right after the write already shows it. When
+the APB side sees the acknowledge while its own request is pending, it drops the request
+and sets the finishing flag. It sets the done bit and clears the flag only when the
+synchronized busy and acknowledge both read 0 again. Software that writes the next command
+in the first cycle after the interrupt then finds busy at 0. An acknowledge seen while no
+request is pending is ignored. This is the case of a command taken before an APB reset and
+completed after it: the core may raise and drop the acknowledge within two core cycles,
+which the APB side can miss, so that completion is reported only by busy falling.
+
+When the synchronized core ready falls while a request is pending, the APB side withdraws
+the request and sets the sticky dropped bit and the interrupt.
+
+The busy and acknowledge synchronizers reset to 1 and need two APB cycles after an APB
+reset to carry the core's values. ``apb_pready`` is held low for those two cycles, so the
+first access after an APB reset already sees the core's state, and a command written then
+to an idle core is taken.
 
 Resets
 ------
@@ -190,8 +213,11 @@ Resets
 flops in its domain, and all other flops have a synchronous reset or none. No flop has an
 asynchronous set or reset, so all flops can be scan flops. The clocks must run during reset.
 No port accepts a transfer while the logic behind it is in reset. ``req_ready`` and
-``res_valid`` are low during a core reset and the sweep after it, and ``apb_pready`` is low
-during an APB reset.
+``res_valid`` are gated by the synchronized reset and so fall just after the second edge
+after ``rst_n`` falls. A beat offered at the first or second edge is accepted and then
+discarded, which matters because the ingress is open during the wait of a flush. They stay
+low through the sweep after the reset. ``apb_pready`` is low during an APB reset and the two
+settling cycles after it.
 
 A core reset alone does the following:
 
@@ -206,8 +232,9 @@ A core reset alone does the following:
 
 An APB reset alone resets the APB registers other than the command word, and the APB half
 of the handshake, with ``apb_pready`` low while it lasts. The core finishes a command that
-it has taken, using its copy of the word, raises the acknowledge, sees the request low and
-drops busy and the acknowledge. Only then can a new command be written. The ingress and the
+it has taken, including a flush still waiting for its bank, using its copy of the word.
+It raises the acknowledge, sees the request low and drops busy and the acknowledge. Only
+then can a new command be written, and no interrupt is raised for that command. The ingress and the
 stream carry on.
 
 Memories
@@ -323,7 +350,16 @@ clock crossings                 ``set_max_delay -ignore_clock_latency`` 1.25 ns,
 port loads                      4 fF on request-side outputs, 10 fF on result and APB outputs
 input driver                    ``BUFx4_ASAP7_75t_L``
 cell mix                        LVT, SLVT at most 32% of cells
+hold kept by the block          10 ps at FF in both modes, on sign-off's extraction
+clock pin slew                  60 ps at TT
 =============================== ==================================================================
+
+The hold margin is kept for flat timing at the chip's top, where hold inside an ASAP7 block
+read 4 to 6 ps worse than for the block alone. The rest covers the block's own views and the
+top's wiring at the ports. The flow repairs hold to 10 ps after the clock tree and to 25 ps
+on global routes, because detailed routing took 10.8 ps of FF hold slack in the third pass.
+The clock tree is repaired to 40 ps of slew on estimated wires, since routed leaf nets read
+about 1.3 times the estimate.
 
 Sizes and margins
 -----------------
@@ -385,28 +421,41 @@ Verification
 The self-checking testbench is written from the interface specification by an engineer
 other than the RTL's author. Its runs are:
 
-================= ==========================================================================
-run               content
-================= ==========================================================================
-``workload``      uniform random bins in both formats, flushes with a stream that takes every
-                  beat, prints ``FIGURE increments_per_cycle`` between commands and gives the
-                  activity for power
-``single_bin``    every lane on one bin in every beat, prints ``FIGURE increments_per_cycle``
-``forward``       same-bin updates of one copy at distances 1 to 4, both halves of one word
-``specials``      FP32 NaNs, infinities, subnormals, signed zeros, overflow and cancellation in
-                  the trees, the copies and the merge
-``format``        format changes by flush and by clear, partial membership in both formats
-``stall``         stalled stream during back-to-back flushes, checks completion and order
-``core_reset``    core reset in mid-traffic, during a waiting flush, during readout and as a
-                  4-cycle pulse during a command, a command written during the sweep, a beat
-                  in the first cycle after the reset
-``apb_reset``     APB reset during a flush followed by a command, a flush from INT32 to FP32
-                  with an APB reset in mid-flush, an access in the first cycle after the reset
-``commands``      refused command writes, a status read right after a flush write, interrupts
-``flush_traffic`` commands written at varying points while beats flow
-``long_run``      full beats with a flush every 2,048 beats, prints
-                  ``FIGURE long_run_increments_per_cycle``
-================= ==========================================================================
+===================== ==========================================================================
+run                   content
+===================== ==========================================================================
+``workload``          uniform random bins in both formats, flushes with a stream that takes every
+                      beat, prints ``FIGURE increments_per_cycle`` between commands and gives the
+                      activity for power
+``single_bin``        every lane on one bin in every beat, prints ``FIGURE increments_per_cycle``
+``forward``           same-bin updates of one copy at distances 1 to 4, both halves of one word
+``specials``          FP32 NaNs, infinities, subnormals, signed zeros, overflow and cancellation in
+                      the trees, the copies and the merge
+``format``            format changes by flush and by clear, partial membership in both formats
+``stall``             stalled stream during back-to-back flushes, checks completion and order
+``core_reset``        core reset in mid-traffic, during a waiting flush, during readout and as a
+                      4-cycle pulse during a command, a command written during the sweep, a beat
+                      in the first cycle after the reset
+``apb_reset``         APB reset during a flush followed by a command, a flush from INT32 to FP32
+                      with an APB reset in mid-flush, an access in the first cycle after the reset
+``commands``          refused command writes, a status read right after a flush write, interrupts
+``flush_traffic``     commands written at varying points while beats flow
+``long_run``          full beats with a flush every 2,048 beats, prints
+                      ``FIGURE long_run_increments_per_cycle``
+``flush_wait``        both banks full and the stream stalled, a flush written with beats
+                      streaming, then the stream released, once without and once with a format
+                      change (INT32 to FP32 and back)
+``wait_resets``       a core reset alone and an APB reset alone in the middle of the wait, the
+                      latter with a format change, the interrupt and ``STATUS`` checked
+``irq_back_to_back``  back-to-back flushes, each written in the first APB cycle after the
+                      done interrupt
+``apb_reset_command`` a command written in the first APB cycle after an APB reset, with the
+                      core idle
+``reset_latency``     a core reset in mid-traffic, beats offered at every edge around it
+===================== ==========================================================================
+
+The bench runs some of these tests in one simulation (``+test=single_bin,forward``, for
+example) to stay within twelve runs.
 
 Every run that flushes prints ``FIGURE flush_cycles``, the longest flush it saw in core
 cycles from the end of the command's APB write to ``req_ready`` rising. Only flushes that

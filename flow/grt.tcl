@@ -31,10 +31,10 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_timing -setup -repair_tns 20 -max_passes 5
-# Hold buffers keep off paths under 20 ps of setup slack, as after the tree. The routed
-# wires took 8 ps of the fast corner's hold margin in the second pass, so the margin here
-# is 20 ps.
-repair_timing -hold -hold_margin 20 -setup_margin 20
+# Hold buffers keep off paths under 20 ps of setup slack, as after the tree. The block keeps
+# 10 ps of hold at FF on routed parasitics, and detailed routing took 10.8 ps of the global
+# route's figure in the third pass (+18.4 to +7.6 ps), so the margin here is 25 ps.
+repair_timing -hold -hold_margin 25 -setup_margin 20
 # Slew and load after the hold buffers: in the second pass a hold buffer (HB4xp67) drove
 # two write-data pins of a copy macro at 336 ps against the 320 ps limit.
 repair_design

@@ -143,10 +143,96 @@ write_db $build/4_3_dpl.odb
 
 # PORT BUFFERS
 # Each port but the clocks meets one buffer at the die edge, so that the block's input load,
-# its output drive and the wire behind either do not depend on the logic inside. scan_en's
-# buffer then heads the tree that repair_design builds for its 4,084 pins.
+# its output drive and the wire behind either do not depend on the logic inside.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+detailed_placement
+
+# SCAN ENABLE TREE
+# repair_design drove scan_en's 4,083 loads through a chain of BUFx24 cells, 12 levels deep
+# with up to 65 loads a net, and the router left M3 spacing markers between their wide output
+# pins and the supply via stacks.
+# scan_en is static in every sign-off mode, so its tree is built here by location from small
+# buffers: BUFx4f leaves with at most 20 loads, BUFx6f above them with at most 16. The tree
+# is marked dont_touch to keep later repair from resizing or rebuffering it.
+proc split_by_location {items size} {
+  set count [llength $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_by_location [lrange $sorted $cut end] $size]]
+}
+
+set db [ord::get_db]
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_port_buffer ""
+foreach iterm [$scan_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set scan_port_buffer [$iterm getInst]
+  }
+}
+set scan_root_net [[$scan_port_buffer findITerm Y] getNet]
+set loads {}
+foreach iterm [$scan_root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+}
+puts "scan_en: [llength $loads] loads behind [$scan_port_buffer getName]"
+
+set level 0
+set tree_parts {}
+set master [$db findMaster BUFx4f_ASAP7_75t_L]
+set size 20
+while {1} {
+  incr level
+  set parents {}
+  set index 0
+  foreach group [split_by_location $loads $size] {
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_net_${level}_$index]
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign $load load_x load_y iterm
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+    set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tree_parts $buffer $net
+    lappend parents [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "scan_en level $level: $index [$master getName], at most $size loads each"
+  set loads $parents
+  set master [$db findMaster BUFx6f_ASAP7_75t_L]
+  set size 16
+  if {[llength $loads] == 1} {
+    break
+  }
+}
+[lindex $loads 0 2] connect $scan_root_net
+global_connect
+
+# global_connect skips dont_touch instances, so the supplies are joined first.
+foreach part $tree_parts {
+  $part setDoNotTouch 1
+}
 detailed_placement
 
 # REPAIR
@@ -183,6 +269,38 @@ puts $report [format "tns_ps %.1f" [sta::total_negative_slack -max]]
 lassign [slvt_share] cells slvt share
 puts $report [format "cells %d" $cells]
 puts $report [format "slvt_cells %d (%.1f%%)" $slvt $share]
+
+# scan_en tree, from the port buffer down
+set frontier [list $scan_root_net]
+set depth 0
+set widest 0
+set tree_masters {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        dict incr tree_masters $name
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  if {[llength $next]} {
+    incr depth
+  }
+  set frontier $next
+}
+puts $report [format "scan_en_tree_levels %d" $depth]
+puts $report [format "scan_en_tree_buffers %d (%s)" [tcl::mathop::+ 0 {*}[dict values $tree_masters]] $tree_masters]
+puts $report [format "scan_en_tree_max_fanout %d" $widest]
 close $report
 report_design_area
 puts [exec cat $build/4_place.rpt]

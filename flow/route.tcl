@@ -30,13 +30,14 @@ foreach {layer half_x half_y} {M7 0.016 0.027 V9 0.020 0.020 Pad 0.027 0.020} {
 }
 
 # DETAILED ROUTE
-# The router stops after its eight guided iterations. With ten threads, the stubborn-tile
-# iteration that follows grew from 35 to 43 GB at 150,000 cells and was stopped by the
-# kernel, so the markers that remain are left to a later stage.
+# The router stops after its guided iterations (0 to 7). Its stubborn-tile iteration took
+# the third pass from 33.1 to 47.6 GB of the machine's 48.3 GB at 8 threads, while the
+# guided ones stay near 33 GB. It runs only while markers remain, and those came from one
+# cause (scan_en's tree of big buffers), which placement now removes.
 set detail_start [clock seconds]
 detailed_route \
   -output_drc $build/6_route_drc.rpt \
-  -droute_end_iter 8 \
+  -droute_end_iter 7 \
   -verbose 1
 set detail_seconds [expr {[clock seconds] - $detail_start}]
 # The routed database is saved before the reports as well, under a name that a failed
