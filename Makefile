@@ -138,6 +138,15 @@ $(BUILD)/7_final.inputs: $(BUILD)/6_eco.odb FORCE
 $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(BUILD)/7_final.inputs
 	$(call openroad,7_final,finish)
 
+# PICTURES
+# The databases are read as they are and never rebuilt, so the target has no prerequisites.
+.PHONY: picture
+PICTURE_DATA ?= $(BUILD)/picture.json
+
+picture:
+	$(OPENROAD_PYTHON) flow/picture.py extract $(BUILD)/7_final.odb $(BUILD)/6_1_grt.odb $(PICTURE_DATA)
+	$(PYTHON_EXE) flow/picture.py draw $(PICTURE_DATA) runs/final.png runs/congestion.png
+
 # HAND-OFF VIEWS
 # Each timing model is written in a session that has only its own corner loaded, and each
 # mode's SDC in a session of its own.
