@@ -52,7 +52,7 @@ What changed against the second pass, and why (each from a miss in ``signoff.rst
    * - global route after repair, setup WNS / TNS at SS (ps); hold WNS SS / FF
      - -47.2 / -28,656; +27.9 / +8.1
      - -49.6 / -27,606; +41.7 / +18.4
-   * - hold buffers inserted on global routes
+   * - hold buffers inserted on global routes, as the log's repair summary counts them
      - 316
      - 126
    * - worst register clock-pin slew at SS on global routes (ps)
@@ -61,6 +61,10 @@ What changed against the second pass, and why (each from a miss in ``signoff.rst
    * - slew and capacitance violators on global routes (SS)
      - 1 (hold61836, 334.4 ps)
      - 0
+
+The repair summary's count of hold buffers is not the number of cells added. Counted in
+the databases (``runs/fourth_pass.rst``), the third pass added 2,393 hold buffers on global
+routes where the log says 126, and 2,158 after the tree where it says 1,195.
 
 Detailed route, ECO and GDS
 ---------------------------
