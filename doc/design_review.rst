@@ -186,10 +186,10 @@ change, in which all twelve bench runs passed.
        the wait and the APB command word returns to INT32. When a bank frees, the core
        sweeps and opens the new epoch in INT32.
      - serious
-     - The core copies the whole command word when it takes the request and uses only that
-       copy. A refused write changes no register.
+     - None needed. The core already copied the whole command word when it took the
+       request and used only that copy, and a refused write already changed no register.
      - bench run ``wait_resets`` (APB reset alone during the wait of a flush with a format
-       change, against the model), passed. Model test
+       change, against the bench's scoreboard, not the Python model), passed. Model test
        ``test_apb_reset_during_wait_keeps_the_taken_word`` passed
    * - DR-19
      - The APB side sets the done interrupt when it sees the acknowledge. Software writes
