@@ -169,3 +169,21 @@ Not run or not checked
 - The skew fix described above, and any reduction of the hold buffers.
 - The slew and capacitance limits on the scan_en tree were checked on global routes at SS
   and FF only. TT was not checked.
+
+Two trials on the skew
+----------------------
+
+Both start from the fourth pass's placement (``/var/cache/p1/hge/4_place.odb``) at 4 threads
+and are measurements only. The flow was not changed.
+
+- ``clock_tree_synthesis -delay_buffer_derate 0.5`` built the same tree: the tree builder
+  again inserted 25 delay buffers (``CTS-0036``), and ``5_cts.rpt`` is identical figure for
+  figure (skew 86.2 ps at SS, 2,179 hold buffers). The option does not reach the chain in
+  front of the ungated registers.
+- On that tree, removing the chain's last delay buffer with ``remove_buffers`` (the chain is
+  ``delaybuf_21_core_clk`` to ``delaybuf_24_core_clk`` from ``clk``) moves the latest register
+  clock arrival at SS from 392.9 to 371.9 ps on placement parasitics (5th percentile 317.5
+  ps unchanged, 95th 362.9 to 360.5 ps, 4,032 clock pins), and costs 2.2 ps of hold at the
+  worst path. Removing a second one gives 364.3 ps and costs 11.4 ps of hold. One buffer is
+  therefore the justified change: it should take about 20 ps off the skew. It is not in the
+  release run's flow, which had started.
