@@ -7,9 +7,13 @@ request lanes are on the west edge, its result stream and APB on the east edge, 
 supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
-Figures marked *third pass* come from the third-pass build and from its sign-off run, with
-the views written from that database for these notes. They are not release figures. The
-release run will replace them.
+Figures marked *release run* come from ``make signoff`` on a clean checkout of 4ae8c6f,
+which built the block from synthesis to its release folder (``hge-1.0``, views written from
+the final database) and then ran sign-off and ``make checks``. Clock arrival, skew, slew,
+hold slack and IR drop are taken from sign-off's report. Insertion delays are taken from the
+timing models as written, the scan chains from the flow's chain list, and the model
+differences from the timing-model check of ``make checks``. The only figure from another
+run is the IR drop at SS (see Supplies).
 
 Release folder
 --------------
@@ -94,14 +98,14 @@ other ports in ``shift``                                2.5 ns each way
 driver at every input                                   ``BUFx4_ASAP7_75t_L``
 ======================================================= ======================
 
-The reference (mean clock arrival at the port registers, *third pass*):
+The reference (mean clock arrival at the port registers, *release run*):
 
 ====== ============ ============ ===========================
 corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5)
 ====== ============ ============ ===========================
-SS     282.9 ps     56.0 ps      48.4 ps
-TT     210.3 ps     41.7 ps      35.5 ps
-FF     168.9 ps     33.6 ps      29.3 ps
+SS     279.9 ps     57.8 ps      54.0 ps
+TT     207.7 ps     43.0 ps      43.4 ps
+FF     166.4 ps     34.6 ps      38.0 ps
 ====== ============ ============ ===========================
 
 The top must clock the neighbour's and the fabric's registers at that arrival, or move
@@ -147,26 +151,33 @@ Supplies
 --------
 
 VDD and VSS are M7 pins, 0.544 um wide and 1.080 um long, at the north and south ends of
-the block's M7 straps (121 shapes per net in the LEF). The top must continue every strap
-with an M7 strap of its own grid at the same position and width, from both the north and
-the south, and feed those straps from its M6 straps in the channel. A pin left open raises
-the drop in its column above the figure at which the block was signed off.
+the block's M7 straps (30 straps per net, *release run*). The LEF gives each pin as two
+rectangles, the pin itself and a 0.032 um strip at the outline edge inside it, so it lists
+120 rectangles per net. The top must continue every strap with an M7 strap of its own grid
+at the same position and width, from both the north and the south, and feed those straps
+from its M6 straps in the channel. A pin left open raises the drop in its column above the
+figures below.
 
 Static IR drop is limited to 3% of the supply for the block and the top's grid together,
 because their drops add. The block's share is its own drop, analysed with the grid fed at
 its pin shapes only.
 
-======= ================================ ===================== =======================
+======= ================================ ===================== ===========================
 corner  block drop                       left to the top       run
-======= ================================ ===================== =======================
-TT      VSS 12.3 mV (1.76%), VDD 11.7 mV VSS 1.24%, VDD 1.32%  sign-off, *third pass*
-        (1.68%) at 48.4 mW
-SS      **not measured yet**             **open**              none
-======= ================================ ===================== =======================
+======= ================================ ===================== ===========================
+TT      VSS 12.3 mV (1.76%), VDD 11.8 mV VSS 1.24%, VDD 1.32%  sign-off, *release run*
+        (1.68%) at 48.49 mW
+SS      VSS 13.57 mV (2.15%), VDD 12.9   VSS 0.85%, VDD 0.95%  power and IR checks at SS,
+        mV (2.05%) at 46.62 mW                                 886b24a's release database
+======= ================================ ===================== ===========================
 
 The worst drop is at result bank 1. The top's grid, from its bumps to the block's pins,
-must stay within the share left at each corner. The SS share is open until the block's
-drop at SS has been measured.
+must stay within the share left at each corner, and SS leaves the smaller share.
+
+The SS row was not measured on this release. It was measured on the database of the
+earlier release run (of 886b24a) by sign-off's power and IR checks alone, run from a copy of
+the sign-off configuration with the power corner set to SS. The drop of this release at SS
+has not been analysed.
 
 Clocks
 ------
@@ -176,18 +187,20 @@ Clocks
 - The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
   by dividing another clock, the divided clock itself must be brought to ``pclk``.
 
-Insertion delay, from the timing models (*third pass*), for the top's clock balancing:
+Insertion delay of the rising edge, as the timing models carry it (*release run*), for the
+top's clock balancing:
 
 ====== ========================= ========================
 corner ``clk`` min to max        ``pclk`` min to max
 ====== ========================= ========================
-SS     217.8 to 309.1 ps         46.3 to 49.8 ps
-TT     166.2 to 232.8 ps         35.0 to 37.9 ps
-FF     136.4 to 190.1 ps         28.6 to 31.3 ps
+SS     218.8 to 314.2 ps         47.1 to 51.4 ps
+TT     166.2 to 240.4 ps         35.6 to 39.0 ps
+FF     136.2 to 198.2 ps         29.1 to 32.0 ps
 ====== ========================= ========================
 
-Sign-off reports a register clock skew of 83.8 ps in the worst corner and 58.8 ps of clock
-slew at TT (*third pass*).
+Sign-off reports a register clock skew of 88.5 ps in the worst corner (*release run*). Its
+clock slew at TT is 62.6 ps against the limit of 60 ps, with 8 of 4,025 clock pins over
+(the worst at a register of lane 4's tree), so the clocks check fails in the release run.
 
 Resets
 ------
@@ -198,13 +211,15 @@ in its own domain and must be held low for at least three cycles of its clock.
 ============================== ===========================================================
 reset alone                    effect at the ports
 ============================== ===========================================================
-``rst_n``                      ``req_ready`` and ``res_valid`` fall at the second ``clk``
-                               edge and stay low until the 128-cycle clear ends. A readout
-                               ends without ``res_last``. APB keeps working, a command
-                               write is refused and a pending command is reported dropped.
-``presetn``                    ``apb_pready`` is low from the second ``pclk`` edge after the
-                               fall to the second after the rise. ``IRQ_STATUS`` is
-                               cleared, so ``irq`` goes low. The request and result ports carry on.
+``rst_n``                      ``req_ready`` and ``res_valid`` fall just after the second
+                               rising ``clk`` edge after ``rst_n`` falls and stay low until
+                               the 128-cycle clear ends. A readout ends without
+                               ``res_last``. APB keeps working, a command write is refused
+                               and a pending command is reported dropped.
+``presetn``                    ``apb_pready`` falls at the second rising ``pclk`` edge
+                               after ``presetn`` falls and rises at the fourth rising edge
+                               after it rises. ``IRQ_STATUS`` is cleared, so ``irq`` goes
+                               low. The request and result ports carry on.
 ============================== ===========================================================
 
 Because a core reset can end a readout mid-bank, the fabric's receive port for this block
@@ -222,7 +237,7 @@ chains       ports                          flops          clock
 ============ ============================== ============== ============
 0 to 14      ``scan_in``/``scan_out`` 0-14, 260 to 267     core_clk
              west edge
-15           ``scan_in[15]``,               24             apb_clk
+15           ``scan_in[15]``,               27             apb_clk
              ``scan_out[15]``, east edge
 ============ ============================== ============== ============
 
@@ -241,30 +256,33 @@ compares each model with OpenSTA on the routed netlist and the same corner's SPE
 - clock-to-output of every output at its SDC load, within 30 ps.
 
 The model's clock-to-output is built from the output driver's table rather than from the
-path, which put it up to 27.7 ps from the path at SS. On the *third pass* views the
+path, which puts it up to 26.7 ps from the path at SS. On the *release run* views the
 largest differences are:
 
 ====== ============ ============ ========================================
 corner setup        hold         clock-to-output
 ====== ============ ============ ========================================
-SS     0.0 ps       0.0 ps       -27.7 ps (``req_ready`` fall, model early)
-TT     0.0 ps       0.0 ps       -20.9 ps (``req_ready`` fall)
-FF     0.0 ps       0.0 ps       -17.5 ps (``req_ready`` fall)
+SS     0.0 ps       0.0 ps       -26.7 ps (``req_ready`` fall, model early)
+TT     0.0 ps       0.0 ps       -21.1 ps (``req_ready`` fall)
+FF     0.0 ps       0.0 ps       -18.0 ps (``req_ready`` fall)
 ====== ============ ============ ========================================
+
+All three corners passed, with 1,086 arcs of 244 inputs and 59 outputs compared at each.
 
 The top must note what the models leave out:
 
 - The constraints carry neither the clock uncertainty nor the 5% derates (10% on the
-  macros). With them, the block's own timing asks up to 81.5 ps more setup
-  (``res_ready``) and 36.6 ps more hold (``req_valid``) at SS. The top must apply its own
-  uncertainty and derates to the block's arcs.
+  macros). With them, the block's own timing asks up to 80.4 ps more setup
+  (``res_ready``) and 39.7 ps more hold (``scan_in[1]``) at SS (*release run*). The top
+  must apply its own uncertainty and derates to the block's arcs.
 - An output has one clock-to-output per edge, the latest. The earliest path to
-  ``req_ready`` is 305.2 ps sooner at SS and 190.0 ps sooner at FF, so hold at the top on
-  outputs of the block must be timed flat, from ``hge.v`` and the SPEF.
+  ``res_valid`` is 279.1 ps sooner at SS and 191.2 ps sooner at FF (*release run*), so
+  hold at the top on outputs of the block must be timed flat, from ``hge.v`` and the
+  SPEF.
 - The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
   bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
-- Hold inside the block passes at FF by 7.6 ps (*third pass*). Flat timing at a top can
-  read hold a few picoseconds worse than the block alone.
+- Hold inside the block passes at FF by 13.6 ps in both modes (*release run*). Flat timing
+  at a top can read hold a few picoseconds worse than the block alone.
 
 What rests on estimates
 -----------------------
@@ -272,15 +290,19 @@ What rests on estimates
 - The SRAM macros have typical-only timing views, which the block derates by 10% at every
   corner. Paths through the macros, in the block and in its models, are estimates.
 - Macro power is an estimate (3 mW a copy macro, 2 mW a result bank, 28.0 mW of the
-  48.4 mW), and so is the IR drop that rests on it.
+  48.49 mW at TT), and so is the IR drop that rests on it.
 
 What was not run
 ----------------
 
-- The release run. Every figure marked *third pass* will be replaced by it.
-- The block's IR drop at SS.
+- The IR drop of this release at SS. The SS row under Supplies is that of the 886b24a
+  release database.
 - Flat timing of the 16 instances at the top.
 - The models' combinational arcs (APB address to read data) are not compared with the
   block, and the LEF obstructions and the GDS are not compared shape for shape.
-- ``make checks`` passed on the *third pass* views, including the pin order, layer, manifest
-  and model checks, the scan shift through all 16 chains and the reset simulation.
+- ``make checks`` passed on the *release run* views, including the pin order, layer,
+  manifest and model checks, the scan shift through all 16 chains and the reset simulation.
+  Sign-off of the release run ends FAIL, because the clock slew at TT is over its limit.
+  Its routing check is open with 50 router markers inside the block (44 of them M3
+  spacing against VSS, 43 of these on nets of scan_en's tree), and its goals check is
+  open on the long-run rate.

@@ -206,7 +206,25 @@ without macros. Each run has its record beside this table.
      - 8 (router's checker), 0 judged by the DRC deck
      - 147,530 / 14,910
      - ``third_pass.rst``
+   * - fourth pass to global route (scan_en tree, hold 25 ps, clock slew 40 ps), third-pass netlist
+     - global route
+     - -47.1 (global-route estimate)
+     -
+     - +46.1 SS, +18.0 FF
+     - 0
+     -
+     - 149,878 cells after the tree
+     - ``fourth_pass.rst``
+   * - release run, clean checkout of 4ae8c6f, RTL 8243391
+     - GDS, full ``signoff run``, ``make checks``
+     - +10.8
+     - 0
+     - +43.3 SS, +13.6 FF
+     - 0
+     - 53 (router's checker), 50 judged by sign-off, 0 by the DRC deck
+     - 147,057 / 14,836
+     - ``release.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run
-whose figures the README gives.
+whose figures the README gave until the release run of 4ae8c6f, which the README now reports.
