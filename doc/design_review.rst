@@ -144,8 +144,10 @@ The revised plan was reviewed again in the same way.
        allowed a rail.
      - serious
      - The supply pins are short M7 shapes at the north and south strap ends, and IR drop
-       is analysed from those points only. Fed so, the early analysis gives 30.7 mV (VDD)
-       and 33.2 mV (VSS), so the drop itself is still open.
+       is analysed from those points only. Fed so, sign-off's drop on the routed database is
+       12.3 mV (1.76%) at TT in the release run. The early analysis at the floorplan, now
+       on sign-off's basis, reads 31.2 mV (VDD) and 33.6 mV (VSS) with the timer's default
+       activity, about four times the workload's cell power (``runs/ir.rst``).
      - early IR analysis at the floorplan, sign-off ``ir``
    * - DR-16
      - An APB reset during a flush resets the command word that the core still reads, so a
