@@ -43,6 +43,43 @@ set tree_buffers [expr {[llength [$block getInsts]] - $instances_before}]
 set ::clock_tree_built 1
 source $sdc
 estimate_parasitics -placement
+# DELAY BUFFERS IN FRONT OF THE UNGATED REGISTERS
+# The tree builder balances the ungated registers against the gated branches by a chain of
+# delay buffers (delaybuf_*) from the clock port to the head of their tree (clkbuf_regs_*).
+# On the third pass's tree (SS, placement parasitics) the ungated registers arrived at 322
+# to 369 ps against 290 to 349 ps behind the gates, one delay buffer late. Taking the
+# chain's last buffer off moved the latest register arrival from 392.9 to 371.9 ps and
+# cost 2.2 ps of hold at the worst path; a second one cost 11.4 ps of hold for 7.6 ps
+# more. One buffer comes off a chain of two or more.
+set chain_removed {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set chain {}
+  set next [$iterm getInst]
+  while {[string match delaybuf_* [$next getName]]} {
+    lappend chain $next
+    set loads {}
+    foreach load [[[$next findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set next [lindex $loads 0]
+  }
+  if {[llength $chain] >= 2 && [string match clkbuf_regs_* [$next getName]]} {
+    set last [[lindex $chain end] getName]
+    # remove_buffers with an empty or unmatched list strips every buffer, the tree too.
+    if {$last eq "" || [get_cells -quiet $last] eq ""} {
+      error "delay buffer $last not found"
+    }
+    remove_buffers $last
+    lappend chain_removed $last
+    puts "$last taken off a chain of [llength $chain] delay buffers in front of [$next getName]"
+  }
+}
+estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
 # A macro clock pin loads 25 fF, so each macro gets a BUFx12 of its own, fed from the net
@@ -133,6 +170,60 @@ foreach trunk $trunks {
 }
 puts "$moved_registers registers moved off trunk nets"
 set leaves $pure_leaves
+# LEAF BUFFERS AWAY FROM THEIR REGISTERS
+# The tree builder leaves some buffers that drive registers only at the branch point of the
+# level above, away from their registers. In the release run two such buffers of lane 4's
+# gated tree stood 60 um from their eight registers each, and those registers' clock pins
+# slewed 62.6 ps at TT on the routed wires (limit 60), the only clock pins over the limit;
+# the tree had been repaired to 40 ps on estimated wires. Such a buffer moves to the
+# centre of its registers, so that the long wire is its input, which the parent buffer
+# drives, and not the registers' leaf net. Legalization follows below.
+set leaf_reach [ord::microns_to_dbu 15.0]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![dict exists $register_clocks $iterm]} {
+      set registers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {!$registers_only || $sinks == 0} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  lassign [[$buffer findITerm Y] getAvgXY] found x y
+  set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  if {$distance <= $leaf_reach} {
+    continue
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s moved %.1f um to the centre of its %d registers on %s" [$buffer getName] \
+    [expr {$distance / 1000.0}] $sinks [$net getName]]
+  incr moved_leaves
+}
+puts "$moved_leaves leaf buffers moved to their registers"
 
 set db [ord::get_db]
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
@@ -252,6 +343,8 @@ estimate_parasitics -placement
 set report [open $build/5_cts.rpt w]
 puts $report [format "tree_buffers %d" $tree_buffers]
 puts $report [format "macro_buffers %d" $index]
+puts $report [format "leaf_buffers_moved %d" $moved_leaves]
+puts $report [format "delay_buffers_removed %d %s" [llength $chain_removed] $chain_removed]
 puts $report [format "hold_buffers %d" $hold_buffers]
 puts $report [format "cells %d" [llength [$block getInsts]]]
 set slvt [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]

@@ -20,7 +20,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 1.2 -pitch 3.6 -offset 0
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.16 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 5.0 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the M2 rails to M5 are two cuts wide. At full width (16 V2 cuts under a
+# 0.6 um strap) each stack drew a 0.558 x 0.034 um bar of M3 across 15 M3 tracks at every
+# rail under every M5 strap, a third of the core's width, and in the release run 47 of the
+# router's 50 judged markers were M3 spacing or end-of-line rules between such a VSS bar and
+# a signal wire beside it. The narrower stacks leave the bars out. Each stack carries only
+# the current of one rail segment, so the early drop (default activity) rose only from
+# 31.2/33.7 to 34.0/35.1 mV (VDD/VSS).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 # Stock V6 arrays put cuts 34 nm apart, against a 45 nm spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
