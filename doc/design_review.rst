@@ -145,9 +145,10 @@ The revised plan was reviewed again in the same way.
      - serious
      - The supply pins are short M7 shapes at the north and south strap ends, and IR drop
        is analysed from those points only. Fed so, sign-off's drop on the routed database is
-       12.3 mV (1.76%) at TT in the release run. The early analysis at the floorplan, now
-       on sign-off's basis, reads 31.2 mV (VDD) and 33.6 mV (VSS) with the timer's default
-       activity, about four times the workload's cell power (``runs/ir.rst``).
+       12.8 mV (1.83%) at TT in the second release run (12.3 mV with the full-width M2 to M5
+       stacks of the first). The early analysis at the floorplan, on sign-off's basis,
+       reads 34.0 mV (VDD) and 35.1 mV (VSS) with the timer's default activity, about four
+       times the workload's cell power (``runs/ir.rst``).
      - early IR analysis at the floorplan, sign-off ``ir``
    * - DR-16
      - An APB reset during a flush resets the command word that the core still reads, so a

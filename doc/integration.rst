@@ -7,19 +7,20 @@ request lanes are on the west edge, its result stream and APB on the east edge, 
 supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
-Figures marked *release run* come from ``make signoff`` on a clean checkout of 4ae8c6f,
-which built the block from synthesis to its release folder (``hge-1.0``, views written from
-the final database) and then ran sign-off and ``make checks``. Clock arrival, skew, slew,
-hold slack and IR drop are taken from sign-off's report. Insertion delays are taken from the
-timing models as written, the scan chains from the flow's chain list, and the model
-differences from the timing-model check of ``make checks``. The only figure from another
-run is the IR drop at SS (see Supplies).
+Figures marked *release run* come from the second release run: ``make signoff`` on a
+clean checkout of d0321e4, which built the block from synthesis to its release folder
+(views written from the final database) and then ran sign-off and ``make checks``. Clock
+arrival, skew, slew, hold slack and IR drop are taken from sign-off's report, insertion
+delays from the timing models as written, and the scan chains from the flow's chain list.
+Figures marked *first release run* come from the views of the first release run (4ae8c6f)
+and were not measured again: the model differences, the constraints' missing margins and
+the earliest output path. The IR drop at SS comes from an older database (see Supplies).
 
 Release folder
 --------------
 
 ``make views`` writes one folder per release, ``$(BUILD)/release/hge-VERSION`` (``VERSION``
-is 1.0 unless given), from the final database. Every file in it is generated.
+is 1.1 unless given), from the final database. Every file in it is generated.
 
 =================== ===========================================================================
 file                content
@@ -103,9 +104,9 @@ The reference (mean clock arrival at the port registers, *release run*):
 ====== ============ ============ ===========================
 corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5)
 ====== ============ ============ ===========================
-SS     279.9 ps     57.8 ps      54.0 ps
-TT     207.7 ps     43.0 ps      43.4 ps
-FF     166.4 ps     34.6 ps      38.0 ps
+SS     279.2 ps     57.7 ps      29.0 ps
+TT     207.3 ps     43.0 ps      23.7 ps
+FF     166.3 ps     34.7 ps      21.4 ps
 ====== ============ ============ ===========================
 
 The top must clock the neighbour's and the fabric's registers at that arrival, or move
@@ -165,8 +166,8 @@ its pin shapes only.
 ======= ================================ ===================== ===========================
 corner  block drop                       left to the top       run
 ======= ================================ ===================== ===========================
-TT      VSS 12.3 mV (1.76%), VDD 11.8 mV VSS 1.24%, VDD 1.32%  sign-off, *release run*
-        (1.68%) at 48.49 mW
+TT      VSS 12.8 mV (1.83%), VDD 11.9 mV VSS 1.17%, VDD 1.30%  sign-off, *release run*
+        (1.70%) at 48.10 mW
 SS      VSS 13.57 mV (2.15%), VDD 12.9   VSS 0.85%, VDD 0.95%  power and IR checks at SS,
         mV (2.05%) at 46.62 mW                                 886b24a's release database
 ======= ================================ ===================== ===========================
@@ -174,8 +175,9 @@ SS      VSS 13.57 mV (2.15%), VDD 12.9   VSS 0.85%, VDD 0.95%  power and IR chec
 The worst drop is at result bank 1. The top's grid, from its bumps to the block's pins,
 must stay within the share left at each corner, and SS leaves the smaller share.
 
-The SS row was not measured on this release. It was measured on the database of the
-earlier release run (of 886b24a) by sign-off's power and IR checks alone, run from a copy of
+The SS row was not measured on this release, whose stacks from the M2 rails to the M5
+straps are two cuts wide (the TT drop rose from 12.3 to 12.8 mV with them). It was measured
+on the database of the earlier release run (of 886b24a) by sign-off's power and IR checks alone, run from a copy of
 the sign-off configuration with the power corner set to SS. The drop of this release at SS
 has not been analysed.
 
@@ -193,14 +195,14 @@ top's clock balancing:
 ====== ========================= ========================
 corner ``clk`` min to max        ``pclk`` min to max
 ====== ========================= ========================
-SS     218.8 to 314.2 ps         47.1 to 51.4 ps
-TT     166.2 to 240.4 ps         35.6 to 39.0 ps
-FF     136.2 to 198.2 ps         29.1 to 32.0 ps
+SS     222.6 to 298.1 ps         46.5 to 51.4 ps
+TT     169.1 to 224.2 ps         35.2 to 39.2 ps
+FF     137.6 to 182.6 ps         28.8 to 32.3 ps
 ====== ========================= ========================
 
-Sign-off reports a register clock skew of 88.5 ps in the worst corner (*release run*). Its
-clock slew at TT is 62.6 ps against the limit of 60 ps, with 8 of 4,025 clock pins over
-(the worst at a register of lane 4's tree), so the clocks check fails in the release run.
+The register clock arrivals in sign-off's timing spread over 64.2 ps at SS and 40.0 ps at
+FF (*release run*; 88.5 and 58.2 ps in the first release run). The clock slew at TT is
+40.4 ps against the limit of 60 ps, with no clock pin over (*release run*).
 
 Resets
 ------
@@ -256,7 +258,7 @@ compares each model with OpenSTA on the routed netlist and the same corner's SPE
 - clock-to-output of every output at its SDC load, within 30 ps.
 
 The model's clock-to-output is built from the output driver's table rather than from the
-path, which puts it up to 26.7 ps from the path at SS. On the *release run* views the
+path, which puts it up to 26.7 ps from the path at SS. On the *first release run* views the
 largest differences are:
 
 ====== ============ ============ ========================================
@@ -267,21 +269,23 @@ TT     0.0 ps       0.0 ps       -21.1 ps (``req_ready`` fall)
 FF     0.0 ps       0.0 ps       -18.0 ps (``req_ready`` fall)
 ====== ============ ============ ========================================
 
-All three corners passed, with 1,086 arcs of 244 inputs and 59 outputs compared at each.
+All three corners passed, with 1,086 arcs of 244 inputs and 59 outputs compared at each,
+on the first release run's views and again on the second's (*release run*; the largest
+differences of the second were not printed by the check).
 
 The top must note what the models leave out:
 
 - The constraints carry neither the clock uncertainty nor the 5% derates (10% on the
   macros). With them, the block's own timing asks up to 80.4 ps more setup
-  (``res_ready``) and 39.7 ps more hold (``scan_in[1]``) at SS (*release run*). The top
+  (``res_ready``) and 39.7 ps more hold (``scan_in[1]``) at SS (*first release run*). The top
   must apply its own uncertainty and derates to the block's arcs.
 - An output has one clock-to-output per edge, the latest. The earliest path to
-  ``res_valid`` is 279.1 ps sooner at SS and 191.2 ps sooner at FF (*release run*), so
+  ``res_valid`` is 279.1 ps sooner at SS and 191.2 ps sooner at FF (*first release run*), so
   hold at the top on outputs of the block must be timed flat, from ``hge.v`` and the
   SPEF.
 - The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
   bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
-- Hold inside the block passes at FF by 13.6 ps in both modes (*release run*). Flat timing
+- Hold inside the block passes at FF by 13.5 ps in both modes (*release run*). Flat timing
   at a top can read hold a few picoseconds worse than the block alone.
 
 What rests on estimates
@@ -290,7 +294,7 @@ What rests on estimates
 - The SRAM macros have typical-only timing views, which the block derates by 10% at every
   corner. Paths through the macros, in the block and in its models, are estimates.
 - Macro power is an estimate (3 mW a copy macro, 2 mW a result bank, 28.0 mW of the
-  48.49 mW at TT), and so is the IR drop that rests on it.
+  48.10 mW at TT), and so is the IR drop that rests on it.
 
 What was not run
 ----------------
@@ -300,9 +304,7 @@ What was not run
 - Flat timing of the 16 instances at the top.
 - The models' combinational arcs (APB address to read data) are not compared with the
   block, and the LEF obstructions and the GDS are not compared shape for shape.
-- ``make checks`` passed on the *release run* views, including the pin order, layer,
-  manifest and model checks, the scan shift through all 16 chains and the reset simulation.
-  Sign-off of the release run ends FAIL, because the clock slew at TT is over its limit.
-  Its routing check is open with 50 router markers inside the block (44 of them M3
-  spacing against VSS, 43 of these on nets of scan_en's tree), and its goals check is
-  open on the long-run rate.
+- ``make checks`` passed on the *release run* views (``hge-1.1``), including the pin order,
+  layer, manifest and model checks, the scan shift through all 16 chains and the reset
+  simulation. Sign-off of the release run's database ends SIGNOFF OPEN: every check passes
+  but its goals check, which is open on the long-run rate.

@@ -224,7 +224,26 @@ without macros. Each run has its record beside this table.
      - 53 (router's checker), 50 judged by sign-off, 0 by the DRC deck
      - 147,057 / 14,836
      - ``release.rst``
+   * - fifth pass: trials on the release run's databases (clock driver Vt, tree moves, via stacks, marker reroute)
+     - clock tree; power grid; one-off sessions on the routed database
+     - -15.3 after the tree
+     -
+     - +18.0 SS, +6.2 FF after the tree
+     -
+     - 923 then 511 in the reroute trial, stopped
+     - 148,496 cells after the tree
+     - ``fifth_pass.rst``
+   * - second release run, clean checkout of d0321e4, RTL 8243391
+     - GDS, full ``signoff run``, ``make checks``
+     - +10.4
+     - 0
+     - +43.8 SS, +13.5 FF
+     - 0
+     - 0
+     - 146,918 / 14,825
+     - ``release2.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run
-whose figures the README gave until the release run of 4ae8c6f, which the README now reports.
+whose figures the README gave until the release run of 4ae8c6f. The README now reports the
+second release run, of d0321e4.

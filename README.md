@@ -16,21 +16,21 @@ the integration notes). The block is flat, so flat timing across a hierarchy doe
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit 4ae8c6f (tag `v1.0`). Its release run, one
-`make signoff THREADS=8` from a clean checkout with the specification's limits beside it,
-built hge from synthesis to GDS and the hand-off folder in 2 h 44 min and ran `signoff run
---record` of both modes at every corner. It ended **SIGNOFF FAIL**: 25 checks pass, the
-routing markers and the long-run goal are open with their rows, and the clock slew at TT
-missed (62.6 ps against 60) with no row, since the third pass had passed it. The row was
-added in 4b2228c, and a second `signoff run` of the same database from that commit
-ended **SIGNOFF OPEN**: 26 checks pass, `record` 18 of 18, and routing, clocks and goals are open with their rows. Every own check of `make checks` passed on the release database. The figures
-below come from that run (`runs/release.rst`), RTL of 8243391, flow of 4ae8c6f. The
-hand-off views are in the run's `build/hge/release/hge-1.0` folder, with a manifest naming
-4ae8c6f. They are delivered from this best routed database, although it is not signed
-off, because of the three misses below.
+**Not signed off: SIGNOFF OPEN on the long-run goal alone.** Release 1.1 is the database
+of the second release run, one `make signoff THREADS=8` from a clean checkout of d0321e4
+with the specification's limits beside it (17:34 to 20:26 UTC, 2 h 52 min): synthesis to
+GDS, the hand-off folder, `signoff run --record` of both modes at every corner and `make
+checks`. Sign-off ended FAIL only because two rows of `signoff/pending` had nothing left
+under them (clock slew and routing markers now pass); once they were removed (cfe62b3), a
+second `signoff run` of the same database ended **SIGNOFF OPEN**: every check passes but
+`goals`, which is open on the long-run rate with its row and the read-slot bound of the
+plan. Every own check of `make checks` passed. The figures below come from that run
+(`runs/release2.rst`), RTL of 8243391, flow of d0321e4. The hand-off views are the folder
+`build/hge/release/hge-1.1`, written by `make views VERSION=1.1` at cfe62b3 from that
+database. Release 1.0 (4ae8c6f, `runs/release.rst`) is superseded.
 
-**RTL freeze** is on the RTL of 8243391. The flush now waits for a free result bank with
-the ingress open (the only RTL change after the freeze of 0e5a814, from the second review's
+**RTL freeze** is on the RTL of 8243391. The flush waits for a free result bank with the
+ingress open (the only RTL change after the freeze of 0e5a814, from the second review's
 third case and the review of the flush wait, DR-18 to DR-23 in `doc/design_review.rst`).
 The die is frozen at 152.442 x 182.520 um and is a fixed input of the floorplan.
 
@@ -42,18 +42,18 @@ The die is frozen at 152.442 x 182.520 um and is a fixed input of the floorplan.
 | bench on RTL, synthesized and routed netlists | 16 of 16 items; gatesim 24 of 24 | release run |
 | mutants, coverage | 29 of 30 caught; 99.6% lines, 99.1% branches | release run |
 | equivalence, RTL match, crossings, structure | passed | release run |
-| setup at SS, TT, FF (func) | +10.8 ps, +230.9 ps, +327.6 ps | release run |
-| hold at SS, TT, FF (func and shift), 10 ps kept at FF | +43.3, +28.2, +13.6 ps | release run |
-| clock latency, skew, port skew at SS | 279.9 ps, 88.5 ps, 54.0 ps (port skew at most 62.5) | release run |
-| clock slew at TT, at most 60 ps | 62.6 ps on 8 of 4,025 pins, **open** | release run |
+| setup at SS, TT, FF (func) | +10.4 ps, +228.4 ps, +336.0 ps | release run |
+| hold at SS, TT, FF (func and shift), 10 ps kept at FF | +43.8, +27.3, +13.5 ps | release run |
+| clock latency, register arrival spread, port skew at SS | 279.2 ps, 64.2 ps, 29.0 ps (port skew at most 62.5) | release run |
+| clock slew at TT, at most 60 ps | 40.4 ps, no pin over | release run |
 | slew, capacitance, port buffers | no violator, every port buffered | release run |
-| routing on M2 to M7, no marker | 53 router markers (50 judged), **open** | release run |
-| detailed-route memory, at most 42 GB | 33.3 GB at 8 threads, 60 min | release run |
+| routing on M2 to M7, no marker | no router marker | release run |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads, 56 min | release run |
 | DRC, LVS | passed (LVS traces metal to cell pins, since the kit has no LVS deck) | release run |
-| static IR drop at most 3% | 12.3 mV, 1.76% at TT and 48.5 mW (macro power an estimate) | release run |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT and 48.1 mW (macro power an estimate) | release run |
 | die area at most 27,824 um2 | 27,823.7 um2 (152.442 x 182.520 um, frozen) | release run |
 | no shapes on M8, M9, V7, V8 | none in the release GDS | `make checks` |
-| SLVT at most 32% of cells | 13.3% | `make checks` |
+| SLVT at most 32% of cells | 8.3% | `make checks` |
 | M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | `make checks` |
 | scan shift through every chain, reset simulation | 16 chains; passed | `make checks` |
 | floorplan targets, pin order, timing models | 12 of 12; no difference; SS, TT, FF within tolerance | `make checks` |
@@ -62,37 +62,35 @@ The die is frozen at 152.442 x 182.520 um and is a fixed input of the floorplan.
 Closed: the specification with the flush wait, the reference model and both Murphi models,
 the RTL, the bench (17 runs in 12 entries), mutants and coverage in CI, the flow from kit
 derivation to GDS with the post-route ECO, the hand-off folder with its own checks, and
-the integration notes. The release run fixed these misses of the first release run:
-slew and capacitance, port buffers, hold margin at FF (+0.07 to +13.6 ps), and the
-detailed route's memory (47.6 to 33.3 GB).
+the integration notes. The second release run fixed the misses of the first: the router
+markers (53 to 0, with stacks from the M2 rails to the M5 straps two cuts wide, so that
+they no longer bar M3 across every strap), the clock slew (62.6 to 40.4 ps at TT, with leaf
+clock buffers moved to their registers), and it brought the register arrival spread at SS
+from 88.5 to 64.2 ps (one delay buffer off the ungated registers' branch, 2,207 hold
+buffers after the tree against 2,443). Trials and before-and-after figures are in
+`runs/fifth_pass.rst` and `runs/release2.rst`.
 
-Open, each with its row in `signoff/pending`:
+Open, with its row in `signoff/pending`:
 
-- Routing markers: 53, of which 47 lie between VSS and the leaf nets of scan_en's tree on
-  M3. Building the tree from small buffers removed every BUFx24 but not the markers, so
-  the cause is the access to the scan flops' SE pins beside the supply via stacks. The
-  router now ends after its guided iterations, which keeps it at 33 GB but no longer
-  clears part of them.
-- Clock slew of 62.6 ps at TT on 8 pins (lane 4's tree registers). The tree is repaired to
-  40 ps on estimated wires, which was enough on the third pass's netlist (58.8 ps).
 - The long-run rate with periodic flushes is 7.058: one read port a copy leaves no read
   slot for the sweep under full traffic, so a merge closes the ingress for at least 128
   cycles a flush.
 
 Weaknesses that pass today but are listed:
 
-- Skew is 88.5 ps at SS. The ungated registers' branch carries one delay buffer too many:
-  removing it takes 21 ps off the latest arrival in a trial (`runs/fourth_pass.rst`), but
-  it is not in the flow yet.
-- Placement's setup repair stopped at -56.4 ps on the release netlist (+4.2 ps on the
-  third pass's). The post-route Vt swaps closed it, with SLVT at 13.3%.
-- The early IR analysis at placement reads 31.2 mV against 21.0 mV with the timer's
-  default activity, which gives about four times the workload's cell power
-  (`runs/ir.rst`); the routed drop passes.
+- The early IR analysis at the power grid stage reads 34.0/35.1 mV (VDD/VSS) against 21.0
+  mV with the timer's default activity, which gives about four times the workload's cell
+  power (`runs/ir.rst`, row `ir_early`); the routed drop passes at 1.83%.
+- The IR drop at SS was measured on an older database (886b24a) only
+  (`doc/integration.rst`).
 - The Liberty models carry no clock uncertainty or derates and one clock-to-output a port,
   so hold at the block's outputs must be timed flat at the top (`doc/integration.rst`).
 - One mutant survives (a copy macro's write clock inverted), which needs a timed macro
   model (`tb/README.rst`).
+- The comment in `flow/route.tcl` still gives scan_en's big buffers as the markers' cause;
+  the cause was the supply via stacks (`runs/fifth_pass.rst`). It was left unchanged so as
+  not to rerun detailed routing for a comment.
+- CI takes about 28 minutes against an aim of 20.
 
 ## Use
 
@@ -111,7 +109,7 @@ SLVT and strap checks, and `signoff run --early` on that database. A clean `.ci/
 20: global placement alone takes about 16 minutes. Other targets: `make model` (Murphi,
 outside CI), `make place`, `make route` (global and detailed routing), `make eco`
 (post-route Vt swaps), `make finish` (GDS), `make views` (the release folder
-`build/hge/release/hge-1.0` with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
+`build/hge/release/hge-1.1` with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
 both modes, pin order and manifest), `make picture` (the layout and congestion pictures of
 `runs/`), `make signoff` (the whole flow from a clean checkout, `signoff run --record` and
-the own checks of `make checks`). The release run took 2 h 44 min at `THREADS=8`, 60 minutes of it in detailed routing, which peaked at 33.3 GB: on a 48 GB machine run nothing large beside it.
+the own checks of `make checks`). The second release run took 2 h 52 min at `THREADS=8`, 56 minutes of it in detailed routing, which peaked at 30.1 GB: on a 48 GB machine run nothing large beside it.
