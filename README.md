@@ -90,7 +90,7 @@ Weaknesses that pass today but are listed:
 - The comment in `flow/route.tcl` still gives scan_en's big buffers as the markers' cause;
   the cause was the supply via stacks (`runs/fifth_pass.rst`). It was left unchanged so as
   not to rerun detailed routing for a comment.
-- CI takes about 28 minutes against an aim of 20.
+- CI takes about 33 minutes against an aim of 20.
 
 ## Use
 
@@ -105,7 +105,7 @@ The test command, as CI runs it:
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`,
 the flow through the legalized, scan-stitched placement (no timing repair), the floorplan,
 SLVT and strap checks, and `signoff run --early` on that database. A clean `.ci/run` of
-4ae8c6f with an empty HOME passed in 28 minutes beside a full flow run, against an aim of
+8099fa8 with an empty HOME passed in 33 minutes (1,967 s, on its own), against an aim of
 20: global placement alone takes about 16 minutes. Other targets: `make model` (Murphi,
 outside CI), `make place`, `make route` (global and detailed routing), `make eco`
 (post-route Vt swaps), `make finish` (GDS), `make views` (the release folder
