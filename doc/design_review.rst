@@ -238,3 +238,60 @@ change, in which all twelve bench runs passed.
        ``req_ready`` falls in the flushed epoch and every beat after it rises in the next.
      - bench run ``flush_wait``, passed. Model test
        ``test_beats_during_wait_join_the_ending_epoch`` passed
+
+Two cycles for each tree level
+------------------------------
+
+Release 2.0 cuts each tree adder with a register after its alignment half, so that a tree
+level takes two cycles and the tree adders can be mapped for area (``runs/area_trials.rst``).
+The change was reviewed by one reviewer who had no part in it and who saw the requirements
+and the plan with the change. The reviewer worked the pipeline and latency at 6, 8 and 10
+lanes, the drain before a sweep, a flush waiting for a bank, each reset alone in
+mid-traffic, the clock gating of the new registers, their scan and hold cost, the clock
+power and the completeness of the 91-bit cut. The findings were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-24
+     - If the copy and join adders were the two halves joined combinationally, the INT32
+       sum carried in the exponent and near fields would need a format mux in front of the
+       second half, about 20 ps more in the X loop, which has no room for it.
+     - serious
+     - The INT32 sum is packed into those fields only where the middle register exists
+       (``PIPELINED``). The copy and join adders keep the separate INT32 sum and meet it
+       only at the output mux, as before.
+     - adder unit test (both variants against the model), placed timing of the X loop,
+       sign-off equivalence
+   * - DR-25
+     - At ten lanes the core has about 11,600 flops, which needs 20 core chains and one APB
+       chain, against the 16 scan ports of the RTL. Scan stitching would stop.
+     - minor
+     - Not fixed, because ten lanes is already out on size. A ten-lane build must raise
+       ``SCAN_CHAINS`` to at least 21 and recount the west-edge pins.
+     - none (listed in the README)
+   * - DR-26
+     - The cost leaves out hold buffers, clock tree buffers and clock power. About 3,150
+       more flops may bring about 4,000 hold buffers and 2 to 4 mW more at TT.
+     - minor
+     - Measured in the release run: hold buffers, cells and power before and after.
+     - ``runs/release3.rst``
+   * - DR-27
+     - A stage valid flop on its own stage's gated clock would keep a lone beat's valid
+       set for ever, and the copy would add its sum again at every edge.
+     - minor
+     - The valid flops stay on the free-running clock with a synchronous reset. Only the
+       bin and data registers are on the stage gates.
+     - RTL assertion ``written``, bench run ``forward``
+   * - DR-28
+     - The plan's pipeline table, latency, drain length, the sizes row for the latency and
+       the spare-cycle sentence go stale.
+     - minor
+     - Updated in the plan. At ten lanes one spare cycle is left (13 of 14).
+     - elaboration check of the latency limit at 6, 8 and 10 lanes

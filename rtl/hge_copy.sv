@@ -129,6 +129,7 @@ module hge_copy #(
   assign left = t_newest ? x_result : t_operand;
 
   hge_fp_add u_add (
+    .clk (1'b0),
     .fmt (fmt),
     .a   (left),
     .b   (t_sum),

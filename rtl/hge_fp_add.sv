@@ -1,5 +1,8 @@
-// Bin adder for the INT32 and FP32 formats.
-module hge_fp_add (
+// Bin adder for the INT32 and FP32 formats, with an optional register between its halves.
+module hge_fp_add #(
+  parameter bit PIPELINED = 1'b0  // register after alignment, so the add takes two cycles
+) (
+  input  logic        clk,  // middle register, unused unless PIPELINED
   input  logic        fmt,  // 0 INT32, 1 FP32
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -85,20 +88,23 @@ module hge_fp_add (
   assign b_inf = b_top & (b[22:0] == 23'd0);
 
   // SPECIAL RESULTS
-  logic        special;
-  logic [31:0] special_sum;
+  // An infinite operand has a zero fraction, so its sign alone gives the result.
+  logic special;
+  logic special_nan;
+  logic special_inf;
+  logic special_sign;
 
   assign special = a_top | b_top | (a_zero & b_zero);
+  assign special_nan = a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31]));
+  assign special_inf = a_inf | b_inf;
 
   always_comb begin
-    if (a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31])))
-      special_sum = 32'h7FC00000;
-    else if (a_inf)
-      special_sum = a;
+    if (a_inf)
+      special_sign = a[31];
     else if (b_inf)
-      special_sum = b;
+      special_sign = b[31];
     else
-      special_sum = {a[31] & b[31], 31'd0};
+      special_sign = a[31] & b[31];
   end
 
   // EXPONENT ORDER
@@ -129,26 +135,16 @@ module hge_fp_add (
   assign smaller_normal = smaller[30:23] != 8'h00;
   assign smaller_significand = {smaller_normal, smaller[22:0] & {23{smaller_normal}}};
 
-  logic [7:0] exponent_up;
-  logic [7:0] exponent_down;
-  logic       exponent_highest;
-  logic       exponent_lowest;
-
-  assign exponent_up = 8'(compound_sum({24'd0, exponent}, 32'd0, 8) >> 8);
-  assign exponent_down = 8'(compound_sum({24'd0, exponent}, {24'd0, 8'hFF}, 8));
-  assign exponent_highest = exponent == 8'd254;
-  assign exponent_lowest = exponent == 8'd1;
-
   // FAR PATH ALIGNMENT
   logic [4:0]  shift;
   logic [54:0] aligned;
-  logic [24:0] far_larger;
+  logic [23:0] far_larger;
   logic [24:0] far_smaller;
   logic [2:0]  low;
 
   assign shift = (distance[7:5] != 3'd0) ? 5'd31 : distance[4:0];
   assign aligned = {smaller_significand, 31'd0} >> shift;
-  assign far_larger = {2'b01, larger_fraction};
+  assign far_larger = {1'b1, larger_fraction};
   assign far_smaller = {1'b0, aligned[54:31]};
   assign low = {aligned[30:29], aligned[28:0] != 29'd0};
 
@@ -158,60 +154,8 @@ module hge_fp_add (
   // only if all three are zero, and then the sum needs no rounding, so the upper sum and
   // its successor cover every result.
   logic [24:0] far_operand;
-  logic [24:0] far_sum;
-  logic [24:0] far_next;
 
   assign far_operand = subtract ? ~far_smaller : far_smaller;
-  assign {far_next, far_sum} = 50'(compound_sum({7'd0, far_larger}, {7'd0, far_operand}, 25));
-
-  // FAR PATH ROUND
-  logic       low_zero;
-  logic [2:0] low_negated;
-  logic       carry_out;
-  logic       round_plain;
-  logic       round_carry;
-  logic       leading;
-  logic       round_keep;
-  logic       round_shift;
-  logic       shift_bit;
-  logic       use_next;
-
-  assign low_zero = low == 3'd0;
-  assign low_negated = 3'd0 - low;
-  assign carry_out = far_sum[24];
-  assign round_plain = low[2] & (low[1] | low[0] | far_sum[0]);
-  assign round_carry = far_sum[0] & (!low_zero | far_sum[1]);
-  assign leading = low_zero ? far_next[23] : far_sum[23];
-  assign round_keep = low_zero | (low_negated[2] & (low_negated[1] | low_negated[0] | far_sum[0]));
-  assign round_shift = low_negated[1] & (low_negated[0] | low_negated[2]);
-  assign shift_bit = low_negated[2] ^ round_shift;
-
-  always_comb begin
-    if (!subtract)
-      use_next = carry_out ? round_carry : round_plain;
-    else if (leading)
-      use_next = round_keep;
-    else
-      use_next = low_zero | (low_negated[2] & low_negated[1]);
-  end
-
-  logic [24:0] far_chosen;
-  logic [22:0] far_fraction;
-  logic        far_up;
-  logic        far_down;
-
-  assign far_chosen = use_next ? far_next : far_sum;
-  assign far_up = !subtract & (carry_out | far_chosen[24]);
-  assign far_down = subtract & !leading & !far_chosen[23];
-
-  always_comb begin
-    if (!subtract & carry_out)
-      far_fraction = far_chosen[23:1];
-    else if (subtract & !leading)
-      far_fraction = {far_chosen[21:0], shift_bit};
-    else
-      far_fraction = far_chosen[22:0];
-  end
 
   // NEAR PATH
   // Subtraction with equal exponents, or exponents one apart when two or more leading
@@ -228,10 +172,136 @@ module hge_fp_add (
   // The larger significand ends in a zero bit here, so setting it stands for the carry in.
   logic [24:0] adjacent;
 
-  assign adjacent = 25'(compound_sum({7'd0, far_larger[23:0], 1'b1}, {7'd0, ~{1'b0, smaller_significand}}, 25));
+  assign adjacent = 25'(compound_sum({7'd0, far_larger, 1'b1}, {7'd0, ~{1'b0, smaller_significand}}, 25));
 
   logic        near_taken;
   logic [23:0] near;
+  logic        near_sign;
+
+  assign near_taken = subtract & (distance[7:1] == 7'd0) & (!distance[0] | (adjacent[24:23] == 2'b00));
+  assign near = distance[0] ? adjacent[23:0] : {same_difference, 1'b0};
+  assign near_sign = distance[0] ? sign : same_sign;
+
+  // MIDDLE REGISTER
+  logic        held_special;
+  logic        held_special_nan;
+  logic        held_special_inf;
+  logic        held_special_sign;
+  logic        held_sign;
+  logic [7:0]  held_exponent;
+  logic [22:0] held_fraction;
+  logic [24:0] held_operand;
+  logic [2:0]  held_low;
+  logic        held_subtract;
+  logic        held_near_taken;
+  logic [23:0] held_near;
+  logic        held_near_sign;
+  logic [31:0] held_int_sum;
+
+  if (PIPELINED) begin : middle_register
+    // The INT32 sum rides in the exponent and near fields, which INT32 leaves unused. The
+    // format changes only while no beat is in flight.
+    always_ff @(posedge clk) begin
+      held_special <= special;
+      held_special_nan <= special_nan;
+      held_special_inf <= special_inf;
+      held_special_sign <= special_sign;
+      held_sign <= sign;
+      held_exponent <= fmt ? exponent : int_sum[31:24];
+      held_fraction <= larger_fraction;
+      held_operand <= far_operand;
+      held_low <= low;
+      held_subtract <= subtract;
+      held_near_taken <= near_taken;
+      held_near <= fmt ? near : int_sum[23:0];
+      held_near_sign <= near_sign;
+    end
+
+    assign held_int_sum = {held_exponent, held_near};
+  end else begin : middle_wire
+    assign held_special = special;
+    assign held_special_nan = special_nan;
+    assign held_special_inf = special_inf;
+    assign held_special_sign = special_sign;
+    assign held_sign = sign;
+    assign held_exponent = exponent;
+    assign held_fraction = larger_fraction;
+    assign held_operand = far_operand;
+    assign held_low = low;
+    assign held_subtract = subtract;
+    assign held_near_taken = near_taken;
+    assign held_near = near;
+    assign held_near_sign = near_sign;
+    assign held_int_sum = int_sum;
+  end
+
+  // EXPONENT STEPS
+  logic [7:0] exponent_up;
+  logic [7:0] exponent_down;
+  logic       exponent_highest;
+  logic       exponent_lowest;
+
+  assign exponent_up = 8'(compound_sum({24'd0, held_exponent}, 32'd0, 8) >> 8);
+  assign exponent_down = 8'(compound_sum({24'd0, held_exponent}, {24'd0, 8'hFF}, 8));
+  assign exponent_highest = held_exponent == 8'd254;
+  assign exponent_lowest = held_exponent == 8'd1;
+
+  // FAR PATH ADD
+  logic [24:0] far_sum;
+  logic [24:0] far_next;
+
+  assign {far_next, far_sum} = 50'(compound_sum({7'd0, 2'b01, held_fraction}, {7'd0, held_operand}, 25));
+
+  // FAR PATH ROUND
+  logic       low_zero;
+  logic [2:0] low_negated;
+  logic       carry_out;
+  logic       round_plain;
+  logic       round_carry;
+  logic       leading;
+  logic       round_keep;
+  logic       round_shift;
+  logic       shift_bit;
+  logic       use_next;
+
+  assign low_zero = held_low == 3'd0;
+  assign low_negated = 3'd0 - held_low;
+  assign carry_out = far_sum[24];
+  assign round_plain = held_low[2] & (held_low[1] | held_low[0] | far_sum[0]);
+  assign round_carry = far_sum[0] & (!low_zero | far_sum[1]);
+  assign leading = low_zero ? far_next[23] : far_sum[23];
+  assign round_keep = low_zero | (low_negated[2] & (low_negated[1] | low_negated[0] | far_sum[0]));
+  assign round_shift = low_negated[1] & (low_negated[0] | low_negated[2]);
+  assign shift_bit = low_negated[2] ^ round_shift;
+
+  always_comb begin
+    if (!held_subtract)
+      use_next = carry_out ? round_carry : round_plain;
+    else if (leading)
+      use_next = round_keep;
+    else
+      use_next = low_zero | (low_negated[2] & low_negated[1]);
+  end
+
+  logic [24:0] far_chosen;
+  logic [22:0] far_fraction;
+  logic        far_up;
+  logic        far_down;
+
+  assign far_chosen = use_next ? far_next : far_sum;
+  assign far_up = !held_subtract & (carry_out | far_chosen[24]);
+  assign far_down = held_subtract & !leading & !far_chosen[23];
+
+  always_comb begin
+    if (!held_subtract & carry_out)
+      far_fraction = far_chosen[23:1];
+    else if (held_subtract & !leading)
+      far_fraction = {far_chosen[21:0], shift_bit};
+    else
+      far_fraction = far_chosen[22:0];
+  end
+
+  // NEAR PATH NORMALIZE
   logic [4:0]  near_zeros;
   logic [23:0] near_shifted;
   logic [7:0]  exponent_minus_three;
@@ -241,17 +311,13 @@ module hge_fp_add (
   logic [7:0]  near_exponent;
   logic [23:0] near_floor;
   logic        near_underflow;
-  logic        near_sign;
 
-  assign near_taken = subtract & (distance[7:1] == 7'd0) & (!distance[0] | (adjacent[24:23] == 2'b00));
-  assign near = distance[0] ? adjacent[23:0] : {same_difference, 1'b0};
-  assign near_sign = distance[0] ? sign : same_sign;
-  assign {near_zeros, near_shifted} = normalize(near);
+  assign {near_zeros, near_shifted} = normalize(held_near);
 
   // NEAR PATH EXPONENT
   // Four exponents are prepared from the first three shift stages, so the last two
   // stages only select one of them.
-  assign exponent_minus_three = 8'(compound_sum({24'd0, exponent}, {24'd0, 8'hFD}, 8));
+  assign exponent_minus_three = 8'(compound_sum({24'd0, held_exponent}, {24'd0, 8'hFD}, 8));
   assign coarse_zeros = ~{3'b000, near_zeros[4:2], 2'b00};
   assign near_exponents_high = 16'(compound_sum({24'd0, exponent_down}, {24'd0, coarse_zeros}, 8));
   assign near_exponents_low = 16'(compound_sum({24'd0, exponent_minus_three}, {24'd0, coarse_zeros}, 8));
@@ -271,36 +337,41 @@ module hge_fp_add (
 
   // A result below 2^-126 has no bit at or above position 25 - exponent. This is tested
   // beside the normalize rather than after it.
-  assign near_floor = (exponent >= 8'd25) ? 24'hFFFFFF : 24'hFFFFFF << (5'd25 - exponent[4:0]);
-  assign near_underflow = (near & near_floor) == 24'd0;
+  assign near_floor = (held_exponent >= 8'd25) ? 24'hFFFFFF : 24'hFFFFFF << (5'd25 - held_exponent[4:0]);
+  assign near_underflow = (held_near & near_floor) == 24'd0;
 
   // RESULT
   logic [31:0] fp_sum;
 
   always_comb begin
-    if (special)
-      fp_sum = special_sum;
-    else if (near_taken) begin
+    if (held_special) begin
+      if (held_special_nan)
+        fp_sum = 32'h7FC00000;
+      else if (held_special_inf)
+        fp_sum = {held_special_sign, 8'hFF, 23'd0};
+      else
+        fp_sum = {held_special_sign, 31'd0};
+    end else if (held_near_taken) begin
       if (!near_shifted[23])
         fp_sum = 32'h00000000;
       else if (near_underflow)
-        fp_sum = {near_sign, 31'd0};
+        fp_sum = {held_near_sign, 31'd0};
       else
-        fp_sum = {near_sign, near_exponent, near_shifted[22:0]};
+        fp_sum = {held_near_sign, near_exponent, near_shifted[22:0]};
     end else if (far_up) begin
       if (exponent_highest)
-        fp_sum = {sign, 8'hFF, 23'd0};
+        fp_sum = {held_sign, 8'hFF, 23'd0};
       else
-        fp_sum = {sign, exponent_up, far_fraction};
+        fp_sum = {held_sign, exponent_up, far_fraction};
     end else if (far_down) begin
       if (exponent_lowest)
-        fp_sum = {sign, 31'd0};
+        fp_sum = {held_sign, 31'd0};
       else
-        fp_sum = {sign, exponent_down, far_fraction};
+        fp_sum = {held_sign, exponent_down, far_fraction};
     end else
-      fp_sum = {sign, exponent, far_fraction};
+      fp_sum = {held_sign, held_exponent, far_fraction};
   end
 
-  assign sum = fmt ? fp_sum : int_sum;
+  assign sum = fmt ? fp_sum : held_int_sum;
 
 endmodule

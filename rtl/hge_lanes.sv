@@ -34,7 +34,7 @@ module hge_lanes #(
 
   localparam int HALF = LANES / 2;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
-  localparam int WRITE_LATENCY = levels_for(LANES) + 5;  // accept edge to copy write edge
+  localparam int WRITE_LATENCY = 2 * levels_for(LANES) + 5;  // accept edge to copy write edge
   localparam int LATENCY_LIMIT = 14;
 
   // ELABORATION CHECKS
@@ -282,6 +282,7 @@ module hge_lanes #(
   end
 
   hge_fp_add u_join (
+    .clk (1'b0),
     .fmt (fmt),
     .a   (join_a),
     .b   (join_b),

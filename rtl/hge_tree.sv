@@ -1,4 +1,4 @@
-// Combining tree of one leader lane, one adder level a pipeline stage.
+// Combining tree of one leader lane, one adder level every two pipeline stages.
 module hge_tree #(
   parameter int LANES = 8,
   parameter int LEADER = 0
@@ -25,6 +25,7 @@ module hge_tree #(
   endfunction
 
   localparam int LEVELS = levels_for(LANES);
+  localparam int STAGES = 2 * LEVELS;  // each adder is cut by a register after alignment
   localparam int WIDTH = 1 << LEVELS;
 
   // Nodes are numbered as a heap: node 1 is the root, node n has children 2n and 2n+1,
@@ -58,22 +59,22 @@ module hge_tree #(
   assign identity = fmt ? 32'h80000000 : 32'h00000000;
 
   // STAGE VALID AND BIN
-  logic [LEVELS-1:0] stage_valid;
-  logic [7:0]        stage_bin [LEVELS];
-  logic [LEVELS:1]   stage_clk;
+  logic [STAGES-1:0] stage_valid;
+  logic [7:0]        stage_bin [STAGES];
+  logic [STAGES:1]   stage_clk;
 
   assign stage_valid[0] = in_valid;
   assign stage_bin[0] = in_bin;
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : stage
+  for (genvar step = 1; step <= STAGES; step++) begin : stage
     hge_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_valid[level-1]),
+      .enable      (stage_valid[step-1]),
       .test_enable (scan_en),
-      .gated_clk   (stage_clk[level])
+      .gated_clk   (stage_clk[step])
     );
 
-    if (level < LEVELS) begin : track
+    if (step < STAGES) begin : track
       logic       valid_q;
       logic [7:0] bin_q;
 
@@ -81,19 +82,19 @@ module hge_tree #(
         if (rst)
           valid_q <= 1'b0;
         else
-          valid_q <= stage_valid[level-1];
+          valid_q <= stage_valid[step-1];
       end
 
-      always_ff @(posedge stage_clk[level])
-        bin_q <= stage_bin[level-1];
+      always_ff @(posedge stage_clk[step])
+        bin_q <= stage_bin[step-1];
 
-      assign stage_valid[level] = valid_q;
-      assign stage_bin[level] = bin_q;
+      assign stage_valid[step] = valid_q;
+      assign stage_bin[step] = bin_q;
     end
   end
 
-  assign read_valid = stage_valid[LEVELS-1];
-  assign read_bin = stage_bin[LEVELS-1];
+  assign read_valid = stage_valid[STAGES-1];
+  assign read_bin = stage_bin[STAGES-1];
 
   // LEAVES
   logic [31:0] operand [1:2*WIDTH-1];
@@ -117,13 +118,19 @@ module hge_tree #(
       logic [31:0] value_q;
 
       if (below_leader(2*node)) begin : pass
-        assign value = operand[2*node+1];
+        logic [31:0] held;
+
+        always_ff @(posedge stage_clk[2*LEVEL-1])
+          held <= operand[2*node+1];
+
+        assign value = held;
       end else if (padding(2*node+1)) begin : quiet
         // Adding the identity -0 only flushes a subnormal and quiets a NaN, so that is
         // all this adder keeps.
         logic [31:0] kept;
 
-        assign kept = operand[2*node];
+        always_ff @(posedge stage_clk[2*LEVEL-1])
+          kept <= operand[2*node];
 
         always_comb begin
           if (!fmt)
@@ -136,7 +143,10 @@ module hge_tree #(
             value = kept;
         end
       end else begin : add
-        hge_fp_add u_add (
+        hge_fp_add #(
+          .PIPELINED (1'b1)
+        ) u_add (
+          .clk (stage_clk[2*LEVEL-1]),
           .fmt (fmt),
           .a   (operand[2*node]),
           .b   (operand[2*node+1]),
@@ -144,7 +154,7 @@ module hge_tree #(
         );
       end
 
-      always_ff @(posedge stage_clk[LEVEL])
+      always_ff @(posedge stage_clk[2*LEVEL])
         value_q <= value;
 
       assign operand[node] = value_q;

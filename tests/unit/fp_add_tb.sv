@@ -7,16 +7,30 @@ module fp_add_tb;
   logic [31:0] a;
   logic [31:0] b;
   logic [31:0] sum;
+  logic [31:0] pipelined_sum;
+  logic        clk;
   logic [31:0] expected;
   string       path;
   int          count;
   int          failures;
 
   hge_fp_add dut (
+    .clk (1'b0),
     .fmt (fmt),
     .a   (a),
     .b   (b),
     .sum (sum)
+  );
+
+  // The tree's adder, with its middle register
+  hge_fp_add #(
+    .PIPELINED (1'b1)
+  ) pipelined_dut (
+    .clk (clk),
+    .fmt (fmt),
+    .a   (a),
+    .b   (b),
+    .sum (pipelined_sum)
   );
 
   initial begin
@@ -30,6 +44,7 @@ module fp_add_tb;
       vectors[index] = {100{1'b1}};
     $readmemh(path, vectors);
 
+    clk = 1'b0;
     count = 0;
     failures = 0;
     while (count < LIMIT && vectors[count][99:96] <= 4'd1) begin
@@ -42,6 +57,14 @@ module fp_add_tb;
         failures++;
         if (failures <= 10)
           $display("mismatch fmt %0d a %08h b %08h sum %08h expected %08h", fmt, a, b, sum, expected);
+      end
+      clk = 1'b1;
+      #1;
+      clk = 1'b0;
+      if (pipelined_sum !== expected) begin
+        failures++;
+        if (failures <= 10)
+          $display("mismatch, pipelined, fmt %0d a %08h b %08h sum %08h expected %08h", fmt, a, b, pipelined_sum, expected);
       end
       count++;
     end

@@ -94,7 +94,8 @@ with open(sys.argv[1], "w") as out:
 print(f"{len(pairs)} vectors")
 EOF
 
-verilator --binary -j 4 -Wall --top-module fp_add_tb -Mdir "$build/obj" \
+# The copy and join adders leave the middle register's clock unused.
+verilator --binary -j 4 -Wall -Wno-UNUSEDSIGNAL --top-module fp_add_tb -Mdir "$build/obj" \
   rtl/hge_fp_add.sv tests/unit/fp_add_tb.sv > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "FP_ADD FAIL build"; exit 1; }
 
