@@ -10,8 +10,10 @@ that name the same bin are summed before they reach a copy, and consecutive upda
 bin in one copy are chained by forwarding.
 
 The block is closed flat as the level ``hge`` on the seven-metal ASAP7 stack at 1.25 ns
-(SS, 0.63 V, 100 C). At about 50,000 cells a flat run suits the tools, and the combining
-trees span all lanes, so no unit would harden well by itself. The ports, registers and
+(SS, 0.63 V, 100 C). The first estimate was 50,000 cells. Release 1.1 synthesized to
+116,529 cells (11,843 um2) and release 2.0, with two cycles for each tree level and its
+adders mapped for area, to 103,079 cells (9,239 um2). A flat run of that size suits the
+tools, and the combining trees span all lanes, so no unit would harden well by itself. The ports, registers and
 results are specified in the interface specification.
 
 Units and data flow
@@ -32,24 +34,33 @@ The merge moves west to east along the rows to the result banks at the east end.
 Pipeline
 --------
 
-========== ======= ==============================================================
-stage      cycle   work
-========== ======= ==============================================================
-A          0       beat accepted into the ingress register
-P1         1       op decode, addends, bin comparisons, leaders and member masks
-P2         2       addends and masks driven across the band (wire stage)
-C1, C2, C3 3 to 5  one tree level each, copy read address driven in C3
-T          6       copy read, half select, second and third older updates forwarded
-X          7       add, newest older update forwarded
-W          8       masked write to the copy, written value kept one more cycle
-========== ======= ==============================================================
+============ ======= ============================================================
+stage        cycle   work
+============ ======= ============================================================
+A            0       beat accepted into the ingress register
+P1           1       op decode, addends, bin comparisons, leaders and member masks
+P2           2       addends and masks driven across the band (wire stage)
+C1a, C1b     3, 4    first tree level: alignment half, then rounding half
+C2a, C2b     5, 6    second tree level
+C3a, C3b     7, 8    third tree level, copy read address driven in C3b
+T            9       copy read, half select, second and third older updates forwarded
+X            10      add, newest older update forwarded
+W            11      masked write to the copy, written value kept one more cycle
+============ ======= ============================================================
 
-A beat is written to its copies eight cycles after acceptance. At ten lanes a fourth tree
-level (C4) is added and the write lands in cycle 9. The limit is 14 cycles. The latency is
-not visible at the ports, so an assertion in the RTL checks it. The spare cycles are kept
-for wire stages that placement may ask for. Once accepted, a beat never stalls, and only a
-command or a reset closes the ingress. The ingress, tree and copy update registers are
-clock gated by their valid bits.
+Each tree adder is cut by a register after its alignment half, so a tree level takes two
+cycles (release 2.0). With the time of a whole cycle for each half, the tree adders are
+mapped for area. A node that only passes a value or only adds the identity gets a second
+register as well, so every path through a tree has the same depth. The copy and join
+adders are the same two halves joined without a register.
+
+A beat is written to its copies eleven cycles after acceptance (2 x tree levels + 5). At
+six lanes this is also 11, and at ten lanes a fourth tree level (C4a, C4b) makes it 13.
+The limit is 14 cycles, so at ten lanes only one cycle is left for a wire stage. The
+latency is not visible at the ports, so an assertion in the RTL checks it. Once accepted,
+a beat never stalls, and only a command or a reset closes the ingress. The ingress, tree
+and copy update data registers are clock gated by their valid bits, and the valid bits
+themselves run on the free clock with a synchronous reset.
 
 Arithmetic and summing order
 ----------------------------
@@ -74,8 +85,8 @@ unchanged. The copy rows hold ``LANES``/2 macros each and the merge rows scale w
 Copy update unit
 ----------------
 
-The leader's bin reaches the update unit in C3 and the sum follows in T. The bin selects
-word b>>1 and half b&1 of the copy. The read address is driven in C3, the macro is read at
+The leader's bin reaches the update unit in C3b and the sum follows in T. The bin selects
+word b>>1 and half b&1 of the copy. The read address is driven in C3b, the macro is read at
 the edge that starts T and the selected half is registered at the end of T. Three older
 updates of the same copy can still be in flight. Matching is done on the whole bin, so the
 other half of a word does not forward.
@@ -110,7 +121,7 @@ A flush command runs in this order:
 1. The core takes the request, copies the command word and raises busy.
 2. The core waits until the target bank is empty, with ``req_ready`` still high. The banks
    are filled alternately, bank 0 first after a core reset.
-3. ``req_ready`` falls and the beats in flight drain (eight or nine cycles).
+3. ``req_ready`` falls and the beats in flight drain (eleven cycles, 13 at ten lanes).
 4. The 256 bins are swept at one bin a cycle. Copy k adds its stored value to the partial
    sum from the previous copy of its row, the join adder adds the two rows, and the result
    is written to bin b's address in the bank. Each copy word is written to +0 after both of
@@ -364,35 +375,41 @@ about 1.3 times the estimate.
 Sizes and margins
 -----------------
 
-The last column is the first estimate, for 50,000 cells (about 8,000 of them scan flops)
-at eight lanes. The cell area in the first row will be replaced by the figure of the first
-synthesis, and the other rows follow from it and from ``LANES``.
+The outline follows from the synthesized cell area. The core is (cells + scan flop growth
++ macros) / 0.56 at 1.2:1, rounded to whole sites and rows, and the die adds a margin of
+1.080 um (four rows) on every side. Release 1.1 kept the outline that the first synthesis
+of its frozen RTL gave, and release 2.0 takes the one of its own synthesis. The first
+estimate, for 50,000 cells, gave a core of 17,230 um2 (120 x 144 um).
 
-============================ ================================================== ====================
-quantity                     derivation                                         first estimate
-============================ ================================================== ====================
-cell area S\ :sub:`c`         synthesis                                          6,700 um2
-macro area S\ :sub:`m`        8 x 8.36 x 33.60 + 2 x 8.36 x 42.00                2,950 um2
-core area A                  (S\ :sub:`c` + S\ :sub:`m`) / 0.56                  17,230 um2
-core width W, height H       W = sqrt(A / 1.2), H = 1.2 W                       120 x 144 um
-band height                  H - 2 x 33.60                                      76.8 um
-column width, area           W / (``LANES``/2), width x band height             30 um, 2,304 um2
-update unit channel          column width - 8.36                                21.6 um
-west edge pins               26 x ``LANES`` + 5 + 2 x core chains               about 240
-M4 tracks along the band     band height / 0.048                                1,600
-scan chains                  flops / 600, rounded up, per clock domain          14 core, 1 APB
-X loop, mux and add          (1,250 - 40 - 120) / 1.05 ps                       about 1,040 ps
-T path                       240 ps + half select + 3:1 select + setup          about 400 ps
-IR limit                     0.03 x 0.63 V                                      18.9 mV a rail
-macro current                (8 x 3 + 2 x 2) mW / 0.63 V                        44 mA
-M5 strap pitch, each net     at most 8.36 / 2                                   4.18 um
-flush, free bank             crossing + drain + sweep + merge tail              about 280 cycles
-flush, stream taking beats   free-bank flush + 256 beats of wait                about 540 cycles
-acceptance to write          3 + tree levels + 2                                8 cycles, 9 at ten
-============================ ================================================== ====================
+========================== ============================================================================= ================================ ================================
+quantity                   derivation                                                                    release 1.1                      release 2.0
+========================== ============================================================================= ================================ ================================
+cell area S\ :sub:`c`      synthesis                                                                     11,843 um2                       9,239 um2
+flops                      synthesis                                                                     4,025                            7,176
+scan flop growth           flops x (0.3645 - 0.2916) um2 (SDFHx1)                                        293 um2                          523 um2
+macro area S\ :sub:`m`     8 x 8.36 x 33.60 + 2 x 8.36 x 42.00                                           2,890 um2                        2,890 um2
+core                       (S\ :sub:`c` + growth + S\ :sub:`m`) / 0.56 at 1.2:1, in whole sites and rows 150.282 x 180.360 um (frozen)    137.214 x 164.700 um, 55.98%
+die                        core + 2 x 1.080 um                                                           152.442 x 182.520 um, 27,824 um2 139.374 x 166.860 um, 23,256 um2
+band height                core height - 2 x 33.60                                                       113.2 um                         97.5 um
+column width, area         core width / (``LANES``/2 + 1), x band height                                 30.0 um, 3,400 um2               27.4 um, 2,675 um2
+update unit channel        column width - 8.36                                                           21.7 um                          19.1 um
+west edge pins             26 x ``LANES`` + 5 + 2 x core chains                                          243                              243
+M4 tracks along the band   band height / 0.048                                                           2,357                            2,031
+scan chains                flops / 600, rounded up, spare ports to the core                              15 core, 1 APB                   15 core, 1 APB
+X loop, mux and add        (1,250 - 40 - 120) / 1.05 ps                                                  about 1,040 ps                   about 1,040 ps
+T path                     240 ps + half select + 3:1 select + setup                                     about 400 ps                     about 400 ps
+IR limit                   0.03 x 0.63 V                                                                 18.9 mV a rail                   18.9 mV a rail
+macro current              (8 x 3 + 2 x 2) mW / 0.63 V                                                   44 mA                            44 mA
+M5 strap pitch, each net   at most 8.36 / 2                                                              3.6 um                           3.6 um
+flush, free bank           crossing + drain + sweep + merge tail                                         about 280 cycles                 about 285 cycles
+flush, stream taking beats free-bank flush + 256 beats of wait                                           about 540 cycles                 about 545 cycles
+acceptance to write        3 + tree levels + 2 (1.1), 3 + 2 x tree levels + 2 (2.0)                      8 cycles                         11 cycles
+========================== ============================================================================= ================================ ================================
 
 The 120 ps in the X loop row are the clock-to-QN and setup of the LVT scan flop at SS
-(70 to 90 ps and about 30 ps in the kit's Liberty).
+(70 to 90 ps and about 30 ps in the kit's Liberty). The column width leaves the east column
+for the two banks (2 x 8.36 + 4.0 + 2 x 1.08 = 22.9 um), which both outlines clear. With
+16 instances on the chip, the 2.0 outline saves 16 x 4,568 = 73,088 um2 of die.
 
 Models
 ------
@@ -409,7 +426,7 @@ Two small Murphi models in ``model/murphi`` are run by ``make model`` outside CI
   written once the resets stop. It takes the core clock as eight times faster than
   ``pclk``, so the core's request synchronizer has settled at every APB edge, and it leaves
   out the datapath and the status bits other than busy.
-- ``copy_pipeline`` covers one copy cycle by cycle through C3, T, X and W, with the three
+- ``copy_pipeline`` covers one copy cycle by cycle through C3b, T, X and W, with the three
   forwarding sources and the read-during-write rule, on two words (four bins). Values are
   small counts modulo 4, so it checks that each update adds onto the latest value of its
   bin. It also covers the closing of the ingress and the sweep that reads and clears each
