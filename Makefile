@@ -150,7 +150,7 @@ picture:
 # HAND-OFF VIEWS
 # Each timing model is written in a session that has only its own corner loaded, and each
 # mode's SDC in a session of its own.
-VERSION ?= 1.1
+VERSION ?= 2.0
 RELEASE := $(BUILD)/release/hge-$(VERSION)
 VIEW_CORNERS := slow typical fast
 

@@ -7,7 +7,7 @@ COPY = "fakeregfile_128x64"
 BANK = "fakeram7_256x32"
 SITE = "asap7sc7p5t"
 
-DIE = (152.442, 182.520)  # frozen outline, um
+DIE = (139.374, 166.860)  # release 2.0 outline, um
 CORE_MARGIN = 1.08  # die edge to core, four rows and twenty sites
 HALO_X = 1.08  # east and west of every macro
 HALO_Y = 0.54  # north and south of every macro
@@ -106,7 +106,7 @@ def core_size(block, out):
     print(f"scan flops     {int(flops):10d} (+{scan_extra:.1f} um2 as SDFH)")
     print(f"macros         {macro_area:10.1f} um2")
     print(f"total          {total:10.1f} um2")
-    print(f"die            {DIE[0]:.3f} x {DIE[1]:.3f} um (frozen)")
+    print(f"die            {DIE[0]:.3f} x {DIE[1]:.3f} um (fixed)")
     print(f"core           {width:.3f} x {height:.3f} um = {width * height:.1f} um2")
     print(f"utilization    {100 * total / (width * height):10.2f} %")
     print(f"aspect         {height / width:10.4f}")

@@ -307,9 +307,11 @@ puts [exec cat $build/4_place.rpt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/4_place_paths.rpt
 
 # Copy update loop (X), copy read (T) and the all-pairs compare (P1)
-set x_result [get_cells *u_copy.x_result*]
+# Synthesis names most X registers after the row link or the next copy's input that they
+# drive, so they are found by their gated clock instead (X result and bin).
+set x_result [get_cells -of_objects [get_pins -of_objects [get_nets *u_copy.u_x_gate.gated_clk] -filter "direction == input"]]
 report_checks -path_delay max -from $x_result -to $x_result -format full -digits 1 > $build/4_place_loop.rpt
-report_checks -path_delay max -from [get_cells *u_copy.t_newest*] -to [get_cells {*u_copy.x_result* *u_copy.partial*}] \
+report_checks -path_delay max -from [get_cells *u_copy.t_newest*] -to $x_result \
   -format full -digits 1 >> $build/4_place_loop.rpt
 report_checks -path_delay max -from [get_cells *u_regfile.u_macro] -to [get_cells *u_copy.t_operand*] \
   -format full -digits 1 > $build/4_place_read.rpt

@@ -32,8 +32,9 @@ foreach {layer half_x half_y} {M7 0.016 0.027 V9 0.020 0.020 Pad 0.027 0.020} {
 # DETAILED ROUTE
 # The router stops after its guided iterations (0 to 7). Its stubborn-tile iteration took
 # the third pass from 33.1 to 47.6 GB of the machine's 48.3 GB at 8 threads, while the
-# guided ones stay near 33 GB. It runs only while markers remain, and those came from one
-# cause (scan_en's tree of big buffers), which placement now removes.
+# guided ones stay near 33 GB. It runs only while markers remain. Those came from the
+# full-width stacks from the M2 rails to the M5 straps, which barred M3 beside every strap,
+# and the power grid now builds them two cuts wide.
 set detail_start [clock seconds]
 detailed_route \
   -output_drc $build/6_route_drc.rpt \

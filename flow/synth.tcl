@@ -26,7 +26,9 @@ read_slang --top hge -G LANES=$lanes --ignore-assertions \
 hierarchy -check -top hge
 
 # GENERIC SYNTHESIS
-synth -top hge -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Resource sharing found nothing to share in this design and took nine of the fifteen
+# minutes of synthesis, so it is skipped.
+synth -top hge -flatten -noabc -noshare -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # REGISTER NAMES
@@ -46,25 +48,37 @@ opt
 setundef -zero
 
 # LOGIC
-# ABC maps for the least delay and gets no target. A map -D target is read on the mapper's own
-# scale, where the least delay here is about 1700, and 1800 or 1900 trade 45 to 55 ps of slack
-# for 4 to 8% of area.
-# No full-adder map, because FAx1 and HAxp5 chains are slower than the ABC mapping at this clock.
+# The copy update loop (the forwarding mux and the adder behind each copy's X register,
+# found backward from the adder's output wire) is mapped on its own for least delay and
+# without fractional cells, because it cannot be pipelined. Everything else gets a delay
+# target with area recovery and may use the fractional cells. The tree adders have two
+# cycles each, so that took the cell area from 11,843 to 9,239 um2. The same mapping of
+# single-cycle trees missed placed setup by 130 to 370 ps.
+# A map -D target is read on the mapper's own scale, where the least delay of the loop is
+# about 1700.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
 
-# A second upsize and dnsize pass gains 11 to 15 ps of slack for 0.1% of area.
-set script [open $build/abc.script w]
-puts $script [join {strash dch "map -B 0.9" topo "stime -c" "buffer -c" "upsize -c" "dnsize -c" "upsize -c" "dnsize -c"} "\n"]
-close $script
+proc abc_script {path map} {
+  set script [open $path w]
+  puts $script [join [list strash dch $map topo "stime -c" "buffer -c" "upsize -c" "dnsize -c" "upsize -c" "dnsize -c"] "\n"]
+  close $script
+}
+abc_script $build/abc_loop.script "map -B 0.9"
+abc_script $build/abc.script "map -B 0.9 -D 2400"
 
-# The fractional cells stay out. They save a quarter of the cell area, but their weak drive
-# costs timing on placed wires.
+select -set loop w:*u_copy.result* %cie*
+select -assert-min [expr {$lanes * 1000}] @loop
+select -set rest * @loop %d
+
 abc -constr $build/abc.constr -liberty $cell_lib \
   -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* \
-  -script $build/abc.script
+  -script $build/abc_loop.script @loop
+abc -constr $build/abc.constr -liberty $cell_lib \
+  -dont_use SDF* -dont_use ICG* \
+  -script $build/abc.script @rest
 
 # CLEANUP
 splitnets

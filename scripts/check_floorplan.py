@@ -7,8 +7,8 @@ from pathlib import Path
 
 import odb
 
-DIE = (152.442, 182.520)  # frozen outline, um
-CORE = (150.282, 180.360)
+DIE = (139.374, 166.860)  # release 2.0 outline, um
+CORE = (137.214, 164.700)
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01  # relative
 UTILIZATION = 56.0
@@ -157,7 +157,7 @@ def outline(block):
     return failures
 
 
-@check("die and core as frozen, floorplan")
+@check("die and core as fixed, floorplan")
 def check_outline_floorplan(block):
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -166,7 +166,7 @@ def check_outline_floorplan(block):
     return outline(block)
 
 
-@check("die and core as frozen, placed")
+@check("die and core as fixed, placed")
 def check_outline_placed(block):
     return outline(block)
 
