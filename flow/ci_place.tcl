@@ -1,6 +1,6 @@
 # STOP AFTER LEGALIZATION
-# place.tcl runs unchanged up to its legalized, scan-stitched database, and the session ends
-# there, because timing repair alone took a quarter of the CI time. Note that the SLVT share
+# place.tcl runs up to its legalized, scan-stitched database, and the session ends there,
+# because timing repair alone took a quarter of the CI time. Note that the SLVT share
 # that CI then checks is synthesis's, which has no SLVT cells.
 rename write_db write_db_full
 proc write_db {path} {
@@ -9,6 +9,16 @@ proc write_db {path} {
     puts "ci: stopped after $path"
     exit 0
   }
+}
+
+# GLOBAL PLACEMENT WITHOUT TIMING
+# CI checks the floorplan targets, the chains, the SLVT share, the straps and sign-off's
+# early check on this database, and none of them depends on timing-driven placement. Its
+# two resizer passes over every pin took most of global placement's time, so CI leaves
+# the option out. The flow's own placement keeps it.
+rename global_placement global_placement_timed
+proc global_placement {args} {
+  global_placement_timed {*}[lsearch -all -inline -not -exact $args -timing_driven]
 }
 
 # PLACEMENT
