@@ -12,7 +12,7 @@ bin in one copy are chained by forwarding.
 The block is closed flat as the level ``hge`` on the seven-metal ASAP7 stack at 1.25 ns
 (SS, 0.63 V, 100 C). The first estimate was 50,000 cells. Release 1.1 synthesized to
 116,529 cells (11,843 um2) and release 2.0, with two cycles for each tree level and its
-adders mapped for area, to 103,079 cells (9,239 um2). A flat run of that size suits the
+adders mapped for area, to 105,196 cells (9,365 um2). A flat run of that size suits the
 tools, and the combining trees span all lanes, so no unit would harden well by itself. The ports, registers and
 results are specified in the interface specification.
 
@@ -384,17 +384,17 @@ estimate, for 50,000 cells, gave a core of 17,230 um2 (120 x 144 um).
 ========================== ============================================================================= ================================ ================================
 quantity                   derivation                                                                    release 1.1                      release 2.0
 ========================== ============================================================================= ================================ ================================
-cell area S\ :sub:`c`      synthesis                                                                     11,843 um2                       9,239 um2
+cell area S\ :sub:`c`      synthesis                                                                     11,843 um2                       9,365 um2
 flops                      synthesis                                                                     4,025                            7,176
 scan flop growth           flops x (0.3645 - 0.2916) um2 (SDFHx1)                                        293 um2                          523 um2
 macro area S\ :sub:`m`     8 x 8.36 x 33.60 + 2 x 8.36 x 42.00                                           2,890 um2                        2,890 um2
-core                       (S\ :sub:`c` + growth + S\ :sub:`m`) / 0.56 at 1.2:1, in whole sites and rows 150.282 x 180.360 um (frozen)    137.214 x 164.700 um, 55.98%
-die                        core + 2 x 1.080 um                                                           152.442 x 182.520 um, 27,824 um2 139.374 x 166.860 um, 23,256 um2
-band height                core height - 2 x 33.60                                                       113.2 um                         97.5 um
-column width, area         core width / (``LANES``/2 + 1), x band height                                 30.0 um, 3,400 um2               27.4 um, 2,675 um2
-update unit channel        column width - 8.36                                                           21.7 um                          19.1 um
+core                       (S\ :sub:`c` + growth + S\ :sub:`m`) / 0.56 at 1.2:1, in whole sites and rows 150.282 x 180.360 um (frozen)    137.916 x 165.510 um, 55.98%
+die                        core + 2 x 1.080 um                                                           152.442 x 182.520 um, 27,824 um2 140.076 x 167.670 um, 23,487 um2
+band height                core height - 2 x 33.60                                                       113.2 um                         98.3 um
+column width, area         core width / (``LANES``/2 + 1), x band height                                 30.0 um, 3,400 um2               27.6 um, 2,712 um2
+update unit channel        column width - 8.36                                                           21.7 um                          19.2 um
 west edge pins             26 x ``LANES`` + 5 + 2 x core chains                                          243                              243
-M4 tracks along the band   band height / 0.048                                                           2,357                            2,031
+M4 tracks along the band   band height / 0.048                                                           2,357                            2,048
 scan chains                flops / 600, rounded up, spare ports to the core                              15 core, 1 APB                   15 core, 1 APB
 X loop, mux and add        (1,250 - 40 - 120) / 1.05 ps                                                  about 1,040 ps                   about 1,040 ps
 T path                     240 ps + half select + 3:1 select + setup                                     about 400 ps                     about 400 ps
@@ -409,7 +409,7 @@ acceptance to write        3 + tree levels + 2 (1.1), 3 + 2 x tree levels + 2 (2
 The 120 ps in the X loop row are the clock-to-QN and setup of the LVT scan flop at SS
 (70 to 90 ps and about 30 ps in the kit's Liberty). The column width leaves the east column
 for the two banks (2 x 8.36 + 4.0 + 2 x 1.08 = 22.9 um), which both outlines clear. With
-16 instances on the chip, the 2.0 outline saves 16 x 4,568 = 73,088 um2 of die.
+16 instances on the chip, the 2.0 outline saves 16 x 4,337 = 69,392 um2 of die.
 
 Models
 ------

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set sdc constraints/hge_flow.sdc
 read_sdc $sdc
 source $kit/routing.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+set_dont_use {ICG* DFF* DHL* DLL* SDFL* HB*}
 set start [clock seconds]
 
 # MACRO CLOCK PINS

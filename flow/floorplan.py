@@ -7,7 +7,7 @@ COPY = "fakeregfile_128x64"
 BANK = "fakeram7_256x32"
 SITE = "asap7sc7p5t"
 
-DIE = (139.374, 166.860)  # release 2.0 outline, um
+DIE = (140.076, 167.670)  # release 2.0 outline, um
 CORE_MARGIN = 1.08  # die edge to core, four rows and twenty sites
 HALO_X = 1.08  # east and west of every macro
 HALO_Y = 0.54  # north and south of every macro

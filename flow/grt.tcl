@@ -26,8 +26,7 @@ proc report_slack {stage} {
       [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
   }
 }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_dont_use {ICG* DFF* DHL* DLL* SDFL*}
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_timing -setup -repair_tns 20 -max_passes 5

@@ -22,8 +22,10 @@ proc slvt_share {} {
 }
 
 # CELL CHOICE
-# Fractional drive strengths stay out, as in synthesis, to ease congestion.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+# Synthesis maps most logic outside the copy loop to fractional drive strengths, and the
+# repair must be free to swap those cells to their SLVT twins. With them barred it made
+# one pass, gave up (RSZ-0062) and swapped only 2.9% of the cells in a trial.
+set_dont_use {ICG* DFF* DHL* DLL* SDFL* HB*}
 
 # GLOBAL PLACEMENT
 # The target leaves ten points above the cells' share of the free rows.

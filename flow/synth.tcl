@@ -52,10 +52,11 @@ setundef -zero
 # found backward from the adder's output wire) is mapped on its own for least delay and
 # without fractional cells, because it cannot be pipelined. Everything else gets a delay
 # target with area recovery and may use the fractional cells. The tree adders have two
-# cycles each, so that took the cell area from 11,843 to 9,239 um2. The same mapping of
+# cycles each, so that took the cell area from 11,843 to 9,365 um2. The same mapping of
 # single-cycle trees missed placed setup by 130 to 370 ps.
 # A map -D target is read on the mapper's own scale, where the least delay of the loop is
-# about 1700.
+# about 1700. A target of 2400 let the tree halves grow to 1.26 ns before placement, and
+# 1300 and 1500 gave the same netlist, with halves of 1.03 ns at most.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
@@ -67,7 +68,7 @@ proc abc_script {path map} {
   close $script
 }
 abc_script $build/abc_loop.script "map -B 0.9"
-abc_script $build/abc.script "map -B 0.9 -D 2400"
+abc_script $build/abc.script "map -B 0.9 -D 1500"
 
 select -set loop w:*u_copy.result* %cie*
 select -assert-min [expr {$lanes * 1000}] @loop

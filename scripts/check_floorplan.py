@@ -7,8 +7,8 @@ from pathlib import Path
 
 import odb
 
-DIE = (139.374, 166.860)  # release 2.0 outline, um
-CORE = (137.214, 164.700)
+DIE = (140.076, 167.670)  # release 2.0 outline, um
+CORE = (137.916, 165.510)
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01  # relative
 UTILIZATION = 56.0

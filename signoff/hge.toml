@@ -91,11 +91,11 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_
 reason = "registers are word-aligned, and write-data bits outside the defined fields of COMMAND, IRQ_STATUS and IRQ_ENABLE are ignored (interface specification, registers)"
 
 # GOALS
-# Release 2.0 outline, 139.374 x 166.860 um. The specification's limit stays in the
+# Release 2.0 outline, 140.076 x 167.670 um. The specification's limit stays in the
 # limits file.
 [[goal]]
 figure = "die_area_um2"
-max = 23256
+max = 23487
 
 # Increments per cycle over three periods of 2,048 full beats and a flush, with the ingress
 # closed during each merge sweep. It shows the cost of the flushes, which the sustained
