@@ -90,6 +90,14 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned, and write-data bits outside the defined fields of COMMAND, IRQ_STATUS and IRQ_ENABLE are ignored (interface specification, registers)"
 
+# EXTRA BENCHES
+# Far-path subtraction at exponent distance 24 with guard, round and sticky all set, in
+# leader 4's second-level adder, which the random traffic of the main bench does not reach.
+[[extra_bench]]
+top = "hge_rounding_tb"
+files = ["tests/extra/hge_rounding_tb.sv"]
+plusargs = ["+test=rounding"]
+
 # GOALS
 # Release 2.0 outline, 140.076 x 167.670 um. The specification's limit stays in the
 # limits file.
