@@ -242,6 +242,24 @@ without macros. Each run has its record beside this table.
      - 0
      - 146,918 / 14,825
      - ``release2.rst``
+   * - area trials M1 to M4, single-cycle trees, fractional mapping (own outlines)
+     - placement
+     - -133.4 to -370.9
+     - -95,859 to -300,620
+     -
+     -
+     -
+     - 102,913 to 116,703 / 8,098 to 9,650 synthesized
+     - ``area_trials.rst``
+   * - area trial P2, two-cycle trees, ``map -D 2400``
+     - placement
+     - -219.1
+     - -116,933
+     -
+     -
+     -
+     - 103,079 / 9,239 synthesized; 114,318 placed
+     - ``area_trials.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run
