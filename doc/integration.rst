@@ -7,6 +7,11 @@ request lanes are on the west edge, its result stream and APB on the east edge, 
 supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
+These notes describe release 1.1, the block as handed off. The build of the current
+checkout is release 2.0, with two cycles for each tree level and an outline of 140.076 x
+167.670 um, which has reached global routing but not sign-off (``runs/release3.rst``).
+Release 1.1 is built from d0321e4 with ``make signoff VERSION=1.1``.
+
 Figures marked *release run* come from the second release run: ``make signoff`` on a
 clean checkout of d0321e4, which built the block from synthesis to its release folder
 (views written from the final database) and then ran sign-off and ``make checks``. Clock
@@ -20,7 +25,7 @@ Release folder
 --------------
 
 ``make views`` writes one folder per release, ``$(BUILD)/release/hge-VERSION`` (``VERSION``
-is 1.1 unless given), from the final database. Every file in it is generated.
+is 2.0 unless given), from the final database. Every file in it is generated.
 
 =================== ===========================================================================
 file                content

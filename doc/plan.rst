@@ -160,7 +160,7 @@ word, and for copy 0 these can only come from cycles in which the ingress is clo
 best case, a merge that steals exactly those cycles, gives 8 x 2,048 / (2,048 + 128 + 9),
 about 7.5 increments a cycle. We keep the closed sweep of about 280 cycles. The long-run
 rate with periodic flushes is an open item of the design, and the bench run ``long_run``
-measures it (7.054 increments a cycle in the release run).
+measures it (7.058 increments a cycle in release 1.1, 7.049 with the longer drain of 2.0).
 
 Command handshake
 -----------------

@@ -260,6 +260,15 @@ without macros. Each run has its record beside this table.
      -
      - 103,079 / 9,239 synthesized; 114,318 placed
      - ``area_trials.rst``
+   * - release 2.0 run, clean checkout of d3dba7e (trial P3), stopped
+     - global route
+     - -66.4 (global route, after repair)
+     - -28,558
+     - +48.2 SS, +14.5 FF on global routes
+     - none
+     -
+     - 113,355 placed / 9,365 synthesized
+     - ``release3.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

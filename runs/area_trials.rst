@@ -408,7 +408,9 @@ placement repair and +9.6 ps after it, with 1,388 cells swapped to SLVT (1.1% of
 SLVT), against -219.1 ps for P2 with the fractional cells barred from the repair. Its cells
 and macros come to 12,254.6 um2, 16.8% under release 1.1's 14,732.0 um2, so a new outline
 is built (the bar is 10%). M1 to M4 have less area but miss by 133 to 371 ps. P3's
-placement above is that of the release run, which carries exactly this synthesis.
+placement above is that of the release 2.0 run, which carries exactly this synthesis. That
+run left -66.4 ps of setup after the global-route repair and was stopped before detailed
+routing (``runs/release3.rst``), so the outline is chosen but not yet closed.
 
 P3 keeps the two-cycle tree levels that were reviewed (DR-24 to DR-28), and its outline
 (140.076 x 167.670 um, 23,486.5 um2) is derived in the plan, Sizes and margins. Placement

@@ -16,81 +16,85 @@ the integration notes). The block is flat, so flat timing across a hierarchy doe
 
 ## Status
 
-**Not signed off: SIGNOFF OPEN on the long-run goal alone.** Release 1.1 is the database
-of the second release run, one `make signoff THREADS=8` from a clean checkout of d0321e4
-with the specification's limits beside it (17:34 to 20:26 UTC, 2 h 52 min): synthesis to
-GDS, the hand-off folder, `signoff run --record` of both modes at every corner and `make
-checks`. Sign-off ended FAIL only because two rows of `signoff/pending` had nothing left
-under them (clock slew and routing markers now pass); once they were removed (cfe62b3), a
-second `signoff run` of the same database ended **SIGNOFF OPEN**: every check passes but
-`goals`, which is open on the long-run rate with its row and the read-slot bound of the
-plan. Every own check of `make checks` passed. The figures below come from that run
-(`runs/release2.rst`), RTL of 8243391, flow of d0321e4. The hand-off views are the folder
-`build/hge/release/hge-1.1`, written by `make views VERSION=1.1` at cfe62b3 from that
-database. Release 1.0 (4ae8c6f, `runs/release.rst`) is superseded.
+**Not signed off.** The product is still **release 1.1**: one `make signoff THREADS=8` from a
+clean checkout of d0321e4 ended **SIGNOFF OPEN** on the long-run goal alone once two empty
+pending rows were removed (cfe62b3), and every own check of `make checks` passed
+(`runs/release2.rst`, RTL of 8243391). Its hand-off folder is `hge-1.1`, built from d0321e4
+with `make signoff VERSION=1.1`.
 
-**RTL freeze** is on the RTL of 8243391. The flush waits for a free result bank with the
-ingress open (the only RTL change after the freeze of 0e5a814, from the second review's
-third case and the review of the flush wait, DR-18 to DR-23 in `doc/design_review.rst`).
-The die is frozen at 152.442 x 182.520 um and is a fixed input of the floorplan.
+The checkout now carries **release 2.0, not yet closed**. It keeps the function and every
+target and cuts the area: each combining-tree adder has a register after its alignment half,
+so a tree level takes two cycles (the write lands 11 cycles after acceptance, 13 at ten
+lanes, limit 14), and everything outside the copy update loop is mapped with fractional
+drive cells. The change was reviewed before its RTL (DR-24 to DR-28 in
+`doc/design_review.rst`). Synthesized cell and macro area falls from 14,732 to 12,255 um2
+(-16.8%), and the die from 152.442 x 182.520 um (27,823.7 um2) to 140.076 x 167.670 um
+(23,486.5 um2), 15.6% less, or 69,392 um2 over the chip's 16 instances. The trials and
+the choice are in `runs/area_trials.rst`. Its release run (d3dba7e) placed at +9.6 ps with
+113,355 cells, but setup on global routes was still -66.4 ps after repair (hold +14.5 ps
+at FF), and the run was stopped at the start of detailed routing to land this work (`runs/release3.rst`). Closing
+2.0 through detailed routing, the ECO and sign-off is the next work.
 
-| target | measured | run |
+| target | release 1.1 (d0321e4) | release 2.0 so far (d3dba7e) |
 |---|---|---|
-| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | bench `workload`, `single_bin` |
-| flush within 1,200 cycles | 274 counted, 519 longest (a flush waiting behind a streaming bank) | bench |
-| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | bench `long_run` |
-| bench on RTL, synthesized and routed netlists | 16 of 16 items; gatesim 24 of 24 | release run |
-| mutants, coverage | 29 of 30 caught; 99.6% lines, 99.1% branches | release run |
-| equivalence, RTL match, crossings, structure | passed | release run |
-| setup at SS, TT, FF (func) | +10.4 ps, +228.4 ps, +336.0 ps | release run |
-| hold at SS, TT, FF (func and shift), 10 ps kept at FF | +43.8, +27.3, +13.5 ps | release run |
-| clock latency, register arrival spread, port skew at SS | 279.2 ps, 64.2 ps, 29.0 ps (port skew at most 62.5) | release run |
-| clock slew at TT, at most 60 ps | 40.4 ps, no pin over | release run |
-| slew, capacitance, port buffers | no violator, every port buffered | release run |
-| routing on M2 to M7, no marker | no router marker | release run |
-| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads, 56 min | release run |
-| DRC, LVS | passed (LVS traces metal to cell pins, since the kit has no LVS deck) | release run |
-| static IR drop at most 3% | 12.8 mV, 1.83% at TT and 48.1 mW (macro power an estimate) | release run |
-| die area at most 27,824 um2 | 27,823.7 um2 (152.442 x 182.520 um, frozen) | release run |
-| no shapes on M8, M9, V7, V8 | none in the release GDS | `make checks` |
-| SLVT at most 32% of cells | 8.3% | `make checks` |
-| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | `make checks` |
-| scan shift through every chain, reset simulation | 16 chains; passed | `make checks` |
-| floorplan targets, pin order, timing models | 12 of 12; no difference; SS, TT, FF within tolerance | `make checks` |
-| about 50,000 cells (specification's limit file: 100,000) | 116,529 synthesized | release run |
+| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 (bench, CI) |
+| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest (bench, CI) |
+| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** |
+| bench on RTL, synthesized and routed netlists | 16 of 16; gatesim 24 of 24 | 16 of 16 on RTL (CI); netlists not run |
+| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% (CI) |
+| equivalence, RTL match, crossings, structure | passed | not run |
+| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +9.6 placed; -66.4 at SS on global routes after repair, **open** |
+| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +48.2 / +14.5 ps at SS / FF on global routes |
+| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 294.5 ps mean, 84.0 ps spread (placement parasitics) |
+| clock slew at TT, at most 60 ps | 40.4 ps | not run |
+| slew, capacitance, port buffers | no violator, every port buffered | not run |
+| routing on M2 to M7, no marker | no router marker | no global-route overflow; detailed route not run |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | not run |
+| DRC, LVS | passed (LVS traces metal to cell pins) | not run |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | not run; early 22.5 / 19.6 mV at default activity |
+| die area at most 27,824 um2 | 27,823.7 um2 | 23,486.5 um2 |
+| no shapes on M8, M9, V7, V8 | none | not run |
+| SLVT at most 32% of cells | 8.3% | 1.1% placed |
+| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% (CI) |
+| scan shift, reset simulation | 16 chains; passed | not run |
+| floorplan targets | 12 of 12 | 12 of 12 (CI) |
+| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 113,355 placed |
+| power at TT on the workload | 48.10 mW | not run (DR-26: 3,150 more flops) |
 
-Closed: the specification with the flush wait, the reference model and both Murphi models,
-the RTL, the bench (17 runs in 12 entries), mutants and coverage in CI, the flow from kit
-derivation to GDS with the post-route ECO, the hand-off folder with its own checks, and
-the integration notes. The second release run fixed the misses of the first: the router
-markers (53 to 0, with stacks from the M2 rails to the M5 straps two cuts wide, so that
-they no longer bar M3 across every strap), the clock slew (62.6 to 40.4 ps at TT, with leaf
-clock buffers moved to their registers), and it brought the register arrival spread at SS
-from 88.5 to 64.2 ps (one delay buffer off the ungated registers' branch, 2,207 hold
-buffers after the tree against 2,443). Trials and before-and-after figures are in
-`runs/fifth_pass.rst` and `runs/release2.rst`.
+Figures of 1.1 come from its second release run, those of 2.0 from its stopped release run
+or from CI on 3572aa1 where marked.
+
+Closed in 1.1: the specification with the flush wait, the reference model and both Murphi
+models, the RTL, the bench, mutants and coverage in CI, the flow from kit derivation to
+GDS with the post-route ECO, the hand-off folder with its own checks, and the integration
+notes (`doc/integration.rst`, which describe 1.1).
 
 Open, with its row in `signoff/pending`:
 
-- The long-run rate with periodic flushes is 7.058: one read port a copy leaves no read
-  slot for the sweep under full traffic, so a merge closes the ingress for at least 128
+- The long-run rate with periodic flushes (7.049 in 2.0): one read port a copy leaves no
+  read slot for the sweep under full traffic, so a merge closes the ingress for at least 128
   cycles a flush.
+- The early IR analysis at the power-grid stage reads 22.5 mV on VDD against 21.0 mV with
+  the timer's default activity, about four times the workload's cell power (row
+  `ir_early`). Release 1.1 read 34.0 and 35.1 mV and its routed drop passed at 1.83%.
+
+Open without a sign-off row, because 2.0 has no sign-off yet:
+
+- Setup of 2.0 on global routes (-66.4 ps after repair), then detailed
+  routing, the ECO, sign-off, power, IR at TT and SS, the hand-off folder `hge-2.0`, the
+  integration notes and the layout picture for 2.0. The picture above is release 1.1's.
 
 Weaknesses that pass today but are listed:
 
-- The early IR analysis at the power grid stage reads 34.0/35.1 mV (VDD/VSS) against 21.0
-  mV with the timer's default activity, which gives about four times the workload's cell
-  power (`runs/ir.rst`, row `ir_early`); the routed drop passes at 1.83%.
-- The IR drop at SS was measured on an older database (886b24a) only
-  (`doc/integration.rst`).
+- The IR drop of 1.1 at SS was measured on an older database (886b24a) only.
 - The Liberty models carry no clock uncertainty or derates and one clock-to-output a port,
-  so hold at the block's outputs must be timed flat at the top (`doc/integration.rst`).
+  so hold at the block's outputs must be timed flat at the top.
 - One mutant survives (a copy macro's write clock inverted), which needs a timed macro
-  model (`tb/README.rst`).
-- The comment in `flow/route.tcl` still gives scan_en's big buffers as the markers' cause;
-  the cause was the supply via stacks (`runs/fifth_pass.rst`). It was left unchanged so as
-  not to rerun detailed routing for a comment.
-- CI takes about 33 minutes against an aim of 20.
+  model (`tb/README.rst`). A second, in a tree adder's rounding, is caught only by the extra
+  testbench, which a release does not count.
+- A ten-lane build of 2.0 needs 21 scan chains against 16 ports (DR-25).
+- The placed loop report once covered copies 0 and 7 only, since synthesis names most X
+  registers after the row links; it now finds them by their gated clock.
 
 ## Use
 
@@ -102,14 +106,20 @@ The test command, as CI runs it:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`,
-the flow through the legalized, scan-stitched placement (no timing repair), the floorplan,
-SLVT and strap checks, and `signoff run --early` on that database. A clean `.ci/run` of
-8099fa8 with an empty HOME passed in 33 minutes (1,967 s, on its own), against an aim of
-20: global placement alone takes about 16 minutes. Other targets: `make model` (Murphi,
-outside CI), `make place`, `make route` (global and detailed routing), `make eco`
-(post-route Vt swaps), `make finish` (GDS), `make views` (the release folder
-`build/hge/release/hge-1.1` with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
-both modes, pin order and manifest), `make picture` (the layout and congestion pictures of
-`runs/`), `make signoff` (the whole flow from a clean checkout, `signoff run --record` and
-the own checks of `make checks`). The second release run took 2 h 52 min at `THREADS=8`, 56 minutes of it in detailed routing, which peaked at 30.1 GB: on a 48 GB machine run nothing large beside it.
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
+(with the extra rounding testbench), the flow through the legalized, scan-stitched
+placement (no timing repair, and without timing-driven global placement, whose
+single-threaded resizer passes took about 21 of 32 minutes of global placement in a trial),
+the floorplan, SLVT and strap checks, and `signoff run --early` on that database. Synthesis
+skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
+`.ci/run` of 3572aa1 with an empty HOME passed in 1,462 s (24 minutes) at the lowest
+priority beside the release 2.0 run, and one of 9b4a03c in 1,252 s; release 1.1's took
+1,967 s alone. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
+(global and detailed routing), `make eco` (post-route Vt swaps), `make finish` (GDS), `make
+views` (the release folder `build/hge/release/hge-2.0` with GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF, SDC of both modes, pin order and manifest), `make picture` (the layout
+and congestion pictures of `runs/`), `make signoff` (the whole flow from a clean checkout,
+`signoff run --record` and the own checks of `make checks`). Release 1.1's run took 2 h 52
+min at `THREADS=8`, 56 minutes of it in detailed routing, which peaked at 30.1 GB: on a
+48 GB machine run nothing large beside it. `scripts/unit_area.py` gives cells and area by
+unit from a synthesized netlist, and `scripts/ir_centre.tcl` the drop on a placed database.
