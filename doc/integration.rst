@@ -7,19 +7,22 @@ request lanes are on the west edge, its result stream and APB on the east edge, 
 supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
-These notes describe release 1.1, the block as handed off. The build of the current
-checkout is release 2.0, with two cycles for each tree level and an outline of 140.076 x
-167.670 um, which has reached global routing but not sign-off (``runs/release3.rst``).
-Release 1.1 is built from d0321e4 with ``make signoff VERSION=1.1``.
+These notes describe release 2.0, the block as handed off (folder ``hge-2.0``, manifest
+of commit 1e2f587), with two cycles for each tree level and an outline of 140.076 x
+167.670 um. Release 1.1 (152.442 x 182.520 um, chains of 260 to 267 flops) is built from d0321e4 with ``make signoff
+VERSION=1.1``; the pins, the interface and the budgets are the same in both.
 
-Figures marked *release run* come from the second release run: ``make signoff`` on a
-clean checkout of d0321e4, which built the block from synthesis to its release folder
-(views written from the final database) and then ran sign-off and ``make checks``. Clock
+Figures marked *release run* come from the release 2.0 run: ``make signoff`` in a clean
+clone (d3dba7e through global routing, 1e2f587 from detailed routing, with the stages'
+inputs unchanged between them), which built the block from synthesis to its release folder
+(views written from the final database) and then ran sign-off and ``make checks``
+(``runs/release3.rst``). Figures marked *release 1.1* come from release 1.1's second
+release run and were not measured again on 2.0. Clock
 arrival, skew, slew, hold slack and IR drop are taken from sign-off's report, insertion
 delays from the timing models as written, and the scan chains from the flow's chain list.
 Figures marked *first release run* come from the views of the first release run (4ae8c6f)
 and were not measured again: the model differences, the constraints' missing margins and
-the earliest output path. The IR drop at SS comes from an older database (see Supplies).
+the earliest output path.
 
 Release folder
 --------------
@@ -54,8 +57,8 @@ Outline and orientation
 ================== ===================================
 item               value
 ================== ===================================
-outline (die)      152.442 x 182.520 um
-core               150.282 x 180.360 um, 1.080 um in
+outline (die)      140.076 x 167.670 um
+core               137.916 x 165.510 um, 1.080 um in
 origin             lower-left corner of the outline
 metal              M1 to M7
 ================== ===================================
@@ -104,14 +107,15 @@ other ports in ``shift``                                2.5 ns each way
 driver at every input                                   ``BUFx4_ASAP7_75t_L``
 ======================================================= ======================
 
-The reference (mean clock arrival at the port registers, *release run*):
+The reference (mean clock arrival at the port registers, *release run*; port skew at TT
+and FF from *release 1.1*, not measured on 2.0):
 
 ====== ============ ============ ===========================
 corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5)
 ====== ============ ============ ===========================
-SS     279.2 ps     57.7 ps      29.0 ps
-TT     207.3 ps     43.0 ps      23.7 ps
-FF     166.3 ps     34.7 ps      21.4 ps
+SS     276.5 ps     59.8 ps      35.6 ps
+TT     204.8 ps     44.7 ps      23.7 ps (*release 1.1*)
+FF     163.7 ps     36.2 ps      21.4 ps (*release 1.1*)
 ====== ============ ============ ===========================
 
 The top must clock the neighbour's and the fabric's registers at that arrival, or move
@@ -157,9 +161,9 @@ Supplies
 --------
 
 VDD and VSS are M7 pins, 0.544 um wide and 1.080 um long, at the north and south ends of
-the block's M7 straps (30 straps per net, *release run*). The LEF gives each pin as two
+the block's M7 straps (28 per net on this outline, *release run*). The LEF gives each pin as two
 rectangles, the pin itself and a 0.032 um strip at the outline edge inside it, so it lists
-120 rectangles per net. The top must continue every strap with an M7 strap of its own grid
+112 rectangles per net. The top must continue every strap with an M7 strap of its own grid
 at the same position and width, from both the north and the south, and feed those straps
 from its M6 straps in the channel. A pin left open raises the drop in its column above the
 figures below.
@@ -171,20 +175,17 @@ its pin shapes only.
 ======= ================================ ===================== ===========================
 corner  block drop                       left to the top       run
 ======= ================================ ===================== ===========================
-TT      VSS 12.8 mV (1.83%), VDD 11.9 mV VSS 1.17%, VDD 1.30%  sign-off, *release run*
-        (1.70%) at 48.10 mW
-SS      VSS 13.57 mV (2.15%), VDD 12.9   VSS 0.85%, VDD 0.95%  power and IR checks at SS,
-        mV (2.05%) at 46.62 mW                                 886b24a's release database
+TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.37%  sign-off, *release run*
+        mV (1.63%) at 50.01 mW
+SS      VDD 14.31 mV (2.27%), VSS 12.0  VDD 0.73%, VSS 1.10%  power and IR checks at SS,
+        mV (1.90%) at 46.85 mW                                 *release run* database
 ======= ================================ ===================== ===========================
 
-The worst drop is at result bank 1. The top's grid, from its bumps to the block's pins,
+The top's grid, from its bumps to the block's pins,
 must stay within the share left at each corner, and SS leaves the smaller share.
 
-The SS row was not measured on this release, whose stacks from the M2 rails to the M5
-straps are two cuts wide (the TT drop rose from 12.3 to 12.8 mV with them). It was measured
-on the database of the earlier release run (of 886b24a) by sign-off's power and IR checks alone, run from a copy of
-the sign-off configuration with the power corner set to SS. The drop of this release at SS
-has not been analysed.
+The SS row was measured on the release database by sign-off's power and IR checks alone,
+run from a copy of the sign-off configuration with the power corner set to SS.
 
 Clocks
 ------
@@ -194,8 +195,9 @@ Clocks
 - The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
   by dividing another clock, the divided clock itself must be brought to ``pclk``.
 
-Insertion delay of the rising edge, as the timing models carry it (*release run*), for the
-top's clock balancing:
+Insertion delay of the rising edge, as the timing models carry it (*release 1.1*; the
+2.0 models' own figures are in ``hge-2.0`` and were not tabulated here), for the top's clock
+balancing:
 
 ====== ========================= ========================
 corner ``clk`` min to max        ``pclk`` min to max
@@ -205,9 +207,9 @@ TT     169.1 to 224.2 ps         35.2 to 39.2 ps
 FF     137.6 to 182.6 ps         28.8 to 32.3 ps
 ====== ========================= ========================
 
-The register clock arrivals in sign-off's timing spread over 64.2 ps at SS and 40.0 ps at
-FF (*release run*; 88.5 and 58.2 ps in the first release run). The clock slew at TT is
-40.4 ps against the limit of 60 ps, with no clock pin over (*release run*).
+The register clock arrivals in sign-off's timing spread over 82.7 ps at SS (*release run*;
+64.2 ps in release 1.1). The clock slew at TT is 53.6 ps against the limit of 60 ps
+(*release run*; 40.4 ps in release 1.1).
 
 Resets
 ------
@@ -242,7 +244,7 @@ because the ASAP7 scan flop has only a QN output.
 ============ ============================== ============== ============
 chains       ports                          flops          clock
 ============ ============================== ============== ============
-0 to 14      ``scan_in``/``scan_out`` 0-14, 260 to 267     core_clk
+0 to 14      ``scan_in``/``scan_out`` 0-14, 471 to 477     core_clk
              west edge
 15           ``scan_in[15]``,               27             apb_clk
              ``scan_out[15]``, east edge
@@ -275,8 +277,8 @@ FF     0.0 ps       0.0 ps       -18.0 ps (``req_ready`` fall)
 ====== ============ ============ ========================================
 
 All three corners passed, with 1,086 arcs of 244 inputs and 59 outputs compared at each,
-on the first release run's views and again on the second's (*release run*; the largest
-differences of the second were not printed by the check).
+on the first release run's views, on release 1.1's second run and on the release 2.0 views
+(*release run*; the largest differences of the later runs were not printed by the check).
 
 The top must note what the models leave out:
 
@@ -290,7 +292,7 @@ The top must note what the models leave out:
   SPEF.
 - The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
   bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
-- Hold inside the block passes at FF by 13.5 ps in both modes (*release run*). Flat timing
+- Hold inside the block passes at FF by 16.0 ps in both modes (*release run*). Flat timing
   at a top can read hold a few picoseconds worse than the block alone.
 
 What rests on estimates
@@ -299,17 +301,17 @@ What rests on estimates
 - The SRAM macros have typical-only timing views, which the block derates by 10% at every
   corner. Paths through the macros, in the block and in its models, are estimates.
 - Macro power is an estimate (3 mW a copy macro, 2 mW a result bank, 28.0 mW of the
-  48.10 mW at TT), and so is the IR drop that rests on it.
+  50.01 mW at TT), and so is the IR drop that rests on it.
 
 What was not run
 ----------------
 
-- The IR drop of this release at SS. The SS row under Supplies is that of the 886b24a
-  release database.
+- The port skew at TT and FF and the models' insertion delays of release 2.0 were not
+  tabulated; the tables give release 1.1's.
 - Flat timing of the 16 instances at the top.
 - The models' combinational arcs (APB address to read data) are not compared with the
   block, and the LEF obstructions and the GDS are not compared shape for shape.
-- ``make checks`` passed on the *release run* views (``hge-1.1``), including the pin order,
+- ``make checks`` passed on the *release run* views (``hge-2.0``), including the pin order,
   layer, manifest and model checks, the scan shift through all 16 chains and the reset
   simulation. Sign-off of the release run's database ends SIGNOFF OPEN: every check passes
   but its goals check, which is open on the long-run rate.

@@ -260,17 +260,17 @@ without macros. Each run has its record beside this table.
      -
      - 103,079 / 9,239 synthesized; 114,318 placed
      - ``area_trials.rst``
-   * - release 2.0 run, clean checkout of d3dba7e (trial P3), stopped
-     - global route
-     - -66.4 (global route, after repair)
-     - -28,558
-     - +48.2 SS, +14.5 FF on global routes
+   * - release 2.0 run, clean clone of d3dba7e (trial P3) to global route, 1e2f587 on
+     - sign-off
+     - +10.9 (-66.4 on global routes after repair)
+     - 0
+     - +45.3 SS, +26.4 TT, +16.0 FF
      - none
-     -
-     - 113,355 placed / 9,365 synthesized
+     - SIGNOFF OPEN (goals: long-run rate)
+     - 123,218 placed / 11,745 routed cell area
      - ``release3.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run
-whose figures the README gave until the release run of 4ae8c6f. The README now reports the
-second release run, of d0321e4.
+whose figures the README gave until the release run of 4ae8c6f. The README reports release 1.1's second release run
+(d0321e4) and the release 2.0 run side by side.
