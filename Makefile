@@ -17,7 +17,15 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 endif
 
-.PHONY: all kit synth floorplan pdn place cts grt route eco finish views bench model model-test signoff checks ci ci-flow clean FORCE
+# Release 2.1 is an ECO on release 2.0. Its RTL and testbench change is a patch that is
+# applied to a copy, whose design file is eco/design.json.
+ECO_BUILD ?= build/hge_eco
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_SIGNOFF := signoff/hge_eco.toml
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: all kit synth floorplan pdn place cts grt route eco finish views bench eco-bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -193,6 +201,10 @@ bench:
 model:
 	$(MAKE) -C model/murphi
 
+# Release 2.1's bench on the patched copy
+eco-bench: $(ECO_SRC)/tb/hge_tb.sv
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-bench
+
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
@@ -219,7 +231,7 @@ signoff: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 # CI
 # The flow stops at the legalized, scan-stitched placement. Under make -j the bench runs
 # beside synthesis, which takes one core.
-ci: model-test bench ci-flow
+ci: model-test bench eco-bench ci-flow
 
 $(BUILD)/4_3_dpl.odb: $(BUILD)/4_place.inputs flow/ci_place.tcl
 	rm -f $@
@@ -232,6 +244,110 @@ ci-flow: $(BUILD)/4_3_dpl.odb
 	signoff run $(SIGNOFF) --early $< -j $(THREADS) --out build/signoff-early
 
 clean:
-	rm -rf $(BUILD) $(KIT) build/signoff-bench build/signoff-early
+	rm -rf $(BUILD) $(KIT) $(ECO_BUILD) build/eco build/signoff-bench build/signoff-eco-bench build/signoff-early
 
 FORCE:
+
+# RELEASE 2.1: FLUSH-WAIT INTERRUPT AS AN ECO ON RELEASE 2.0
+# Release 2.0's sources and stages above stay as they are.
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/tb/hge_tb.sv
+
+$(ECO_SRC)/tb/hge_tb.sv: $(ECO_PATCHES) $(RTL_FILES) tb/hge_tb.sv
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+
+# ECO SYNTHESIS
+# The patched RTL is synthesized with release 2.0's script and settings.
+$(ECO_BUILD)/1_synth.inputs: $(ECO_SRC)/tb/hge_tb.sv $(KIT)/stamp FORCE
+	$(call digest,flow/synth.tcl $(ECO_RTL) $(KIT)/stamp,LANES=$(LANES))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.inputs
+	TMPDIR=/tmp BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" yosys -q -l $(ECO_BUILD)/1_synth.log -c flow/synth.tcl
+	@head -6 $(ECO_BUILD)/1_synth.stat
+
+# ECO ON THE ROUTED DATABASE
+# Release 2.0's routed, Vt-swapped database is the start. The changed cones are copied in,
+# the spares added, and only the added cells and the touched nets are placed and routed.
+ECO_SOURCES := eco/netlist.py eco/spares.py eco/diff.py eco/route.tcl flow/common.tcl $(FLOW_SDC) $(KIT)/stamp
+ECO_START := $(BUILD)/6_eco.odb
+
+$(ECO_BUILD)/6_eco.inputs: $(ECO_START) $(BUILD)/1_synth.v $(BUILD)/scan_chains.json $(ECO_BUILD)/1_synth.v FORCE
+	$(call digest,$(ECO_SOURCES) $(ECO_START) $(BUILD)/1_synth.v $(BUILD)/scan_chains.json $(ECO_BUILD)/1_synth.v,LANES=$(LANES))
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco.inputs
+	$(OPENROAD_PYTHON) eco/netlist.py $(ECO_START) $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v \
+	  $(BUILD)/scan_chains.json $(ECO_BUILD)/6_1_netlist.odb $(ECO_BUILD)/scan_chains.json $(ECO_BUILD)/6_1_netlist.rpt
+	$(OPENROAD_PYTHON) eco/spares.py add $(ECO_BUILD)/6_1_netlist.odb $(ECO_BUILD)/6_2_spares.odb
+	$(OPENROAD_PYTHON) eco/diff.py $(ECO_START) $(ECO_BUILD)/6_2_spares.odb $(ECO_BUILD)/6_3_edit.json \
+	  --nets $(ECO_BUILD)/6_3_nets.txt
+	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) openroad -no_init -exit -threads $(THREADS) \
+	  -log $(ECO_BUILD)/6_eco.log eco/route.tcl
+
+# Figures of the change against release 2.0, and the spare-cell list with positions
+$(ECO_BUILD)/6_eco_edit.json: $(ECO_BUILD)/6_eco.odb
+	$(OPENROAD_PYTHON) eco/diff.py $(ECO_START) $< $@
+	$(OPENROAD_PYTHON) eco/spares.py report $< $(ECO_BUILD)/spares.csv --limit 20
+
+# ECO FINISH
+# Fill and GDS as for release 2.0, by the same script.
+$(ECO_BUILD)/7_final.inputs: $(ECO_BUILD)/6_eco.odb FORCE
+	$(call digest,$(call stage_sources,finish) $<,LANES=$(LANES))
+
+$(ECO_BUILD)/7_final.odb $(ECO_BUILD)/7_final.gds &: $(ECO_BUILD)/7_final.inputs
+	BUILD=$(ECO_BUILD) openroad -no_init -exit -threads $(THREADS) -log $(ECO_BUILD)/7_final.log flow/finish.tcl
+
+.PHONY: eco-synth eco-route eco-finish eco-views eco-checks eco-signoff
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco-route: $(ECO_BUILD)/6_eco_edit.json
+eco-finish: $(ECO_BUILD)/7_final.gds
+
+# ECO VIEWS AND RELEASE 2.1
+ECO_VERSION := 2.1
+ECO_RELEASE := $(ECO_BUILD)/release/hge-$(ECO_VERSION)
+
+eco-views: $(ECO_RELEASE)/manifest.sha256
+
+$(ECO_BUILD)/8_views.inputs: $(ECO_BUILD)/7_final.odb FORCE
+	$(call digest,$(call stage_sources,views) $<,LANES=$(LANES))
+
+$(ECO_BUILD)/views/hge.lef: $(ECO_BUILD)/8_views.inputs
+	BUILD=$(ECO_BUILD) openroad -no_init -exit -threads $(THREADS) -log $(ECO_BUILD)/8_views.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner BUILD=$(ECO_BUILD) openroad -no_init -exit \
+	  -threads $(THREADS) -log $(ECO_BUILD)/8_views_$$corner.log flow/views.tcl || exit 1; done
+	for mode in func shift; do VIEW_MODE=$$mode BUILD=$(ECO_BUILD) openroad -no_init -exit \
+	  -threads $(THREADS) -log $(ECO_BUILD)/8_views_$$mode.log flow/views.tcl || exit 1; done
+
+# The pins are release 2.0's, which the ECO keeps.
+$(ECO_RELEASE)/hge.lef: $(ECO_BUILD)/views/hge.lef $(ECO_BUILD)/7_final.gds $(BUILD)/2_3_pins.csv
+	rm -rf $(ECO_RELEASE)
+	mkdir -p $(ECO_RELEASE)
+	cp $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/hge.gds
+	cp $(BUILD)/2_3_pins.csv $(ECO_RELEASE)/hge_pins.csv
+	cp $(addprefix $(ECO_BUILD)/views/,$(filter-out hge.gds hge_pins.csv,$(RELEASE_FILES))) $(ECO_RELEASE)/
+
+$(ECO_RELEASE)/manifest.sha256: $(ECO_RELEASE)/hge.lef
+	{ echo "# hge $(ECO_VERSION)"; \
+	  echo "# commit $$(git rev-parse HEAD)"; \
+	  git diff --name-only HEAD | sed 's/^/# modified /'; \
+	  cd $(ECO_RELEASE) && sha256sum $(RELEASE_FILES); } > $@.new
+	mv $@.new $@
+
+# ECO OWN CHECKS
+eco-checks: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)/6_eco_edit.json
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(ECO_BUILD)/7_final.odb
+	$(OPENROAD_PYTHON) scripts/check_straps.py $(ECO_BUILD)/7_final.odb
+	cd $(ECO_RELEASE) && sha256sum --check --strict --quiet manifest.sha256
+	$(PYTHON_EXE) scripts/check_layers.py $(ECO_RELEASE)/hge.gds
+	$(OPENROAD_PYTHON) scripts/check_pin_order.py $(ECO_RELEASE)/hge_pins.csv $(ECO_BUILD)/7_final.odb $(ECO_RELEASE)/hge.lef
+	for corner in $(VIEW_CORNERS); do $(PYTHON) scripts/check_timing_model.py $(ECO_RELEASE) $$corner || exit 1; done
+	BUILD=$(ECO_BUILD) SCAN_WORK=build/checks/scan_eco scripts/scan_shift.sh $(ECO_BUILD)/views/hge.v $(ECO_BUILD)/scan_chains.json
+	BUILD=$(ECO_BUILD) RESET_WORK=build/checks/reset_eco scripts/reset_sim.sh $(ECO_BUILD)/views/hge.v
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --chains $(ECO_BUILD)/scan_chains.json
+	$(OPENROAD_PYTHON) eco/spares.py report $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/spares.csv --limit 20
+
+eco-signoff: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD); verdict=$$?; $(MAKE) eco-checks && exit $$verdict

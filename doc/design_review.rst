@@ -280,9 +280,11 @@ power and the completeness of the 91-bit cut. The findings were:
      - The cost leaves out hold buffers, clock tree buffers and clock power. About 3,150
        more flops may bring about 4,000 hold buffers and 2 to 4 mW more at TT.
      - minor
-     - Measured in the release 2.0 run as far as it went: 3,046 hold buffers after the
-       tree (2,207 in 1.1), 113,355 placed cells (141,055). Power was not reached.
-     - ``runs/release3.rst`` (power open)
+     - Measured in the release 2.0 run: 3,046 hold buffers after the tree (2,207 in 1.1),
+       123,218 cells placed and routed (146,918), and 50.01 mW at TT on the workload
+       (48.10 mW in 1.1), of which 5.67 mW is clock power. The rise of 1.9 mW lies within
+       the estimate.
+     - ``runs/release3.rst``
    * - DR-27
      - A stage valid flop on its own stage's gated clock would keep a lone beat's valid
        set for ever, and the copy would add its sum again at every edge.

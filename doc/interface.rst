@@ -101,7 +101,7 @@ Every port is on the west or east edge. ``LANES`` is a parameter of the level ``
    * - ``irq``
      - out
      - apb_clk
-     - level interrupt, command done or dropped
+     - level interrupt, command done or dropped, or a flush waiting (release 2.1)
    * - ``scan_en``
      - in
      - static
@@ -249,7 +249,7 @@ Registers are 32 bits at word addresses. Reads of bits that are not listed retur
    * - 0x000
      - ``ID``
      - RO
-     - 0x48474501
+     - 0x48474502 (release 2.0: 0x48474501)
    * - 0x004
      - ``COMMAND``
      - RW
@@ -262,13 +262,16 @@ Registers are 32 bits at word addresses. Reads of bits that are not listed retur
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
-     - [0] done, [1] dropped
+     - [0] done, [1] dropped, [2] wait (release 2.1)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - [0] done, [1] dropped. Resets to 0x3
+     - [0] done, [1] dropped, [2] wait (release 2.1). Resets to 0x3
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose ``IRQ_ENABLE`` bit is set.
+It is registered, so it changes at the ``pclk`` edge at which the status or enable bit
+changes. Writing 1 to an ``IRQ_STATUS`` bit clears it, and a report that sets the bit at
+the same edge wins, so the bit then reads 1.
 An access to any other address, a write to ``ID`` or ``STATUS``, and a refused command
 write complete with ``apb_pslverr`` high and change nothing. A refused command write
 leaves ``COMMAND`` and the command that is pending as they were. Each access completes in
@@ -301,8 +304,38 @@ the end of its own pending command, sees the core's busy and acknowledge both lo
 This edge comes no later than the eighth rising edge of ``pclk`` after ``req_ready``
 rises at the end of the command. From that edge ``STATUS`` busy reads 0, and ``irq``
 rises at the same edge if done is enabled. A ``COMMAND`` write in the first APB cycle
-after ``irq`` rises is therefore accepted, provided core ready reads 1. No interrupt is
-raised during the wait of a flush.
+after ``irq`` rises is therefore accepted, provided core ready reads 1. In release 2.0 no
+interrupt is raised during the wait of a flush. Release 2.1 reports the wait with its own
+bit, below.
+
+Release 2.1 adds the wait bit. ``IRQ_ENABLE`` bit 2 resets to 0, so software written for
+release 2.0 sees no new interrupt, provided that it writes 0 to the bits that release 2.0
+does not list. A write of 1 to ``IRQ_ENABLE`` bit 2 enables the wait interrupt. The core takes a command no later than the fourth
+rising edge of ``clk`` after the ``pclk`` edge that completes its ``COMMAND`` write. A flush waits when its bank is still
+full after the ``clk`` edge at which the core takes it, that is, when bin 255 of that bank
+has not been taken at or before that edge. The wait starts at that edge and ends at the
+edge at which bin 255 is taken, so it lasts one ``clk`` cycle or more. ``req_ready`` falls
+at the next edge. A flush that does not wait drops ``req_ready`` at the first edge after
+the core takes it, one edge earlier than a flush that waits one cycle. For a flush written since the last APB reset:
+
+- ``IRQ_STATUS`` wait is set exactly once for every flush that waits, however short the
+  wait, no later than the fourth rising edge of ``pclk`` after the wait starts. ``irq``
+  rises at the same edge if wait is enabled.
+- It is never set for a flush that finds its bank empty when the core takes it, nor for a
+  clear.
+- Wait is set at an earlier ``pclk`` edge than done of the same flush, because the drain
+  and the 128-cycle sweep that follow the wait take more than 16 APB cycles.
+
+Resets during a wait follow the rules for done and dropped:
+
+- A core reset that takes effect during a wait withdraws the flush, which is reported as
+  dropped. Wait is set for it as well when at least three rising edges of ``pclk`` fall
+  between the start of the wait and the edge at which the core reset takes effect. After
+  a shorter wait it may or may not be set. When it is set, it is set at an earlier edge
+  than dropped.
+- An APB reset clears the wait bit with the rest of ``IRQ_STATUS``. The core carries the
+  waiting flush out, and neither wait nor done is reported for it. A flush written before
+  the APB reset and taken after it is not reported either.
 
 Dropped is set when a pending command is withdrawn because the core was reset. A command
 is reported exactly once, as done or as dropped, unless an APB reset clears the report.
@@ -384,6 +417,11 @@ Where requests meet
      - withdrawn and reported as dropped
    * - a taken command against an APB reset
      - completed by the core with its own copy of the word, with no interrupt
+   * - a flush that waits against a core reset (release 2.1)
+     - dropped is reported. Wait is reported before it when three ``pclk`` edges of the
+       wait came before the reset took effect, else it may be missing
+   * - a write of 1 to ``IRQ_STATUS`` wait at the edge that sets it (release 2.1)
+     - the bit stays set
    * - an APB access during an APB reset
      - waits with ``apb_pready`` low, then completes against reset values
    * - an APB access in the first cycle after an APB reset

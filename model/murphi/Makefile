@@ -1,7 +1,7 @@
 BUILD      := $(abspath ../../build/model)
 THREADS    := 4
 TIME_LIMIT := 300
-MODELS     := handshake copy_pipeline
+MODELS     := handshake handshake_wait copy_pipeline
 
 .PHONY: all $(MODELS)
 .PRECIOUS: $(BUILD)/%.c
