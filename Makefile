@@ -222,11 +222,21 @@ checks: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 	scripts/reset_sim.sh $(BUILD)/views/hge.v
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
-# The own checks run whatever the verdict, and the target fails if either fails.
-# A clean-checkout run writes its figures to runs/signoff.csv for the record check.
+# Both releases are signed off, release 2.0 as built and release 2.1 after its ECO. Under
+# make -j 2 the sign-off of release 2.0 runs while the ECO is built. The own checks run
+# whatever the verdicts, and the target fails if any of them fails. A clean-checkout run
+# writes its figures to runs/signoff.csv for the record check.
 RECORD ?= --record
-signoff: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
-	signoff run $(SIGNOFF) -j $(THREADS) $(RECORD); verdict=$$?; $(MAKE) checks && exit $$verdict
+.PHONY: signoff-2.0 signoff-2.1
+signoff: signoff-2.0 signoff-2.1
+	$(MAKE) -k checks eco-checks; checks=$$?; \
+	exit $$(( $$(cat build/signoff-2.0.verdict) | $$(cat build/signoff-2.1.verdict) | checks ))
+
+signoff-2.0: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
+	signoff run $(SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-2.0.verdict
+
+signoff-2.1: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)/6_eco_edit.json
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-2.1.verdict
 
 # CI
 # The flow stops at the legalized, scan-stitched placement. Under make -j the bench runs
@@ -272,7 +282,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.inputs
 # ECO ON THE ROUTED DATABASE
 # Release 2.0's routed, Vt-swapped database is the start. The changed cones are copied in,
 # the spares added, and only the added cells and the touched nets are placed and routed.
-ECO_SOURCES := eco/netlist.py eco/spares.py eco/diff.py eco/route.tcl flow/common.tcl $(FLOW_SDC) $(KIT)/stamp
+ECO_SOURCES := eco/netlist.py eco/spares.py eco/diff.py eco/route.tcl eco/reroute.txt flow/common.tcl $(FLOW_SDC) $(KIT)/stamp
 ECO_START := $(BUILD)/6_eco.odb
 
 $(ECO_BUILD)/6_eco.inputs: $(ECO_START) $(BUILD)/1_synth.v $(BUILD)/scan_chains.json $(ECO_BUILD)/1_synth.v FORCE
@@ -284,8 +294,8 @@ $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco.inputs
 	$(OPENROAD_PYTHON) eco/spares.py add $(ECO_BUILD)/6_1_netlist.odb $(ECO_BUILD)/6_2_spares.odb
 	$(OPENROAD_PYTHON) eco/diff.py $(ECO_START) $(ECO_BUILD)/6_2_spares.odb $(ECO_BUILD)/6_3_edit.json \
 	  --nets $(ECO_BUILD)/6_3_nets.txt
-	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) openroad -no_init -exit -threads $(THREADS) \
-	  -log $(ECO_BUILD)/6_eco.log eco/route.tcl
+	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_LOG=$(ECO_BUILD)/6_eco.log openroad -no_init -exit \
+	  -threads $(THREADS) -log $(ECO_BUILD)/6_eco.log eco/route.tcl
 
 # Figures of the change against release 2.0, and the spare-cell list with positions
 $(ECO_BUILD)/6_eco_edit.json: $(ECO_BUILD)/6_eco.odb
@@ -300,7 +310,7 @@ $(ECO_BUILD)/7_final.inputs: $(ECO_BUILD)/6_eco.odb FORCE
 $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/7_final.gds &: $(ECO_BUILD)/7_final.inputs
 	BUILD=$(ECO_BUILD) openroad -no_init -exit -threads $(THREADS) -log $(ECO_BUILD)/7_final.log flow/finish.tcl
 
-.PHONY: eco-synth eco-route eco-finish eco-views eco-checks eco-signoff
+.PHONY: eco-synth eco-route eco-finish eco-views eco-checks
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco-route: $(ECO_BUILD)/6_eco_edit.json
 eco-finish: $(ECO_BUILD)/7_final.gds
@@ -349,5 +359,3 @@ eco-checks: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --chains $(ECO_BUILD)/scan_chains.json
 	$(OPENROAD_PYTHON) eco/spares.py report $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/spares.csv --limit 20
 
-eco-signoff: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD); verdict=$$?; $(MAKE) eco-checks && exit $$verdict

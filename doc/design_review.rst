@@ -298,3 +298,69 @@ power and the completeness of the 91-bit cut. The findings were:
      - minor
      - Updated in the plan. At ten lanes one spare cycle is left (13 of 14).
      - elaboration check of the latency limit at 6, 8 and 10 lanes
+
+Flush-wait interrupt (release 2.1)
+----------------------------------
+
+Release 2.1 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2, set once for every flush that
+waits for its bank, as an ECO on release 2.0's routed database. One reviewer who had no
+part in the change saw the requirements, the plan, the interface specification with the
+change and the proposed RTL patch. The reviewer worked a wait of one core cycle, a wait
+through a long stream stall, a W1C at the edge that sets the bit, a core reset alone and an
+APB reset alone in mid-wait with an access in the first cycle after each, a clear, a flush
+with its bank free, the new crossing, scan of the new flops and the hold and clock-tree
+cost on the routed database, partly in short simulations of the two changed units. The
+findings were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-29
+     - The specification said that a flush whose bank is free drops ``req_ready`` at the
+       second edge after the core takes it. The sequencer closes in the cycle after the
+       take, so it falls at the first edge, and the stated edge would have been that of a
+       one-cycle wait.
+     - minor
+     - Specification corrected: the first edge, one edge before a flush that waits one
+       cycle.
+     - bench run ``flush_wait`` (one-cycle wait against a free bank)
+   * - DR-30
+     - A wait cut short by a core reset, with no ``pclk`` edge inside it. The first stages
+       of ``core_waited`` and ``core_ready`` both change at the reset edge and can resolve
+       differently, so wait and dropped could be set at the same ``pclk`` edge, which the
+       specification rules out.
+     - minor
+     - RTL: a rise of the synchronized wait flag counts only while the synchronized core
+       ready reads 1. Only dropped is then reported, which the short-wait rule allows.
+     - Murphi model ``handshake_wait`` (wait never at the edge of dropped), bench run
+       ``wait_resets``
+   * - DR-31
+     - Without a bench change the release 2.0 bench fails on the new ``ID`` and on the
+       ``IRQ_ENABLE`` read after 0xFFFFFFFD, and no run reads bit 2, so mutants of the wait
+       logic survive.
+     - serious
+     - The bench patch checks the new ``ID`` and bit 2 in every case that the reviewer
+       worked.
+     - ``signoff run signoff/hge_eco.toml`` bench and mutants on the patched copy
+   * - DR-32
+     - Release 2.0 software that writes 1 to unlisted ``IRQ_ENABLE`` bits (the release 2.0
+       bench writes 0xFFFFFFFD) now enables the wait interrupt, and a handler that clears
+       only bits 0 and 1 leaves ``irq`` high.
+     - minor
+     - None in the RTL, because the register map must stay as in release 2.0. The
+       specification and the integration notes state that such software must write 0 to
+       the unlisted bits.
+     - bench run ``commands`` (0xFFFFFFFD, then a waiting flush)
+   * - DR-33
+     - The new core flop joins a core chain with a bare QN to SI hop, where the core tree's
+       leaves differ by up to 49.7 ps at FF.
+     - minor
+     - The ECO repairs hold on every endpoint of a changed net with a delay buffer, at a
+       25 ps margin at FF on placement parasitics.
+     - sign-off hold in shift mode at FF, scan shift simulation

@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
+# Two free sites are kept on either side of an added cell. Where a spare abutted a flop in
+# the first trial, the flop's scan-enable pin lost its last access point (DRT-1231).
+foreach inst $added {
+  dpl::set_padding_inst $inst 2 2
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -92,6 +97,7 @@ set hold_buffers 0
 foreach pin $hold_pins {
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
     -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+  dpl::set_padding_inst [$block findInst eco_hold_$hold_buffers] 2 2
   lappend touched_names eco_hold_net_$hold_buffers
   incr hold_buffers
 }
@@ -125,14 +131,38 @@ foreach name $touched_names {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  # The scan-enable tree's nets are dont_touch, which refuses a connection.
+  set keep [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
   }
+  $net setDoNotTouch $keep
   incr touched
 }
 puts "touched nets: $touched, added cells: [llength $added]"
+
+# PINS WITHOUT ACCESS
+# The router stopped with DRT-1231 on these pins of cells that the ECO does not touch, in
+# both routing trials on release 2.0's database. Their nets lose their wires and are routed
+# again from their guides.
+set handle [open eco/reroute.txt]
+foreach pin [split [string trim [read $handle]] "\n"] {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco/reroute.txt: no instance for $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "rerouting [$net getName] for $pin"
+}
+close $handle
 
 # GLOBAL AND DETAILED ROUTE
 set congestion $build/6_eco_congestion.rpt
@@ -140,11 +170,31 @@ if {[catch {global_route -end_incremental -congestion_report_file $congestion} m
   write_db $build/6_eco_failed.odb
   error "incremental global route overflowed, see $congestion: $message"
 }
+# A pin that lost its access point stops the router (DRT-1231), also on a net that the ECO
+# did not touch. The nets of such pins, read from the log, lose their wires and the route
+# is run again, at most three times.
 set detail_start [clock seconds]
-detailed_route \
-  -output_drc $build/6_eco_drc.rpt \
-  -droute_end_iter 15 \
-  -verbose 1
+set attempts 0
+while {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter 15 -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![string match *DRT-1231* $message]} {
+    error "detailed route: $message"
+  }
+  set cleared 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $::env(ECO_LOG)]] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "rerouting [$net getName] for $pin"
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    error "detailed route: $message, and no wire left to clear"
+  }
+}
 set detail_seconds [expr {[clock seconds] - $detail_start}]
 write_db $build/6_eco_drt.odb
 set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
@@ -176,6 +226,7 @@ puts $report [format "drc_violations %d" $violations]
 puts $report [format "antenna_violations %d" $antennas]
 puts $report [format "routed %s" [expr {[design_is_routed] ? "yes" : "no"}]]
 puts $report [format "detailed_route_seconds %d" $detail_seconds]
+puts $report [format "detailed_route_restarts %d" $attempts]
 puts $report [format "peak_memory_mb %d" [expr {$peak_kb / 1024}]]
 close $report
 puts [exec cat $build/6_eco.rpt]
