@@ -24,6 +24,8 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_SIGNOFF := signoff/hge_eco.toml
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_VERSION := 2.1
+ECO_RELEASE := $(ECO_BUILD)/release/hge-$(ECO_VERSION)
 
 .PHONY: all kit synth floorplan pdn place cts grt route eco finish views bench eco-bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
@@ -316,9 +318,6 @@ eco-route: $(ECO_BUILD)/6_eco_edit.json
 eco-finish: $(ECO_BUILD)/7_final.gds
 
 # ECO VIEWS AND RELEASE 2.1
-ECO_VERSION := 2.1
-ECO_RELEASE := $(ECO_BUILD)/release/hge-$(ECO_VERSION)
-
 eco-views: $(ECO_RELEASE)/manifest.sha256
 
 $(ECO_BUILD)/8_views.inputs: $(ECO_BUILD)/7_final.odb FORCE
