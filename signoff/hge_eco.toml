@@ -109,13 +109,33 @@ max = 23487
 figure = "bench_min_long_run_increments_per_cycle"
 min = 8.0
 
-# The ECO moves no cell of release 2.0.
+# The ECO moves no cell of release 2.0 and removes only the gates that the change leaves
+# without a load.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+# Cells added, net of those removed: 86 of the change (six flops, 79 cone gates and the
+# input buffer of apb_pwdata[2]), at most 40 hold buffers, 1,344 spare cells and 168 tie
+# cells, less the 10 dead gates. Release 2.0 has 123,218 placed cells.
+[[goal]]
+figure = "eco_added_cells"
+value = "placed_cells - 123218"
+max = 1628
+
 # FROZEN
 # The start is release 2.0's routed database after its Vt swaps, which the ECO edits.
+# Fill is placed after the ECO, so the start has none.
 [frozen]
 start = "build/hge/6_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_141634_", "_192035_", "_192039_", "_192040_", "_197084_", "_197085_", "_197380_", "_197381_", "wire2", "wire7",
+  "core_waited$_SDFFE_PN0P_", "u_apb.core_waited_sync$_SDFF_PN0_", "u_apb.irq_enable[2]$_SDFF_PN0_",
+  "u_apb.irq_status[2]$_SDFF_PN0_", "u_apb.u_sync_core_waited.first$_SDFF_PN0_", "u_apb.waited_previous$_SDFF_PN0_",
+]
+reason = "the ten gates are the old cones of irq and apb_prdata[0] to [2] that the change leaves without a load, and the six flops are the registers that the change adds, each on a clock leaf of a neighbouring flop of its own domain"
