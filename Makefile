@@ -287,10 +287,10 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.inputs
 ECO_SOURCES := eco/netlist.py eco/spares.py eco/diff.py eco/route.tcl eco/reroute.txt flow/common.tcl $(FLOW_SDC) $(KIT)/stamp
 ECO_START := $(BUILD)/6_eco.odb
 
-$(ECO_BUILD)/6_eco.inputs: $(ECO_START) $(BUILD)/1_synth.v $(BUILD)/scan_chains.json $(ECO_BUILD)/1_synth.v FORCE
+$(ECO_BUILD)/6_4_route.inputs: $(ECO_START) $(BUILD)/1_synth.v $(BUILD)/scan_chains.json $(ECO_BUILD)/1_synth.v FORCE
 	$(call digest,$(ECO_SOURCES) $(ECO_START) $(BUILD)/1_synth.v $(BUILD)/scan_chains.json $(ECO_BUILD)/1_synth.v,LANES=$(LANES))
 
-$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco.inputs
+$(ECO_BUILD)/6_4_route.odb: $(ECO_BUILD)/6_4_route.inputs
 	$(OPENROAD_PYTHON) eco/netlist.py $(ECO_START) $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v \
 	  $(BUILD)/scan_chains.json $(ECO_BUILD)/6_1_netlist.odb $(ECO_BUILD)/scan_chains.json $(ECO_BUILD)/6_1_netlist.rpt
 	$(OPENROAD_PYTHON) eco/spares.py add $(ECO_BUILD)/6_1_netlist.odb $(ECO_BUILD)/6_2_spares.odb
@@ -298,6 +298,16 @@ $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco.inputs
 	  --nets $(ECO_BUILD)/6_3_nets.txt
 	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_LOG=$(ECO_BUILD)/6_eco.log openroad -no_init -exit \
 	  -threads $(THREADS) -log $(ECO_BUILD)/6_eco.log eco/route.tcl
+	mv $(ECO_BUILD)/6_eco.odb $@
+
+# The nets that the incremental global route skipped get guides and a second detailed route.
+$(ECO_BUILD)/6_eco.inputs: $(ECO_BUILD)/6_4_route.odb FORCE
+	$(call digest,eco/guides.py eco/complete.tcl flow/common.tcl $(FLOW_SDC) $(KIT)/stamp $<,LANES=$(LANES))
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco.inputs
+	$(OPENROAD_PYTHON) eco/guides.py $(ECO_BUILD)/6_4_route.odb $(ECO_BUILD)/6_5_guides.odb
+	BUILD=$(ECO_BUILD) ECO_LOG=$(ECO_BUILD)/6_eco_complete.log openroad -no_init -exit \
+	  -threads $(THREADS) -log $(ECO_BUILD)/6_eco_complete.log eco/complete.tcl
 
 # Figures of the change against release 2.0, and the spare-cell list with positions
 $(ECO_BUILD)/6_eco_edit.json: $(ECO_BUILD)/6_eco.odb
