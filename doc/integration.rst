@@ -295,6 +295,25 @@ The top must note what the models leave out:
 - Hold inside the block passes at FF by 16.0 ps in both modes (*release run*). Flat timing
   at a top can read hold a few picoseconds worse than the block alone.
 
+Register change in release 2.1
+------------------------------
+
+Release 2.1 adds one interrupt source and changes no port, pin, budget or timing. The
+interface specification, Registers, gives the rules.
+
+================ ======== ============================================================
+register         bit      release 2.1
+================ ======== ============================================================
+``ID``           all      reads 0x48474502 (release 2.0: 0x48474501)
+``IRQ_STATUS``   2, wait  W1C, set once for every flush that waits for its result bank
+``IRQ_ENABLE``   2, wait  enables the wait interrupt on ``irq``, resets to 0
+================ ======== ============================================================
+
+Software written for release 2.0 sees no new interrupt as long as it writes 0 to the bits
+of ``IRQ_ENABLE`` that release 2.0 does not list. A driver that writes all ones there (as
+0xFFFFFFFD does) enables the wait interrupt, and a handler that clears only bits 0 and 1
+then leaves ``irq`` high.
+
 What rests on estimates
 -----------------------
 
