@@ -368,3 +368,10 @@ eco-checks: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --chains $(ECO_BUILD)/scan_chains.json
 	$(OPENROAD_PYTHON) eco/spares.py report $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/spares.csv --limit 20
 
+
+# The picture of release 2.1 is drawn from its final database, with release 2.0's global
+# route for the congestion map, which the ECO leaves as it was.
+.PHONY: eco-picture
+eco-picture:
+	$(OPENROAD_PYTHON) flow/picture.py extract $(ECO_BUILD)/7_final.odb $(BUILD)/6_1_grt.odb $(ECO_BUILD)/picture.json
+	$(PYTHON_EXE) flow/picture.py draw $(ECO_BUILD)/picture.json runs/final.png runs/congestion.png

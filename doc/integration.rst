@@ -7,9 +7,12 @@ request lanes are on the west edge, its result stream and APB on the east edge, 
 supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
-These notes describe release 2.0, the block as handed off (folder ``hge-2.0``, manifest
-of commit 1e2f587), with two cycles for each tree level and an outline of 140.076 x
-167.670 um. Release 1.1 (152.442 x 182.520 um, chains of 260 to 267 flops) is built from d0321e4 with ``make signoff
+These notes describe release 2.1, the block as handed off (folder ``hge-2.1``), which is
+release 2.0 with the flush-wait interrupt added by an ECO on its routed database. The ECO
+keeps every placed cell, the clock tree, the pins and the outline of release 2.0 (folder
+``hge-2.0``, manifest of commit 1e2f587), with its two cycles for each tree level and its
+outline of 140.076 x 167.670 um, and adds 42 clusters of spare cells. Figures marked
+*2.1 run* come from the release 2.1 run (``runs/release4.rst``). Release 1.1 (152.442 x 182.520 um, chains of 260 to 267 flops) is built from d0321e4 with ``make signoff
 VERSION=1.1``; the pins, the interface and the budgets are the same in both.
 
 Figures marked *release run* come from the release 2.0 run: ``make signoff`` in a clean
@@ -245,8 +248,9 @@ because the ASAP7 scan flop has only a QN output.
 chains       ports                          flops          clock
 ============ ============================== ============== ============
 0 to 14      ``scan_in``/``scan_out`` 0-14, 471 to 477     core_clk
-             west edge
-15           ``scan_in[15]``,               27             apb_clk
+             west edge                      (chain 4: 478
+                                            in 2.1)
+15           ``scan_in[15]``,               27 (32 in 2.1) apb_clk
              ``scan_out[15]``, east edge
 ============ ============================== ============== ============
 
