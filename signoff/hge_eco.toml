@@ -137,5 +137,6 @@ except = [
   "_141634_", "_192035_", "_192039_", "_192040_", "_197084_", "_197085_", "_197380_", "_197381_", "wire2", "wire7",
   "core_waited$_SDFFE_PN0P_", "u_apb.core_waited_sync$_SDFF_PN0_", "u_apb.irq_enable[2]$_SDFF_PN0_",
   "u_apb.irq_status[2]$_SDFF_PN0_", "u_apb.u_sync_core_waited.first$_SDFF_PN0_", "u_apb.waited_previous$_SDFF_PN0_",
+  "spare_*_SDFHx1_*",
 ]
-reason = "the ten gates are the old cones of irq and apb_prdata[0] to [2] that the change leaves without a load, and the six flops are the registers that the change adds, each on a clock leaf of a neighbouring flop of its own domain"
+reason = "the ten gates are the old cones of irq and apb_prdata[0] to [2] that the change leaves without a load; the six flops are the registers that the change adds, each on a clock leaf of a neighbouring flop of its own domain; the 84 spare flops of the 42 spare clusters have their clock pins tied low and join no clock net"
