@@ -365,7 +365,8 @@ eco-checks: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)
 	for corner in $(VIEW_CORNERS); do $(PYTHON) scripts/check_timing_model.py $(ECO_RELEASE) $$corner || exit 1; done
 	BUILD=$(ECO_BUILD) SCAN_WORK=build/checks/scan_eco scripts/scan_shift.sh $(ECO_BUILD)/views/hge.v $(ECO_BUILD)/scan_chains.json
 	BUILD=$(ECO_BUILD) RESET_WORK=build/checks/reset_eco scripts/reset_sim.sh $(ECO_BUILD)/views/hge.v
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --chains $(ECO_BUILD)/scan_chains.json
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --placed $(ECO_BUILD)/6_eco.odb --chains $(ECO_BUILD)/scan_chains.json \
+	  --spares 'spare_*'
 	$(OPENROAD_PYTHON) eco/spares.py report $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/spares.csv --limit 20
 
 

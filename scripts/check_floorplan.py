@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -285,6 +286,7 @@ def check_pins(block, chains):
 
 
 # SCAN
+SPARES = None
 
 @check("every flop a scan flop in exactly one chain")
 def check_membership(block, chains):
@@ -294,6 +296,18 @@ def check_membership(block, chains):
     for chain in chains:
         for name in chain["flops"]:
             counts[name] = counts.get(name, 0) + 1
+    # Spare flops carry no function: every input tied to a tie cell and QN unloaded.
+    for name in [name for name in flops if SPARES and fnmatch.fnmatchcase(name, SPARES)]:
+        inst = flops.pop(name)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isInputSignal() or iterm.getMTerm().getName() == "CLK":
+                drivers = [i for i in net.getITerms() if i.isOutputSignal()] if net else []
+                if not drivers or not drivers[0].getInst().getMaster().getName().startswith("TIE"):
+                    failures.append(f"{name} is taken as a spare, but {iterm.getMTerm().getName()} is not tied")
+            elif iterm.isOutputSignal() and net is not None and len(net.getITerms()) > 1:
+                failures.append(f"{name} is taken as a spare, but its output is loaded")
+        counts.pop(name, None)
     for name, inst in flops.items():
         if not inst.getMaster().getName().startswith("SDFH"):
             failures.append(f"{name} is a {inst.getMaster().getName()}")
@@ -394,6 +408,7 @@ def main():
     parser.add_argument("--placed", default=f"{build}/4_place.odb")
     parser.add_argument("--chains", default=f"{build}/scan_chains.json")
     parser.add_argument("--settings", nargs="+", default=[os.environ.get("KIT", "build/kit") + "/routing.tcl"])
+    parser.add_argument("--spares", help="name pattern of spare flops, which join no chain")
     args = parser.parse_args()
 
     try:
@@ -405,6 +420,8 @@ def main():
     try:
         placed = load(args.placed)
         chains = json.loads(Path(args.chains).read_text())["chains"]
+        global SPARES
+        SPARES = args.spares
     except Exception as error:
         placed = None
         results.append(("placed database and chains", [repr(error)]))
