@@ -329,7 +329,8 @@ findings were:
      - minor
      - Specification corrected: the first edge, one edge before a flush that waits one
        cycle.
-     - bench run ``flush_wait`` (one-cycle wait against a free bank)
+     - bench run ``irq_back_to_back,wait_irq`` (release of bin 255 swept over eight edges,
+       each case judged by the ``req_ready`` edge), passed
    * - DR-30
      - A wait cut short by a core reset, with no ``pclk`` edge inside it. The first stages
        of ``core_waited`` and ``core_ready`` both change at the reset edge and can resolve
@@ -338,8 +339,9 @@ findings were:
      - minor
      - RTL: a rise of the synchronized wait flag counts only while the synchronized core
        ready reads 1. Only dropped is then reported, which the short-wait rule allows.
-     - Murphi model ``handshake_wait`` (wait never at the edge of dropped), bench run
-       ``wait_resets``
+     - Murphi model ``handshake_wait`` (wait never at the edge of dropped), no error. The
+       bench cannot show it: zero-delay simulation never resolves a synchronizer late, and a
+       copy without the gate passed every run
    * - DR-31
      - Without a bench change the release 2.0 bench fails on the new ``ID`` and on the
        ``IRQ_ENABLE`` read after 0xFFFFFFFD, and no run reads bit 2, so mutants of the wait
@@ -347,7 +349,8 @@ findings were:
      - serious
      - The bench patch checks the new ``ID`` and bit 2 in every case that the reviewer
        worked.
-     - ``signoff run signoff/hge_eco.toml`` bench and mutants on the patched copy
+     - ``signoff run signoff/hge_eco.toml`` on the patched copy: bench 16 of 16, mutants 29
+       of 30 and 20 of 20, both drawn mutants in the new logic caught
    * - DR-32
      - Release 2.0 software that writes 1 to unlisted ``IRQ_ENABLE`` bits (the release 2.0
        bench writes 0xFFFFFFFD) now enables the wait interrupt, and a handler that clears
@@ -356,11 +359,13 @@ findings were:
      - None in the RTL, because the register map must stay as in release 2.0. The
        specification and the integration notes state that such software must write 0 to
        the unlisted bits.
-     - bench run ``commands`` (0xFFFFFFFD, then a waiting flush)
+     - bench run ``commands,stall`` (0xFFFFFFFD reads back 0x5, the waiting flush sets bit
+       2), passed
    * - DR-33
      - The new core flop joins a core chain with a bare QN to SI hop, where the core tree's
        leaves differ by up to 49.7 ps at FF.
      - minor
      - The ECO repairs hold on every endpoint of a changed net with a delay buffer, at a
        25 ps margin at FF on placement parasitics.
-     - sign-off hold in shift mode at FF, scan shift simulation
+     - sign-off hold at FF, +14.0 ps in both modes (the hop itself needed no buffer), scan
+       shift simulation through chain 4, passed

@@ -110,15 +110,14 @@ other ports in ``shift``                                2.5 ns each way
 driver at every input                                   ``BUFx4_ASAP7_75t_L``
 ======================================================= ======================
 
-The reference (mean clock arrival at the port registers, *release run*; port skew at TT
-and FF from *release 1.1*, not measured on 2.0):
+The reference (mean clock arrival at the port registers and the port skew, *2.1 run*):
 
 ====== ============ ============ ===========================
 corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5)
 ====== ============ ============ ===========================
-SS     276.5 ps     59.8 ps      35.6 ps
-TT     204.8 ps     44.7 ps      23.7 ps (*release 1.1*)
-FF     163.7 ps     36.2 ps      21.4 ps (*release 1.1*)
+SS     276.7 ps     60.9 ps      35.0 ps
+TT     204.9 ps     45.6 ps      25.6 ps
+FF     163.8 ps     36.9 ps      20.6 ps
 ====== ============ ============ ===========================
 
 The top must clock the neighbour's and the fabric's registers at that arrival, or move
@@ -178,8 +177,8 @@ its pin shapes only.
 ======= ================================ ===================== ===========================
 corner  block drop                       left to the top       run
 ======= ================================ ===================== ===========================
-TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.37%  sign-off, *release run*
-        mV (1.63%) at 50.01 mW
+TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.38%  sign-off, *2.1 run* (2.0
+        mV (1.62%) at 50.02 mW                                 the same within 0.01%)
 SS      VDD 14.31 mV (2.27%), VSS 12.0  VDD 0.73%, VSS 1.10%  power and IR checks at SS,
         mV (1.90%) at 46.85 mW                                 *release run* database
 ======= ================================ ===================== ===========================
@@ -198,21 +197,22 @@ Clocks
 - The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
   by dividing another clock, the divided clock itself must be brought to ``pclk``.
 
-Insertion delay of the rising edge, as the timing models carry it (*release 1.1*; the
-2.0 models' own figures are in ``hge-2.0`` and were not tabulated here), for the top's clock
-balancing:
+Insertion delay of the rising edge, as the timing models of ``hge-2.1`` carry it (*2.1
+run*), for the top's clock balancing. Release 2.0's models read the same within 2.5 ps at
+each end, the largest change being the five new flops on a ``pclk`` leaf:
 
 ====== ========================= ========================
 corner ``clk`` min to max        ``pclk`` min to max
 ====== ========================= ========================
-SS     222.6 to 298.1 ps         46.5 to 51.4 ps
-TT     169.1 to 224.2 ps         35.2 to 39.2 ps
-FF     137.6 to 182.6 ps         28.8 to 32.3 ps
+SS     208.9 to 304.3 ps         48.5 to 54.5 ps
+TT     156.4 to 229.5 ps         36.8 to 41.8 ps
+FF     126.5 to 186.4 ps         30.3 to 34.6 ps
 ====== ========================= ========================
 
-The register clock arrivals in sign-off's timing spread over 82.7 ps at SS (*release run*;
-64.2 ps in release 1.1). The clock slew at TT is 53.6 ps against the limit of 60 ps
-(*release run*; 40.4 ps in release 1.1).
+The register clock arrivals in sign-off's timing spread over 83.1 ps at SS (*2.1 run*;
+82.7 ps in release 2.0;
+64.2 ps in release 1.1). The clock slew at TT is 53.8 ps against the limit of 60 ps
+(*2.1 run*; 53.6 ps in 2.0, 40.4 ps in release 1.1).
 
 Resets
 ------
@@ -296,7 +296,9 @@ The top must note what the models leave out:
   SPEF.
 - The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
   bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
-- Hold inside the block passes at FF by 16.0 ps in both modes (*release run*). Flat timing
+- Hold inside the block passes at FF by 14.0 ps in both modes (*2.1 run*; 16.0 ps in
+  release 2.0). The five worst hold paths at FF are the ECO's new APB paths (from
+  ``apb_pwdata[2]`` and between the new flops, 14.0 to 19.6 ps). Flat timing
   at a top can read hold a few picoseconds worse than the block alone.
 
 Register change in release 2.1
@@ -318,6 +320,48 @@ of ``IRQ_ENABLE`` that release 2.0 does not list. A driver that writes all ones 
 0xFFFFFFFD does) enables the wait interrupt, and a handler that clears only bits 0 and 1
 then leaves ``irq`` high.
 
+Spare cells
+-----------
+
+Release 2.1 carries 1,344 spare cells for later metal-only fixes, in 42 clusters of the
+same mix: three INVx2, three BUFx2, five NAND2xp5, five NOR2xp33, four AOI21xp5, four
+OAI21xp5, two AOI22xp5, two OAI22xp5, one NAND3xp33, one NOR3xp33 and two SDFHx1 scan
+flops. Their inputs, the flops' clock, data, scan-in and scan-enable pins included, are tied
+low by 168 TIELOx1 cells, at most 20 pins a tie. The gates and ties are dont_touch and the
+flops are not. The clusters lie on a 27 um grid and in the gaps that the macros leave, so
+that every point of the core outside the macros has a cluster within 20 um (*2.1 run*:
+the farthest free point, at 113.1 by 1.1 um, lies 17.7 um from a cluster's centre). A spare flop takes the clock of a neighbouring leaf when it is used.
+
+``runs/hge-2.1.spares.csv`` lists every spare cell with its position (lower-left corner, um
+from the origin), as ``eco/spares.py report`` wrote it from the final database. The cluster
+centres are:
+
+======= ========= ========= ======= ======= ========= ========= =======
+cluster x (um)    y (um)    cells   cluster x (um)    y (um)    cells
+======= ========= ========= ======= ======= ========= ========= =======
+0       12.7      12.7      36      21      81.7      84.0      36
+1       37.4      11.1      36      22      104.5     83.9      36
+2       59.4      13.5      36      23      114.0     83.6      36
+3       85.8      13.0      36      24      12.6      107.8     36
+4       99.8      12.8      36      25      35.6      107.7     36
+5       127.9     12.8      36      26      58.7      107.6     36
+6       11.9      33.2      36      27      81.5      107.6     36
+7       35.5      36.3      36      28      104.3     107.5     36
+8       59.2      36.7      36      29      127.6     106.8     36
+9       81.7      37.3      36      30      12.4      131.3     36
+10      104.2     36.9      36      31      36.7      131.1     36
+11      127.6     36.4      36      32      59.1      130.7     36
+12      12.8      59.9      36      33      81.6      130.5     36
+13      35.8      60.5      36      34      104.6     130.7     36
+14      58.7      60.2      36      35      127.9     131.3     36
+15      81.4      60.2      36      36      13.0      154.7     36
+16      104.7     59.6      36      37      35.4      154.4     36
+17      128.1     60.2      36      38      59.1      155.0     36
+18      15.2      83.3      36      39      86.0      154.5     36
+19      37.3      83.6      36      40      100.1     154.0     36
+20      58.5      83.9      36      41      127.5     154.7     36
+======= ========= ========= ======= ======= ========= ========= =======
+
 What rests on estimates
 -----------------------
 
@@ -329,12 +373,15 @@ What rests on estimates
 What was not run
 ----------------
 
-- The port skew at TT and FF and the models' insertion delays of release 2.0 were not
-  tabulated; the tables give release 1.1's.
+- Gate-level runs of release 2.1's new wait tests with delays, and a bench on the routed
+  netlist.
 - Flat timing of the 16 instances at the top.
 - The models' combinational arcs (APB address to read data) are not compared with the
   block, and the LEF obstructions and the GDS are not compared shape for shape.
-- ``make checks`` passed on the *release run* views (``hge-2.0``), including the pin order,
-  layer, manifest and model checks, the scan shift through all 16 chains and the reset
-  simulation. Sign-off of the release run's database ends SIGNOFF OPEN: every check passes
-  but its goals check, which is open on the long-run rate.
+- ``make checks`` passed on the *release run* views (``hge-2.0``) and again in the 2.1 run,
+  and ``make eco-checks`` passed on ``hge-2.1`` (*2.1 run*): SLVT share 4.7%, straps 19.2%
+  and 22.1%, no M8, M9, V7 or V8 shape, 364 pins with no difference, 1,090 model arcs at
+  each corner within tolerance, scan shift through all 16 chains (chain 4 with 478 flops,
+  chain 15 with 32), the reset simulation, 12 of 12 floorplan checks and the spares'
+  reach. Sign-off of both releases' databases ends SIGNOFF OPEN: every check passes but goals, which is open on the long-run rate.
+- The IR drop at SS was measured on release 2.0 only (the SS row above).

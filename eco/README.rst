@@ -34,8 +34,14 @@ Sources
      - lists cells added, removed, resized and moved, and the nets whose pins changed
    * - ``route.tcl``
      - legalizes the added cells, repairs hold on the changed nets, and routes them
+   * - ``reroute.txt``
+     - pins whose nets are routed again because the router found them without access
+   * - ``guides.py``, ``complete.tcl``
+     - guides and a second detailed route for the nets that the first one left open
+   * - ``bench.rst``
+     - the testbench change and its checks
 
-``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and applies both patches.
+The bench change and its checks are described in ``bench.rst``. ``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and applies both patches.
 ``signoff/hge_eco.toml`` runs the bench, gate simulation, mutants and coverage on that copy.
 
 Flow
@@ -61,7 +67,12 @@ restarting only when the content of its inputs changes:
    Endpoints on the changed nets with less than 25 ps of hold at FF get a delay buffer in
    front of the flop pin, which is the only timing repair. The nets whose pins changed lose
    their old wires and are routed again, globally and in detail.
-5. Fill, GDS, views and the release folder ``hge-2.1`` are made by release 2.0's own
+5. The incremental global route reroutes only the nets of cells that moved, so nets of
+   the change whose cells were legal where ``netlist.py`` put them got no guide, and the
+   first detailed route left them open (53 in the release run). ``guides.py`` gives each
+   such net a guide over its pins' box on M2 to M5, and ``complete.tcl`` routes the
+   database again and fails if any net is left without wires.
+6. Fill, GDS, views and the release folder ``hge-2.1`` are made by release 2.0's own
    scripts (``flow/finish.tcl``, ``flow/views.tcl``) in ``build/hge_eco``.
 
 Sign-off

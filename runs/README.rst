@@ -269,6 +269,24 @@ without macros. Each run has its record beside this table.
      - SIGNOFF OPEN (goals: long-run rate)
      - 123,218 placed / 11,745 routed cell area
      - ``release3.rst``
+   * - ECO routing trials on release 2.0's database, spares alone
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - none
+     - DRT-1231 at 30% of iteration 0, twice
+     - 1,512 cells added
+     - ``release4.rst``
+   * - release 2.1 run, ECO on release 2.0's routed database (42de286 to 5da0744)
+     - sign-off
+     - +10.7
+     - 0
+     - +41.4 SS, +23.9 TT, +14.0 FF
+     - none
+     - SIGNOFF OPEN (goals: long-run rate)
+     - 124,806 placed / 11,876 routed cell area
+     - ``release4.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

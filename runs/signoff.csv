@@ -15,3 +15,20 @@ hge,setup_slack_ns,0.010947
 hge,synth_cells,105196
 hge,timed_endpoints,31482
 hge,wire_length_um,417560
+hge_eco,bench_flush_cycles,274
+hge_eco,bench_increments_per_cycle,8
+hge_eco,bench_long_run_increments_per_cycle,7.049
+hge_eco,cell_area_um2,11876
+hge_eco,core_area_um2,22826.5
+hge_eco,die_area_um2,23486.5
+hge_eco,eco_added_cells,1588
+hge_eco,excepted_endpoints,52
+hge_eco,exceptions,18
+hge_eco,hold_slack_ns,0.014004
+hge_eco,max_delays_ns,1.25
+hge_eco,period_ns,1.25
+hge_eco,power_mw,50.0167
+hge_eco,setup_slack_ns,0.010674
+hge_eco,synth_cells,105401
+hge_eco,timed_endpoints,31506
+hge_eco,wire_length_um,420637

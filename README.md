@@ -9,63 +9,76 @@ merge sums the eight copies into one of two result banks, which stream out on a 
 valid/ready port. APB on its own clock holds the commands and status. The block is closed
 flat as the level `hge` on a seven-metal ASAP7 stack (M8 and M9 removed) at 1.25 ns, SS.
 
-<img src="runs/final.png" width="300" alt="routed hge 2.0 by unit: copy macros north and south, result banks at the east edge, M7 supply pins at the north and south edges">
+<img src="runs/final.png" width="300" alt="routed hge 2.1 by unit: copy macros north and south, result banks at the east edge, M7 supply pins at the north and south edges">
 
 The specification is in `doc/` (the plan, the interface specification, the review table and
 the integration notes). The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Status
 
-**Release 2.0 is the product: SIGNOFF OPEN on the long-run goal alone**, like release 1.1.
-One `make signoff THREADS=8` in a clean clone (d3dba7e through global routing, continued at
-1e2f587 from detailed routing, the stages' content stamps unchanged between them) passed 27
-sign-off checks with only `goals` open, and every own check of `make checks` passed
-(`runs/release3.rst`). Its hand-off folder is `hge-2.0`, manifest
-`runs/hge-2.0.manifest.sha256` (commit 1e2f587). Release 1.1 (d0321e4, `runs/release2.rst`,
-folder `hge-1.1` from `make signoff VERSION=1.1`) stays buildable from its commit.
+**Release 2.1 is the product: release 2.0 with the flush-wait interrupt, added as an ECO on
+release 2.0's routed database.** A flush that finds its result bank still full now sets
+`IRQ_STATUS` bit 2 once and can raise `irq` (enabled by `IRQ_ENABLE` bit 2, which resets to
+0), and `ID` reads 0x48474502. The ECO copied the changed logic (86 cells, 10 dead gates
+removed) and 42 clusters of spare cells into free sites without moving a cell of release
+2.0, and routed only the nets that it touched (`eco/README.rst`, `runs/release4.rst`).
+One release run in the build folder of release 2.0 (`runs/release4.rst`) ended **SIGNOFF OPEN** for `hge_eco` with 28 checks passed and only `goals` open, on the long-run rate that release 2.0 misses too (its row is in `signoff/pending`), and every own check of `make eco-checks` passed. Its hand-off folder is `hge-2.1`, manifest `runs/hge-2.1.manifest.sha256` (commit 5da0744).
 
-Release 2.0 keeps the function and every target and cuts the area: each combining-tree
-adder has a register after its alignment half, so a tree level takes two cycles (the write
-lands 11 cycles after acceptance, 13 at ten lanes, limit 14), and everything outside the
-copy update loop is mapped with fractional drive cells. The change was reviewed before its
-RTL (DR-24 to DR-28 in `doc/design_review.rst`). Synthesized cell and macro area falls from
-14,732 to 12,255 um2 (-16.8%), routed cell area from 14,825 to 11,745 um2 (-20.8%), and the
-die from 152.442 x 182.520 um (27,823.7 um2) to 140.076 x 167.670 um (23,486.5 um2), 15.6%
-less, or 69,392 um2 over the chip's 16 instances. The trials and the choice are in
-`runs/area_trials.rst`.
+Release 2.0 (manifest of 1e2f587, folder `hge-2.0`) is unchanged and still signs off as
+before: in the release 2.1 run its sign-off ended **SIGNOFF OPEN** again with 27 checks
+passed and only `goals` open, every recorded figure equal to its own release run's, and
+`make checks` passed. Release 1.1 (d0321e4, `runs/release2.rst`, folder `hge-1.1` from
+`make signoff VERSION=1.1`) stays buildable from its commit.
 
-| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) |
-|---|---|---|
-| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 |
-| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest |
-| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** |
-| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 |
-| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% |
-| equivalence, RTL match, crossings, structure | passed | passed |
-| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps |
-| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps |
-| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps |
-| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps |
-| slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered |
-| routing on M2 to M7, no marker | no router marker | no router marker |
-| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads |
-| DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) |
-| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS |
-| die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 |
-| no shapes on M8, M9, V7, V8 | none | none |
-| SLVT at most 32% of cells | 8.3% | 4.8% |
-| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% |
-| scan shift, reset simulation | 16 chains; passed | 16 chains; passed |
-| floorplan targets | 12 of 12 | 12 of 12 |
-| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed |
-| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) |
+Release 2.0 keeps the function and every target of 1.1 and cuts the area: each
+combining-tree adder has a register after its alignment half, so a tree level takes two
+cycles, and everything outside the copy update loop is mapped with fractional drive cells
+(DR-24 to DR-28, `runs/area_trials.rst`). The die fell from 27,823.7 to 23,486.5 um2.
 
-Figures come from the two release runs (`runs/release2.rst`, `runs/release3.rst`).
+| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) |
+|---|---|---|---|
+| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
+| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest |
+| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** | 7.049, **open** |
+| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist |
+| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% |
+| equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) |
+| frozen: ports, pins, pin order, outline, placement, clock tree | | | passed: no cell moved, 10 dead gates removed, 6 flops and 84 spare flops added, all listed |
+| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps |
+| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps |
+| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps |
+| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps |
+| slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
+| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) |
+| DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) |
+| die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 |
+| no shapes on M8, M9, V7, V8 | none | none | none |
+| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% |
+| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% |
+| scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed |
+| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) |
+| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) |
+| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW |
 
-Closed in 1.1 and carried into 2.0: the specification with the flush wait, the reference model and both Murphi
-models, the RTL, the bench, mutants and coverage in CI, the flow from kit derivation to
-GDS with the post-route ECO, the hand-off folder with its own checks, and the integration
-notes (`doc/integration.rst`).
+ECO figures (release 2.1 run): 1,598 cells added (86 of the change, 1,344 spare cells, 168
+tie cells), 10 removed, none resized or moved, 314 nets touched, no hold buffer needed at the
+25 ps margin. The first detailed route took 5,322 s and left 53 nets unrouted that the
+incremental global route had skipped; a second stage gave them guides and routed them
+(4,025 s, 0 markers, no net open).
+
+Figures come from the three release runs (`runs/release2.rst`, `runs/release3.rst`,
+`runs/release4.rst`).
+
+Closed in 1.1 and carried into 2.0 and 2.1: the specification with the flush wait, the
+reference model and the Murphi models, the RTL, the bench, mutants and coverage in CI, the
+flow from kit derivation to GDS with the post-route ECO, the hand-off folder with its own
+checks, and the integration notes (`doc/integration.rst`). Added for 2.1: the
+specification of the wait bit, its review (DR-29 to DR-33 in `doc/design_review.rst`), the
+handshake model with the wait flag (65,390 states, no error), the RTL and bench patches in
+`eco/`, the ECO stages, `signoff/hge_eco.toml` with its `[frozen]` table, and the
+`hge-2.1` folder.
 
 Open, with its row in `signoff/pending`:
 
@@ -78,8 +91,7 @@ Open, with its row in `signoff/pending`:
   TT, 14.3 mV (2.27%) at SS.
 
 Not run: a bench on the routed netlist (gatesim runs the synthesized one), flat timing of 16
-instances at a top, and a table of the 2.0 models' insertion delays and TT/FF port skew (the
-integration notes give release 1.1's there).
+instances at a top, and gate-level runs of the new wait tests with delays.
 
 Weaknesses that pass today but are listed:
 
@@ -91,6 +103,19 @@ Weaknesses that pass today but are listed:
   model (`tb/README.rst`). A second, in a tree adder's rounding, is caught only by the extra
   testbench, which a release does not count.
 - A ten-lane build of 2.0 needs 21 scan chains against 16 ports (DR-25).
+- The wait report's gate on the synchronized core ready (DR-30) is covered by the Murphi
+  model only: a hand-made change that removes it passes every bench run, because
+  zero-delay simulation never resolves a synchronizer late.
+- The handshake model counts edges, not time, so it holds the wait report to the fifth
+  `pclk` edge after the take, one edge looser than the specification, whose fourth edge
+  rests on the timing argument and on the bench.
+- The kit's content stamp holds the clone's and the build folder's paths, so a build
+  folder keeps its stamps only under the same paths (`runs/release4.rst`).
+- The incremental global route of the ECO skipped every net whose cells did not move; the
+  second routing stage (`eco/guides.py`, `eco/complete.tcl`) routes them on guides of its
+  own, and fails if any net is left open.
+- Detailed routing of the ECO reads and checks the whole die, so it takes most of an hour
+  however small the change.
 - The placed loop report once covered copies 0 and 7 only, since synthesis names most X
   registers after the row links; it now finds them by their gated clock.
 
@@ -105,14 +130,15 @@ The test command, as CI runs it:
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-(with the extra rounding testbench), the flow through the legalized, scan-stitched
+(with the extra rounding testbench), `signoff run signoff/hge_eco.toml --only
+lock,design,bench` on release 2.1's patched copy, the flow through the legalized, scan-stitched
 placement (no timing repair, and without timing-driven global placement, whose
 single-threaded resizer passes took about 21 of 32 minutes of global placement in a trial),
 the floorplan, SLVT and strap checks, and `signoff run --early` on that database. Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
-`.ci/run` of 3572aa1 with an empty HOME passed in 1,462 s (24 minutes) at the lowest
-priority beside the release 2.0 run, and one of 9b4a03c in 1,252 s; release 1.1's took
-1,967 s alone. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
+`.ci/run` of 397a28f with an empty HOME passed in 1,424 s (24 minutes) at the lowest
+priority beside the release 2.1 run; one of 3572aa1, before the release 2.1 bench was
+added, took 1,462 s. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
 (global and detailed routing), `make eco` (post-route Vt swaps), `make finish` (GDS), `make
 views` (the release folder `build/hge/release/hge-2.0` with GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC of both modes, pin order and manifest), `make picture` (the layout
@@ -122,3 +148,11 @@ min at `THREADS=8`, 56 minutes of it in detailed routing, which peaked at 30.1 G
 2.0's took about 5 h 45 min in two parts, 2 h 11 min of it in detailed routing (26.0 GB): on a 48 GB machine
 run nothing large beside it. `scripts/unit_area.py` gives cells and area by
 unit from a synthesized netlist, and `scripts/ir_centre.tcl` the drop on a placed database.
+
+Release 2.1: `make eco-src` (the patched copy in `build/eco/src`), `make eco-bench`, `make
+eco-synth`, `make eco-route` (cone copy, spares, legalization and routing on release 2.0's
+`6_eco.odb`), `make eco-finish`, `make eco-views` (folder
+`build/hge_eco/release/hge-2.1`), `make eco-checks` and `make eco-picture`. `make -j 2
+signoff` signs off release 2.0 while the ECO is built, then release 2.1, then runs both
+releases' own checks. Release 2.0's sources, scripts and configuration are not edited, so
+its stages keep their content stamps.
