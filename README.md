@@ -21,7 +21,7 @@ release 2.0's routed database.** A flush that finds its result bank still full n
 `IRQ_STATUS` bit 2 once and can raise `irq` (enabled by `IRQ_ENABLE` bit 2, which resets to
 0), and `ID` reads 0x48474502. The ECO copied the changed logic (86 cells, 10 dead gates
 removed) and 42 clusters of spare cells into free sites without moving a cell of release
-2.0, and routed only the nets that it touched (`eco/README.rst`, `runs/release4.rst`).
+2.0, and routed the 314 nets that it touched; the router moved wires of 1,212 nets in all, neighbours included (`eco/README.rst`, `runs/release4.rst`).
 One release run in the build folder of release 2.0 (`runs/release4.rst`) ended **SIGNOFF OPEN** for `hge_eco` with 28 checks passed and only `goals` open, on the long-run rate that release 2.0 misses too (its row is in `signoff/pending`), and every own check of `make eco-checks` passed. Its hand-off folder is `hge-2.1`, manifest `runs/hge-2.1.manifest.sha256` (commit 5da0744).
 
 Release 2.0 (manifest of 1e2f587, folder `hge-2.0`) is unchanged and still signs off as
