@@ -1,5 +1,26 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/hge
+BUILD_ROOT := $(patsubst %/,%,$(dir $(BUILD)))
+
+# ONE MAKE A BUILD FOLDER
+# Two makes in one build folder race on its stamps. Make therefore runs itself again under an
+# exclusive lock on the folder, and refuses to start while another make holds it.
+ifndef HGE_BUILD_LOCK
+.DEFAULT_GOAL := locked
+.PHONY: locked $(MAKECMDGOALS)
+
+locked:
+	@mkdir -p $(BUILD_ROOT)
+	@HGE_BUILD_LOCK=$(BUILD_ROOT)/.make.lock flock --nonblock --conflict-exit-code 75 $(BUILD_ROOT)/.make.lock \
+	  $(MAKE) --no-print-directory $(MAKECMDGOALS); \
+	  status=$$?; \
+	  if [ $$status -eq 75 ]; then echo "make: refused, another make holds $(BUILD_ROOT)/.make.lock" >&2; fi; \
+	  exit $$status
+
+$(filter-out locked,$(MAKECMDGOALS)): locked
+	@:
+
+else
 KIT ?= build/kit
 LANES ?= 8
 THREADS ?= 8
@@ -35,10 +56,12 @@ all: finish
 # CONTENT STAMPS
 # A stage's .inputs file holds the hashes of its inputs and settings. It is rewritten only when
 # they change, so a stage reruns on new content and never on a new date alone.
+# Each stamp is written to a file of its own make process and then renamed over the old one.
 define digest
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new && echo "$(2)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; \
+	  { sha256sum $(1) && echo "$(2)"; } > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
@@ -376,3 +399,5 @@ eco-checks: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)
 eco-picture:
 	$(OPENROAD_PYTHON) flow/picture.py extract $(ECO_BUILD)/7_final.odb $(BUILD)/6_1_grt.odb $(ECO_BUILD)/picture.json
 	$(PYTHON_EXE) flow/picture.py draw $(ECO_BUILD)/picture.json runs/final.png runs/congestion.png
+
+endif

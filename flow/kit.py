@@ -203,17 +203,26 @@ def merge_liberty(paths, name):
 
 # MAIN
 
+# The stamp names each input relative to the platform or the repository, so that a build
+# folder stays current in any checkout and at any path.
 def digest(paths):
     lines = []
     for path in paths:
         if not path.is_file():
             fail(f"missing input {path}")
-        lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}\n")
+        if path.is_relative_to(PLATFORM):
+            name = Path("platform") / path.relative_to(PLATFORM)
+        else:
+            name = Path("flow") / path.name
+        lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {name}\n")
     return "".join(lines)
 
 
+# Each file goes through a temporary file of its own, and an unchanged one is left alone.
 def write(path, text):
-    temporary = path.with_name(path.name + ".tmp")
+    if path.is_file() and path.read_text() == text:
+        return
+    temporary = path.with_name(f"{path.name}.{os.getpid()}.tmp")
     temporary.write_text(text)
     temporary.replace(path)
 
@@ -224,12 +233,15 @@ def main():
     stamp = out / "stamp"
     outputs = ["asap7_tech_7m.lef", "rc.tcl", "routing.tcl", "tracks.tcl", "asap7_7m.lyt", "asap7_7m.lyp",
                "macros.txt", "asap7sc7p5t_LVT_SS.lib"] + [f"{name}.lib" for name in MACROS]
-    expected = digest(inputs) + f"output {out}\n"
-    if stamp.is_file() and stamp.read_text() == expected and all((out / name).is_file() for name in outputs):
+    expected = digest(inputs)
+
+    # The .lyt holds the folder's own path, so a moved folder gets it again.
+    lyt = out / "asap7_7m.lyt"
+    if (stamp.is_file() and stamp.read_text() == expected and all((out / name).is_file() for name in outputs)
+            and lyt.read_text() == derive_lyt(LYT.read_text(), out)):
         print(f"kit: {out} is up to date")
         return
     out.mkdir(parents=True, exist_ok=True)
-    stamp.unlink(missing_ok=True)
 
     tech, removed = derive_tech_lef(TECH_LEF.read_text())
     write(out / "asap7_tech_7m.lef", tech)
