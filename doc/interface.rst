@@ -249,7 +249,7 @@ Registers are 32 bits at word addresses. Reads of bits that are not listed retur
    * - 0x000
      - ``ID``
      - RO
-     - 0x48474502 (release 2.0: 0x48474501)
+     - 0x48474503 (release 2.0: 0x48474501, release 2.1: 0x48474502)
    * - 0x004
      - ``COMMAND``
      - RW
@@ -258,7 +258,8 @@ Registers are 32 bits at word addresses. Reads of bits that are not listed retur
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] busy, [1] core ready, [2] bank 0 full, [3] bank 1 full, [4] active format
+     - [0] busy, [1] core ready, [2] bank 0 full, [3] bank 1 full, [4] active format,
+       [6:5] refusal cause (release 2.2)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -273,7 +274,8 @@ It is registered, so it changes at the ``pclk`` edge at which the status or enab
 changes. Writing 1 to an ``IRQ_STATUS`` bit clears it, and a report that sets the bit at
 the same edge wins, so the bit then reads 1.
 An access to any other address, a write to ``ID`` or ``STATUS``, and a refused command
-write complete with ``apb_pslverr`` high and change nothing. A refused command write
+write complete with ``apb_pslverr`` high and change nothing, except that from release 2.2
+a refused command write records its cause in ``STATUS`` (below). A refused command write
 leaves ``COMMAND`` and the command that is pending as they were. Each access completes in
 its access phase (``apb_pready`` high) except while ``apb_pready`` is low after an APB
 reset.
@@ -284,6 +286,36 @@ A ``COMMAND`` write is accepted only when all of these hold. Otherwise it is ref
 - the op field is 1 or 2,
 - no command is pending (``STATUS`` busy reads 0),
 - ``STATUS`` core ready reads 1.
+
+Release 2.2 adds the refusal cause, ``STATUS`` bits [6:5]. It holds the reason for the last
+refused ``COMMAND`` write since the last accepted ``COMMAND`` write or APB reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - value
+     - cause
+   * - 0
+     - none
+   * - 1
+     - the op field is neither 1 nor 2
+   * - 2
+     - a command is pending (busy reads 1)
+   * - 3
+     - core ready reads 0
+
+Where more than one condition fails, the cause is the first failing condition in the list
+above. An op of 0 written while a command is pending therefore gives 1, and a flush written
+while a command is pending and core ready reads 0 gives 2. Busy and core ready are taken as
+``STATUS`` would read them at the ``pclk`` edge that completes the write, which are the
+values that refuse it. The field is written at that edge, so a read in the next transfer
+returns it. A refused write after another replaces the cause. An accepted ``COMMAND`` write
+clears the field at the edge that completes it, and an APB reset clears it. A core reset
+alone leaves it as it was. Every other access leaves it as well, reads of ``STATUS`` and
+the other accesses that end with ``apb_pslverr`` (other addresses, writes to ``ID`` or
+``STATUS``) included. Software written for an earlier release that compares ``STATUS`` as
+a whole word must mask bits [6:5].
 
 ``STATUS`` fields:
 
