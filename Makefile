@@ -48,6 +48,17 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_VERSION := 2.1
 ECO_RELEASE := $(ECO_BUILD)/release/hge-$(ECO_VERSION)
 
+# Release 2.2 is a metal-only ECO on release 2.1. Its patches apply to a copy after those of
+# release 2.1, and its design file is eco/metal/design.json.
+METAL_BUILD ?= build/hge_metal
+METAL_SRC := build/metal/src
+METAL_PATCHES := $(ECO_PATCHES) eco/metal/rtl.patch $(wildcard eco/metal/bench.patch)
+METAL_SIGNOFF := signoff/hge_metal.toml
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_VERSION := 2.2
+METAL_RELEASE := $(METAL_BUILD)/release/hge-$(METAL_VERSION)
+
+.PHONY: metal-src metal-bench
 .PHONY: all kit synth floorplan pdn place cts grt route eco finish views bench eco-bench model model-test signoff checks ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -230,6 +241,10 @@ model:
 eco-bench: $(ECO_SRC)/tb/hge_tb.sv
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-bench
 
+# Release 2.2's bench on its patched copy
+metal-bench: $(METAL_SRC)/tb/hge_tb.sv
+	signoff run $(METAL_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff-metal-bench
+
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
@@ -266,7 +281,7 @@ signoff-2.1: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD
 # CI
 # The flow stops at the legalized, scan-stitched placement. Under make -j the bench runs
 # beside synthesis, which takes one core.
-ci: model-test bench eco-bench ci-flow
+ci: model-test bench eco-bench metal-bench ci-flow
 
 $(BUILD)/4_3_dpl.odb: $(BUILD)/4_place.inputs flow/ci_place.tcl
 	rm -f $@
@@ -280,6 +295,7 @@ ci-flow: $(BUILD)/4_3_dpl.odb
 
 clean:
 	rm -rf $(BUILD) $(KIT) $(ECO_BUILD) build/eco build/signoff-bench build/signoff-eco-bench build/signoff-early
+	rm -rf $(METAL_BUILD) build/metal build/signoff-metal-bench
 
 FORCE:
 
@@ -399,5 +415,16 @@ eco-checks: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)
 eco-picture:
 	$(OPENROAD_PYTHON) flow/picture.py extract $(ECO_BUILD)/7_final.odb $(BUILD)/6_1_grt.odb $(ECO_BUILD)/picture.json
 	$(PYTHON_EXE) flow/picture.py draw $(ECO_BUILD)/picture.json runs/final.png runs/congestion.png
+
+# RELEASE 2.2: REFUSAL CAUSE AS A METAL-ONLY ECO ON RELEASE 2.1
+# Release 2.0's and 2.1's sources and stages above stay as they are.
+
+metal-src: $(METAL_SRC)/tb/hge_tb.sv
+
+$(METAL_SRC)/tb/hge_tb.sv: $(METAL_PATCHES) $(RTL_FILES) tb/hge_tb.sv
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
 
 endif

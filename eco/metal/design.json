@@ -1,0 +1,90 @@
+{
+  "top": "hge",
+  "files": [
+    "build/metal/src/rtl/hge_fp_add.sv",
+    "build/metal/src/rtl/hge_clock_gate.sv",
+    "build/metal/src/rtl/hge_regfile.sv",
+    "build/metal/src/rtl/hge_ingress.sv",
+    "build/metal/src/rtl/hge_conflict.sv",
+    "build/metal/src/rtl/hge_tree.sv",
+    "build/metal/src/rtl/hge_copy.sv",
+    "build/metal/src/rtl/hge_lanes.sv",
+    "build/metal/src/rtl/hge_sync.sv",
+    "build/metal/src/rtl/hge_reset_sync.sv",
+    "build/metal/src/rtl/hge_apb.sv",
+    "build/metal/src/rtl/hge_command.sv",
+    "build/metal/src/rtl/hge_bank.sv",
+    "build/metal/src/rtl/hge_readout.sv",
+    "build/metal/src/rtl/hge.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hge_tb",
+    "files": [
+      "build/metal/src/tb/hge_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=forward,single_bin",
+      "+test=specials",
+      "+test=format,flush_traffic",
+      "+test=commands,stall",
+      "+test=core_reset,apb_reset",
+      "+test=long_run,random +seed=1",
+      "+test=flush_wait,wait_stall",
+      "+test=wait_resets,wait_core_reset",
+      "+test=irq_back_to_back,wait_irq",
+      "+test=apb_reset_command,wait_apb_reset",
+      "+test=reset_latency"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/hge_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hge_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_increments_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
