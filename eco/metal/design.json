@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=forward,single_bin",
-      "+test=specials",
+      "+test=specials,refusal_cause",
       "+test=format,flush_traffic",
       "+test=commands,stall",
       "+test=core_reset,apb_reset",
@@ -63,7 +63,7 @@
       "+test=wait_resets,wait_core_reset",
       "+test=irq_back_to_back,wait_irq",
       "+test=apb_reset_command,wait_apb_reset",
-      "+test=reset_latency"
+      "+test=reset_latency,refusal_reset"
     ]
   },
   "spec": "doc/plan.rst",
