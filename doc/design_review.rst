@@ -369,3 +369,75 @@ findings were:
        25 ps margin at FF on placement parasitics.
      - sign-off hold at FF, +14.0 ps in both modes (the hop itself needed no buffer), scan
        shift simulation through chain 4, passed
+
+Refusal cause (release 2.2)
+---------------------------
+
+Release 2.2 adds the refusal cause in ``STATUS`` bits [6:5] and ``ID`` 0x48474503, as a
+metal-only ECO on release 2.1 that uses the spare cells. One reviewer who had no part in
+the change saw the requirements, the plan and the interface specification with the change,
+and had release 2.1's final database and sign-off parasitics. The reviewer worked each
+reason alone, in pairs and all three, a refused write followed by an accepted one, a
+refused write in the first answered cycle after an APB reset, a write while core ready
+falls, a refused write during the wait of a flush, a core reset alone and an APB reset
+alone before the read, scan of the new flops, the spare flops' clock leaf with its latency,
+skew and hold, and the read path against the 4.5 ns output budget. The spare connections
+were modelled in a scratch copy of the database with hand-made wire parasitics. The writer
+of the bench change found one more wording fault. The findings were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-34
+     - Used as the cause register, the spare flops fail release 2.1's floorplan check
+       (taken as spares, but CLK not tied). Narrowing the check instead leaves two working
+       flops without scan, so faults on their D cones cannot be observed and
+       ``apb_prdata[6:5]`` are unknown in capture.
+     - moderate
+     - The ECO joins both flops to the end of the APB chain (32 to 34 flops, an even number
+       added, so the chain keeps its polarity) and takes their scan enable from the nearest
+       APB flop. The floorplan check counts a spare flop that is in a chain as a chain flop.
+       The frozen exception names the two flops with the reason.
+     - scan shift simulation through every chain of release 2.2, floorplan check, sign-off
+       hold in shift mode
+   * - DR-35
+     - A driver for release 2.1 that waits for ``STATUS`` to read exactly 0x2 hangs after a
+       write refused during a core reset, because cause 3 stays until the next accepted
+       write, which that driver never makes.
+     - minor
+     - None in the RTL, because the field is what release 2.2 adds. The specification and
+       the integration notes of release 2.2 state that such software must mask bits [6:5].
+     - bench run ``reset_latency,refusal_reset`` (a core reset alone leaves cause 3 and the
+       next accepted flush clears it)
+   * - DR-36
+     - A flush written while a pending command ends under a core reset. Busy and core ready
+       reach ``STATUS`` through synchronizers, and no transfer can read them at the edge
+       that completes the write, so cause 2 and cause 3 cannot be told apart from outside
+       in that window.
+     - minor
+     - Specification: where busy or core ready reads differently in the ``STATUS`` reads
+       just before and just after a refused write of op 1 or 2, either cause is correct.
+     - bench run ``reset_latency,refusal_reset`` (write sweep across the fall of core
+       ready, each edge judged against a read trial at the same edge)
+   * - DR-37
+     - The integration notes still give ``ID`` 0x48474502 and no ``STATUS`` change, and
+       release 2.1's timing model has no arcs on ``apb_prdata[6:5]``, which release 2.2
+       drives from registers and from ``apb_paddr``.
+     - minor
+     - Integration notes of release 2.2 with the register change, and views written from
+       release 2.2's database.
+     - timing-model check of release 2.2 at SS, TT and FF
+   * - DR-38
+     - The cause order was given as the first failing condition "in the list above", with
+       the value table and the acceptance conditions both above it.
+     - minor
+     - Specification: the first failing condition in the list of conditions for acceptance.
+       Both lists are in the same order, so no outcome changes.
+     - bench runs ``specials,refusal_cause`` and ``reset_latency,refusal_reset`` (two and
+       three reasons at once)

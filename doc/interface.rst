@@ -306,11 +306,13 @@ refused ``COMMAND`` write since the last accepted ``COMMAND`` write or APB reset
      - core ready reads 0
 
 Where more than one condition fails, the cause is the first failing condition in the list
-above. An op of 0 written while a command is pending therefore gives 1, and a flush written
-while a command is pending and core ready reads 0 gives 2. Busy and core ready are taken as
-``STATUS`` would read them at the ``pclk`` edge that completes the write, which are the
-values that refuse it. The field is written at that edge, so a read in the next transfer
-returns it. A refused write after another replaces the cause. An accepted ``COMMAND`` write
+of conditions for acceptance. An op of 0 written while a command is pending therefore gives
+1, and a flush written while a command is pending and core ready reads 0 gives 2. Busy and
+core ready are taken as ``STATUS`` would read them at the ``pclk`` edge that completes the
+write, which are the values that refuse it. The field is written at that edge, so a read in
+the next transfer returns it. No transfer can read ``STATUS`` at that edge itself. Where
+busy or core ready reads differently in the ``STATUS`` transfers just before and just after
+a refused write of op 1 or 2, either cause 2 or cause 3 is therefore correct for it. A refused write after another replaces the cause. An accepted ``COMMAND`` write
 clears the field at the edge that completes it, and an APB reset clears it. A core reset
 alone leaves it as it was. Every other access leaves it as well, reads of ``STATUS`` and
 the other accesses that end with ``apb_pslverr`` (other addresses, writes to ``ID`` or
