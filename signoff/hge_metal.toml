@@ -98,6 +98,39 @@ top = "hge_rounding_tb"
 files = ["tests/extra/hge_rounding_tb.sv"]
 plusargs = ["+test=rounding"]
 
+# FAULTS IN THE REFUSAL CAUSE
+# The mutant draw puts none in the few lines that release 2.2 adds, so each of these plants
+# one in the patched copy, which the bench must catch.
+[[fault]]
+name = "pending_before_op"
+build = "sed -i -e 's/if (~op_valid) begin/if (FIRST) begin/' -e 's/else if (busy) begin/else if (~op_valid) begin/' -e 's/if (FIRST) begin/if (busy) begin/' -e 's/refusal = CAUSE_OP;/refusal = CAUSE_TMP;/' -e 's/refusal = CAUSE_PENDING;/refusal = CAUSE_OP;/' -e 's/refusal = CAUSE_TMP;/refusal = CAUSE_PENDING;/' build/metal/src/rtl/hge_apb.sv"
+fails = "bench"
+
+[[fault]]
+name = "not_ready_ignored"
+build = "sed -i -e \"s/end else if (~core_ready_sync) begin/end else if (1'b0) begin/\" build/metal/src/rtl/hge_apb.sv"
+fails = "bench"
+
+[[fault]]
+name = "accepted_write_keeps_cause"
+build = "sed -i -e 's/if (command_write) begin/if (command_write \\& ~command_allowed) begin/' build/metal/src/rtl/hge_apb.sv"
+fails = "bench"
+
+[[fault]]
+name = "apb_reset_keeps_cause"
+build = "sed -i -e '/refusal_cause <= CAUSE_NONE;/d' build/metal/src/rtl/hge_apb.sv"
+fails = "bench"
+
+[[fault]]
+name = "cause_bits_swapped"
+build = "sed -i -e 's/read_data\\[6:5\\] = refusal_cause;/read_data[6:5] = {refusal_cause[0], refusal_cause[1]};/' build/metal/src/rtl/hge_apb.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_2_1_id"
+build = "sed -i -e 's/4847_4503/4847_4502/' build/metal/src/rtl/hge_apb.sv"
+fails = "bench"
+
 # GOALS
 # Release 2.0's outline, which the ECO keeps.
 [[goal]]
