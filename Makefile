@@ -114,8 +114,9 @@ pdn: $(BUILD)/3_pdn.odb
 $(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb FORCE
 	$(call digest,$(call stage_sources,pdn) flow/ir_early.tcl $<,LANES=$(LANES))
 
+PDN_SCRIPT ?= pdn
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
-	$(call openroad,3_pdn,pdn)
+	$(call openroad,3_pdn,$(PDN_SCRIPT))
 
 # PLACEMENT
 place: $(BUILD)/4_place.odb
@@ -262,15 +263,16 @@ checks: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 	scripts/reset_sim.sh $(BUILD)/views/hge.v
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
-# Both releases are signed off, release 2.0 as built and release 2.1 after its ECO. Under
-# make -j 2 the sign-off of release 2.0 runs while the ECO is built. The own checks run
+# Every release is signed off, release 2.0 as built, release 2.1 after its ECO and release
+# 2.2 after the metal-only ECO on 2.1. Under make -j 2 the sign-off of one release runs while
+# the next ECO is built. The own checks run
 # whatever the verdicts, and the target fails if any of them fails. A clean-checkout run
 # writes its figures to runs/signoff.csv for the record check.
 RECORD ?= --record
-.PHONY: signoff-2.0 signoff-2.1
-signoff: signoff-2.0 signoff-2.1
-	$(MAKE) -k checks eco-checks; checks=$$?; \
-	exit $$(( $$(cat build/signoff-2.0.verdict) | $$(cat build/signoff-2.1.verdict) | checks ))
+.PHONY: signoff-2.0 signoff-2.1 signoff-2.2
+signoff: signoff-2.0 signoff-2.1 signoff-2.2
+	$(MAKE) -k checks eco-checks metal-checks; checks=$$?; \
+	exit $$(( $$(cat build/signoff-2.0.verdict) | $$(cat build/signoff-2.1.verdict) | $$(cat build/signoff-2.2.verdict) | checks ))
 
 signoff-2.0: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 	signoff run $(SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-2.0.verdict
@@ -278,10 +280,16 @@ signoff-2.0: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 signoff-2.1: $(ECO_BUILD)/7_final.gds $(ECO_RELEASE)/manifest.sha256 $(ECO_BUILD)/6_eco_edit.json
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-2.1.verdict
 
+signoff-2.2: $(METAL_BUILD)/7_final.gds $(METAL_RELEASE)/manifest.sha256 $(METAL_BUILD)/6_eco_edit.json
+	signoff run $(METAL_SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-2.2.verdict
+
 # CI
 # The flow stops at the legalized, scan-stitched placement. Under make -j the bench runs
 # beside synthesis, which takes one core.
 ci: model-test bench eco-bench metal-bench ci-flow
+
+# CI's power grid leaves out the early drop analysis (flow/ci_pdn.tcl).
+ci: PDN_SCRIPT = ci_pdn
 
 $(BUILD)/4_3_dpl.odb: $(BUILD)/4_place.inputs flow/ci_place.tcl
 	rm -f $@
@@ -426,5 +434,99 @@ $(METAL_SRC)/tb/hge_tb.sv: $(METAL_PATCHES) $(RTL_FILES) tb/hge_tb.sv
 	mkdir -p $(METAL_SRC)
 	cp -r rtl tb $(METAL_SRC)/
 	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
+
+# METAL ECO SYNTHESIS
+# The patched RTL is synthesized with release 2.0's script and settings. Equivalence proves the
+# final netlist against it.
+$(METAL_BUILD)/1_synth.inputs: $(METAL_SRC)/tb/hge_tb.sv $(KIT)/stamp FORCE
+	$(call digest,flow/synth.tcl $(METAL_RTL) $(KIT)/stamp,LANES=$(LANES))
+
+$(METAL_BUILD)/1_synth.v: $(METAL_BUILD)/1_synth.inputs
+	TMPDIR=/tmp BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)" yosys -q -l $(METAL_BUILD)/1_synth.log -c flow/synth.tcl
+	@head -6 $(METAL_BUILD)/1_synth.stat
+
+# METAL ECO ON RELEASE 2.1'S FINAL DATABASE
+# The changed cones are mapped onto free spare cells, whose inputs leave their ties. No cell
+# is added, removed, resized or moved, and the fill stays. Every net that gained or lost a
+# pin gets guides and is routed in one detailed route.
+METAL_START := $(ECO_BUILD)/7_final.odb
+METAL_SOURCES := eco/metal/patch.py eco/netlist.py eco/guides.py eco/metal/route.tcl flow/common.tcl $(FLOW_SDC) $(KIT)/stamp
+
+$(METAL_BUILD)/6_eco.inputs: $(METAL_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/scan_chains.json $(METAL_BUILD)/1_synth.v FORCE
+	$(call digest,$(METAL_SOURCES) $(METAL_START) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/scan_chains.json $(METAL_BUILD)/1_synth.v,LANES=$(LANES))
+
+$(METAL_BUILD)/6_eco.odb: $(METAL_BUILD)/6_eco.inputs
+	$(OPENROAD_PYTHON) eco/metal/patch.py $(METAL_START) $(ECO_BUILD)/1_synth.v $(METAL_BUILD)/1_synth.v \
+	  $(ECO_BUILD)/scan_chains.json $(METAL_BUILD)/6_1_patch.odb $(METAL_BUILD)/scan_chains.json \
+	  $(METAL_BUILD)/spares_used.csv $(METAL_BUILD)/6_1_nets.txt $(METAL_BUILD)/6_1_patch.rpt
+	$(OPENROAD_PYTHON) eco/guides.py $(METAL_BUILD)/6_1_patch.odb $(METAL_BUILD)/6_2_guides.odb
+	BUILD=$(METAL_BUILD) ECO_LOG=$(METAL_BUILD)/6_eco.log openroad -no_init -exit \
+	  -threads $(THREADS) -log $(METAL_BUILD)/6_eco.log eco/metal/route.tcl
+
+# Figures of the change against release 2.1
+$(METAL_BUILD)/6_eco_edit.json: $(METAL_BUILD)/6_eco.odb
+	$(OPENROAD_PYTHON) eco/diff.py $(METAL_START) $< $@
+
+# METAL ECO FINISH
+# The fill of release 2.1 is kept, so the stage only streams the GDS.
+$(METAL_BUILD)/7_final.inputs: $(METAL_BUILD)/6_eco.odb FORCE
+	$(call digest,eco/metal/finish.tcl flow/common.tcl $(KIT)/stamp $<,LANES=$(LANES))
+
+$(METAL_BUILD)/7_final.odb $(METAL_BUILD)/7_final.gds &: $(METAL_BUILD)/7_final.inputs
+	BUILD=$(METAL_BUILD) openroad -no_init -exit -threads $(THREADS) -log $(METAL_BUILD)/7_final.log eco/metal/finish.tcl
+
+.PHONY: metal-synth metal-route metal-finish metal-views metal-checks metal-picture
+metal-synth: $(METAL_BUILD)/1_synth.v
+metal-route: $(METAL_BUILD)/6_eco_edit.json
+metal-finish: $(METAL_BUILD)/7_final.gds
+
+# METAL ECO VIEWS AND RELEASE 2.2
+metal-views: $(METAL_RELEASE)/manifest.sha256
+
+$(METAL_BUILD)/8_views.inputs: $(METAL_BUILD)/7_final.odb FORCE
+	$(call digest,$(call stage_sources,views) $<,LANES=$(LANES))
+
+$(METAL_BUILD)/views/hge.lef: $(METAL_BUILD)/8_views.inputs
+	BUILD=$(METAL_BUILD) openroad -no_init -exit -threads $(THREADS) -log $(METAL_BUILD)/8_views.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner BUILD=$(METAL_BUILD) openroad -no_init -exit \
+	  -threads $(THREADS) -log $(METAL_BUILD)/8_views_$$corner.log flow/views.tcl || exit 1; done
+	for mode in func shift; do VIEW_MODE=$$mode BUILD=$(METAL_BUILD) openroad -no_init -exit \
+	  -threads $(THREADS) -log $(METAL_BUILD)/8_views_$$mode.log flow/views.tcl || exit 1; done
+
+# The pins are release 2.0's, which both ECOs keep.
+$(METAL_RELEASE)/hge.lef: $(METAL_BUILD)/views/hge.lef $(METAL_BUILD)/7_final.gds $(BUILD)/2_3_pins.csv
+	rm -rf $(METAL_RELEASE)
+	mkdir -p $(METAL_RELEASE)
+	cp $(METAL_BUILD)/7_final.gds $(METAL_RELEASE)/hge.gds
+	cp $(BUILD)/2_3_pins.csv $(METAL_RELEASE)/hge_pins.csv
+	cp $(addprefix $(METAL_BUILD)/views/,$(filter-out hge.gds hge_pins.csv,$(RELEASE_FILES))) $(METAL_RELEASE)/
+
+$(METAL_RELEASE)/manifest.sha256: $(METAL_RELEASE)/hge.lef
+	{ echo "# hge $(METAL_VERSION)"; \
+	  echo "# commit $$(git rev-parse HEAD)"; \
+	  git diff --name-only HEAD | sed 's/^/# modified /'; \
+	  cd $(METAL_RELEASE) && sha256sum $(RELEASE_FILES); } > $@.new
+	mv $@.new $@
+
+# METAL ECO OWN CHECKS
+# The spare report of release 2.2 marks the spares in use from the ECO's list.
+metal-checks: $(METAL_BUILD)/7_final.gds $(METAL_RELEASE)/manifest.sha256 $(METAL_BUILD)/6_eco_edit.json
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(METAL_BUILD)/7_final.odb
+	$(OPENROAD_PYTHON) scripts/check_straps.py $(METAL_BUILD)/7_final.odb
+	cd $(METAL_RELEASE) && sha256sum --check --strict --quiet manifest.sha256
+	$(PYTHON_EXE) scripts/check_layers.py $(METAL_RELEASE)/hge.gds
+	$(OPENROAD_PYTHON) scripts/check_pin_order.py $(METAL_RELEASE)/hge_pins.csv $(METAL_BUILD)/7_final.odb $(METAL_RELEASE)/hge.lef
+	for corner in $(VIEW_CORNERS); do $(PYTHON) scripts/check_timing_model.py $(METAL_RELEASE) $$corner || exit 1; done
+	BUILD=$(METAL_BUILD) SCAN_WORK=build/checks/scan_metal scripts/scan_shift.sh $(METAL_BUILD)/views/hge.v $(METAL_BUILD)/scan_chains.json
+	BUILD=$(METAL_BUILD) RESET_WORK=build/checks/reset_metal scripts/reset_sim.sh $(METAL_BUILD)/views/hge.v
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --placed $(METAL_BUILD)/7_final.odb --chains $(METAL_BUILD)/scan_chains.json \
+	  --spares 'spare_*'
+	$(OPENROAD_PYTHON) eco/spares.py report $(METAL_BUILD)/7_final.odb $(METAL_BUILD)/spares.csv --limit 20
+
+# The picture of release 2.2 is drawn from its final database, with release 2.0's global
+# route for the congestion map.
+metal-picture:
+	$(OPENROAD_PYTHON) flow/picture.py extract $(METAL_BUILD)/7_final.odb $(BUILD)/6_1_grt.odb $(METAL_BUILD)/picture.json
+	$(PYTHON_EXE) flow/picture.py draw $(METAL_BUILD)/picture.json runs/final.png runs/congestion.png
 
 endif

@@ -11,14 +11,16 @@ proc write_db {path} {
   }
 }
 
-# GLOBAL PLACEMENT WITHOUT TIMING
+# GLOBAL PLACEMENT WITHOUT TIMING OR ROUTABILITY
 # CI checks the floorplan targets, the chains, the SLVT share, the straps and sign-off's
-# early check on this database, and none of them depends on timing-driven placement. Its
-# two resizer passes over every pin took most of global placement's time, so CI leaves
-# the option out. The flow's own placement keeps it.
+# early check on this database, and none of them depends on timing-driven or
+# routability-driven placement. The resizer passes of the first and the congestion rounds
+# of the second took most of global placement's time, so CI leaves both options out. The
+# flow's own placement keeps them.
 rename global_placement global_placement_timed
 proc global_placement {args} {
-  global_placement_timed {*}[lsearch -all -inline -not -exact $args -timing_driven]
+  set args [lsearch -all -inline -not -exact $args -timing_driven]
+  global_placement_timed {*}[lsearch -all -inline -not -exact $args -routability_driven]
 }
 
 # PLACEMENT

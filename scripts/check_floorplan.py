@@ -296,8 +296,9 @@ def check_membership(block, chains):
     for chain in chains:
         for name in chain["flops"]:
             counts[name] = counts.get(name, 0) + 1
-    # Spare flops carry no function: every input tied to a tie cell and QN unloaded.
-    for name in [name for name in flops if SPARES and fnmatch.fnmatchcase(name, SPARES)]:
+    # Spare flops carry no function: every input tied to a tie cell and QN unloaded. A spare
+    # flop that a metal-only change put to use is in a chain and counts as a chain flop.
+    for name in [name for name in flops if SPARES and fnmatch.fnmatchcase(name, SPARES) and name not in counts]:
         inst = flops.pop(name)
         for iterm in inst.getITerms():
             net = iterm.getNet()
