@@ -164,3 +164,5 @@ max = 0
 [frozen]
 start = "build/hge_eco/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_29_SDFHx1_0", "spare_29_SDFHx1_1"]
+reason = "the two spare flops that hold the refusal cause leave their tie for the pclk leaf clknet_1_0__leaf_pclk of the APB registers beside them; every other spare flop keeps its clock pin tied"
