@@ -569,14 +569,15 @@ def main():
     odb.write_db(db, args.output)
     Path(args.chains_out).write_text(json.dumps(chains, indent=1) + "\n")
     Path(args.nets_out).write_text("".join(f"{name}\n" for name in sorted(edit.touched)))
+    # The spare list of release 2.2: every spare cell, with the job of those in use
     with open(args.spares_out, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["instance", "cell", "x_um", "y_um", "use"])
-        for name in sorted(used, key=lambda n: (cluster_of(block.findInst(n)), n)):
-            inst = block.findInst(name)
+        everything = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX)]
+        for inst in sorted(everything, key=lambda i: (cluster_of(i), i.getName())):
             x, y = inst.getLocation()
-            job, _ = used[name]
-            writer.writerow([plain(name), inst.getMaster().getName(), f"{x / 1000:.3f}", f"{y / 1000:.3f}", job])
+            job = used[inst.getName()][0] if inst.getName() in used else ("tie" if "_tie_" in inst.getName() else "free")
+            writer.writerow([plain(inst.getName()), inst.getMaster().getName(), f"{x / 1000:.3f}", f"{y / 1000:.3f}", job])
 
     # PROOFS
     worker.join()
