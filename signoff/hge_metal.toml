@@ -159,6 +159,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change touches 58 nets, 57 of which are routed again. The router also moves wires of
+# neighbours, which took release 2.1's ECO from 314 touched nets to 1,212 changed ones, so
+# the bound is four times the touched nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 232
+
 # FROZEN
 # The start is release 2.1's final database with its fill.
 [frozen]
