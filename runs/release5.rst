@@ -1,0 +1,157 @@
+Release 2.2: the refusal cause as a metal-only ECO on release 2.1
+=================================================================
+
+Release 2.2 adds ``STATUS`` bits [6:5], the cause of the last refused ``COMMAND`` write, and
+``ID`` 0x48474503. It is built from the spare cells that release 2.1 placed, on release
+2.1's final database with its fill, and changes only wires and vias
+(``eco/metal/README.rst``). This record has three parts: the build fixes, the ECO run on
+release 2.1's database, and the release run from an empty build folder, which is carried on
+in parts and has not ended.
+
+Build fixes
+-----------
+
+The release 2.1 run found two faults in the build itself (``runs/release4.rst``). Both are
+fixed in e52a9a2, which changes no stage input other than ``flow/kit.py``.
+
+- The kit's stamp named each input by its absolute path and ended with the build folder's
+  path, so a build folder only stayed current at one clone path. The stamp now names the
+  platform's files relative to the platform and the script by its repository path. The
+  ``.lyt``, which must hold the folder's own path, is written again when the folder moves,
+  and the stamp stays as it was. The other stamps already held relative paths.
+- Two makes in one build folder wrote the same ``.new`` file, and one stamp came out
+  truncated. Each stamp is now written through a file named after the writing process and
+  renamed over the old one. Make also runs itself again under ``flock`` on the build folder
+  and refuses to start while another make holds it.
+
+Each was seen to work once:
+
+::
+
+   $ python3 flow/kit.py /tmp/kt1; cp -r /tmp/kt1 /tmp/kt2/moved; python3 flow/kit.py /tmp/kt2/moved
+   kit: wrote /tmp/kt2/moved (removed LAYER V7, LAYER M8, ...)
+   $ diff /tmp/kt1/stamp /tmp/kt2/moved/stamp          (no difference; the stamp kept its date)
+   $ python3 flow/kit.py /tmp/kt2/moved
+   kit: /tmp/kt2/moved is up to date
+
+   $ make -n views        (second clone /work/rel6b, on the release run's folder while part 1 ran)
+   make: refused, another make holds build/.make.lock
+   make: *** [Makefile:14: locked] Error 75
+
+The stamp of every stage after the kit is tested by the release run itself, whose parts run
+from different clone paths (below).
+
+ECO run on release 2.1's database
+---------------------------------
+
+The stages ran by hand with the commands of the ``metal-*`` targets, in a development
+folder that holds release 2.1's final database, netlist and chain list from the release 2.1
+run (the folder of ``runs/release4.rst``), because that folder's kit stamp predates the build
+fix. The patch and the route ran with the scripts of 19b6b73, finish and views with those
+of 64a0c8c, sign-off with the configuration of eb1b66e. The patch was run again with
+64a0c8c's ``patch.py``, which only adds the free spares to the list, and gave the same edit.
+
+The patch
+~~~~~~~~~
+
+``patch.py`` found 2 new registers and 3 changed outputs (``apb_prdata[0]``, ``[5]``,
+``[6]``), and 4,543 endpoints that synthesis had only restructured, which ABC ``&cec``
+proved equal to release 2.1's netlist (95,083 and 95,255 cells). The cones were cut at 22
+nets that the database already has, one of them inverted, and the 14 netlist cells between
+the cut and the endpoints were mapped onto the spare types. ABC's delay script gave 23
+gates and its area script 27, and the stage took the 23:
+
+======================= ===== ==================================================
+spare cells             count job
+======================= ===== ==================================================
+cluster 29 (127, 107)   16    both cause flops, their next state, the ID and
+                              ``STATUS`` decode, ``apb_prdata[6]``
+cluster 35 (128, 130)   9     the rest of the decode, ``apb_prdata[0]`` and ``[5]``
+======================= ===== ==================================================
+
+The flops sit on ``clknet_1_0__leaf_pclk`` and ``scan_en_net_1_334`` from
+``u_apb.u_sync_bank_full_0.first``, 7.9 and 8.3 um away, and were appended to the APB chain
+(``scan_in[15]``, 32 to 34 flops, ``scan_out[15]`` now from ``spare_29_SDFHx1_0``). The
+old drivers of the three ports (``eco_apb_prdata[0]`` and the tie net ``_099527_``) are left
+without a load and stay. 58 nets changed their pins, 25 of them new. Yosys ``sat`` and ABC
+``&cec`` proved the five endpoints equal to the resynthesized netlist, traced back in the
+patched database (44 and 88 cells). A rerun of the stage gave the same edit.
+
+The route
+~~~~~~~~~
+
+Hold on placement parasitics found no endpoint of a touched net under 10 ps, so no spare
+buffer was needed. Every other net kept its wire and guides. One detailed route at six
+threads read the whole die, as release 2.1's did:
+
+::
+
+   nets without wires: 57
+       elapsed time = 00:35:24, memory = 26718.84 (MB).
+   [INFO DRT-0199]   Number of violations = 447.
+   [INFO DRT-0199]   Number of violations = 254.
+   [INFO DRT-0199]   Number of violations = 253.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   drc_violations 0, antenna_violations 0, detailed_route_seconds 5798, peak_memory_mb 28541
+
+The trajectory is that of release 2.1's second ECO route (545, 316, 325, 1, 0). The router
+changed the wires of 185 nets, the 57 of the change and 128 neighbours.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/hge_metal.toml -j 6`` on that database ended with 29 checks passed,
+``goals`` failed on the long-run rate alone (7.049, now listed in ``signoff/pending``) and
+``record`` failed because ``runs/signoff.csv`` had no row for ``hge_metal`` yet. ``frozen``
+passed every item: ports, pins, pin order, outline, placement and base layers unchanged,
+the clock tree changed only by the two listed spare flops. The six planted faults of the
+new logic were all caught.
+
+===================================== ================= =================
+figure                                release 2.1 run   release 2.2 (ECO)
+===================================== ================= =================
+setup SS, TT, FF (ps)                 +10.7, +247.9,    +10.5, +248.1,
+                                      +347.3            +347.7
+hold SS, TT, FF (ps)                  +41.4, +23.9,     +41.7, +24.2,
+                                      +14.0             +14.2
+``apb_prdata`` output setup at SS     not reported      +817.4 (``[5]``)
+clock latency, spread, port skew, SS  276.7, 83.1, 35.0 276.7, 83.1, 35.5
+clock slew at TT (ps)                 53.8              53.8
+power at TT (mW)                      50.02             50.02
+IR drop at TT                         13.5 mV, 1.93%    13.5 mV, 1.93%
+cells added, removed, resized, moved  1,598, 10, 0, 0   0, 0, 0, 0
+nets rerouted                         1,212             185 (bound 232)
+router markers, DRC, LVS              0, pass, pass     0, pass, pass
+===================================== ================= =================
+
+Worst paths of release 2.2 (sign-off, func mode):
+
+::
+
+   setup SS  +10.5 ps  u_lanes.lane_slice[4].u_copy.t_newest -> .partial[27]   (unchanged core paths)
+             +11.0 ps  lane_slice[0] level_node[7] held_int_sum[19] -> level_node[3] b[30]
+             +11.3 ps  lane_slice[0] addend[161] -> level_node[6] held_int_sum[13]
+             +11.5 ps  lane_slice[4] t_newest -> partial[31]
+             +11.5 ps  lane_slice[5] t_newest -> lane_slice[4].partial_in[23]
+   hold FF   +14.2 ps  apb_pwdata[2] -> u_apb.irq_enable[2]/D                (release 2.1's)
+             +14.6 ps  u_sync_core_waited.first -> core_waited_sync/SI
+             +15.3 ps  waited_previous -> irq_enable[2]/SI
+             +15.7 ps  lane_slice[1].partial[21] -> copy macro wdata_in[21]
+             +15.7 ps  lane_slice[1].partial[21] -> copy macro wdata_in[53]
+
+   new paths SS  +817.4 ps apb_paddr[10] -> apb_prdata[5], +858.2 ps -> [0], +868.3 ps -> [6]
+                 +5.49 ns apb_paddr[10] -> cause flops D
+   new paths FF  hold +16.6 ps irq_status[2] -> spare_29_SDFHx1_1/SI, +21.4 ps between the
+                 two spares, +30.2 and +42.3 ps on their D pins, +45.0 ps scan_out[15]
+
+What failed or went unchecked
+-----------------------------
+
+- The first patch took the port net ``apb_prdata[10]``, whose function equals
+  ``apb_prdata[8]``'s, as an internal signal for ``apb_prdata[0]``. Port nets and the nets
+  of the clock and scan trees are now excluded from the cut, and the run above used the
+  fixed script.
+- ``record`` needs a run with ``--record``, which the release run makes.
+- The ECO run used release 2.1's database from the release 2.1 run, not one rebuilt in this
+  release run.
