@@ -7,8 +7,13 @@ request lanes are on the west edge, its result stream and APB on the east edge, 
 supply pins on M7 at the north and south edges. Its behaviour at the ports is given in the
 interface specification, and its floorplan and power grid in the plan.
 
-These notes describe release 2.1, the block as handed off (folder ``hge-2.1``), which is
-release 2.0 with the flush-wait interrupt added by an ECO on its routed database. The ECO
+These notes describe release 2.2 (folder ``hge-2.2``), which is release 2.1 with the
+refusal cause in ``STATUS`` added in metal alone, on the spare cells that release 2.1
+carries. It keeps every cell, the fill, the clock tree, the pins and the outline of release
+2.1. Figures marked *2.2 ECO run* come from that ECO on release 2.1's final database from
+the release 2.1 run (``runs/release5.rst``, manifest of 4c29db1); release 2.2's own release
+run from an empty build folder has not ended. Release 2.1 is release 2.0 with the
+flush-wait interrupt added by an ECO on its routed database. The ECO
 keeps every placed cell, the clock tree, the pins and the outline of release 2.0 (folder
 ``hge-2.0``, manifest of commit 1e2f587), with its two cycles for each tree level and its
 outline of 140.076 x 167.670 um, and adds 42 clusters of spare cells. Figures marked
@@ -110,14 +115,15 @@ other ports in ``shift``                                2.5 ns each way
 driver at every input                                   ``BUFx4_ASAP7_75t_L``
 ======================================================= ======================
 
-The reference (mean clock arrival at the port registers and the port skew, *2.1 run*):
+The reference (mean clock arrival at the port registers and the port skew, *2.2 ECO run*;
+release 2.1 read 276.7, 60.9 and 35.0 ps at SS):
 
 ====== ============ ============ ===========================
 corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5)
 ====== ============ ============ ===========================
-SS     276.7 ps     60.9 ps      35.0 ps
-TT     204.9 ps     45.6 ps      25.6 ps
-FF     163.8 ps     36.9 ps      20.6 ps
+SS     276.7 ps     61.8 ps      35.5 ps
+TT     204.9 ps     46.2 ps      26.1 ps
+FF     163.9 ps     37.4 ps      21.1 ps
 ====== ============ ============ ===========================
 
 The top must clock the neighbour's and the fabric's registers at that arrival, or move
@@ -177,10 +183,12 @@ its pin shapes only.
 ======= ================================ ===================== ===========================
 corner  block drop                       left to the top       run
 ======= ================================ ===================== ===========================
-TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.38%  sign-off, *2.1 run* (2.0
-        mV (1.62%) at 50.02 mW                                 the same within 0.01%)
-SS      VDD 14.31 mV (2.27%), VSS 12.0  VDD 0.73%, VSS 1.10%  power and IR checks at SS,
-        mV (1.90%) at 46.85 mW                                 *release run* database
+TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.38%  sign-off, *2.2 ECO run*
+        mV (1.62%) at 50.02 mW                                 (2.0 and 2.1 the same
+                                                               within 0.01%)
+SS      VDD 14.31 mV (2.27%), VSS 12.0  VDD 0.73%, VSS 1.10%  power and IR at SS,
+        mV (1.91%) at 46.87 mW                                 *2.2 ECO run* (2.0 the
+                                                               same within 0.05 mW)
 ======= ================================ ===================== ===========================
 
 The top's grid, from its bumps to the block's pins,
@@ -197,16 +205,17 @@ Clocks
 - The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
   by dividing another clock, the divided clock itself must be brought to ``pclk``.
 
-Insertion delay of the rising edge, as the timing models of ``hge-2.1`` carry it (*2.1
-run*), for the top's clock balancing. Release 2.0's models read the same within 2.5 ps at
-each end, the largest change being the five new flops on a ``pclk`` leaf:
+Insertion delay of the rising edge, as the timing models of ``hge-2.2`` carry it (*2.2 ECO
+run*), for the top's clock balancing. The two cause flops on a ``pclk`` leaf add up to
+1.0 ps to ``pclk`` against release 2.1 (48.5 to 54.5 ps at SS), and ``clk`` is unchanged
+within 0.1 ps:
 
 ====== ========================= ========================
 corner ``clk`` min to max        ``pclk`` min to max
 ====== ========================= ========================
-SS     208.9 to 304.3 ps         48.5 to 54.5 ps
-TT     156.4 to 229.5 ps         36.8 to 41.8 ps
-FF     126.5 to 186.4 ps         30.3 to 34.6 ps
+SS     208.9 to 304.3 ps         49.5 to 55.2 ps
+TT     156.4 to 229.5 ps         37.5 to 42.4 ps
+FF     126.5 to 186.5 ps         30.8 to 35.3 ps
 ====== ========================= ========================
 
 The register clock arrivals in sign-off's timing spread over 83.1 ps at SS (*2.1 run*;
@@ -250,7 +259,8 @@ chains       ports                          flops          clock
 0 to 14      ``scan_in``/``scan_out`` 0-14, 471 to 477     core_clk
              west edge                      (chain 4: 478
                                             in 2.1)
-15           ``scan_in[15]``,               27 (32 in 2.1) apb_clk
+15           ``scan_in[15]``,               27 (32 in 2.1, apb_clk
+                                            34 in 2.2)
              ``scan_out[15]``, east edge
 ============ ============================== ============== ============
 
@@ -296,8 +306,8 @@ The top must note what the models leave out:
   SPEF.
 - The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
   bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
-- Hold inside the block passes at FF by 14.0 ps in both modes (*2.1 run*; 16.0 ps in
-  release 2.0). The five worst hold paths at FF are the ECO's new APB paths (from
+- Hold inside the block passes at FF by 14.2 ps in both modes (*2.2 ECO run*; 14.0 ps in
+  release 2.1, 16.0 ps in release 2.0). The five worst hold paths at FF are the ECO's new APB paths (from
   ``apb_pwdata[2]`` and between the new flops, 14.0 to 19.6 ps). Flat timing
   at a top can read hold a few picoseconds worse than the block alone.
 
@@ -320,6 +330,28 @@ of ``IRQ_ENABLE`` that release 2.0 does not list. A driver that writes all ones 
 0xFFFFFFFD does) enables the wait interrupt, and a handler that clears only bits 0 and 1
 then leaves ``irq`` high.
 
+Register change in release 2.2
+------------------------------
+
+Release 2.2 adds one read-only field and changes no port, pin or budget. The models gain
+arcs on ``apb_prdata[5]`` and ``[6]``, which release 2.1 drove from a constant, from
+``pclk`` and from ``apb_paddr``. The interface specification, Registers, gives the rules.
+
+================ ======== ============================================================
+register         bit      release 2.2
+================ ======== ============================================================
+``ID``           all      reads 0x48474503 (release 2.1: 0x48474502)
+``STATUS``       [6:5]    cause of the last refused ``COMMAND`` write since the last
+                          accepted one or APB reset: 0 none, 1 op field, 2 a command
+                          pending, 3 core not ready
+================ ======== ============================================================
+
+Software written for an earlier release that compares ``STATUS`` as a whole word must mask
+bits [6:5]. A driver that waits for ``STATUS`` to read exactly 0x2 hangs after a write
+refused during a core reset, because cause 3 stays until the next accepted write (DR-35).
+The worst read path, ``apb_paddr[10]`` to ``apb_prdata[5]``, keeps 817.4 ps of the 4.5 ns
+output budget at SS (*2.2 ECO run*).
+
 Spare cells
 -----------
 
@@ -332,9 +364,12 @@ flops are not. The clusters lie on a 27 um grid and in the gaps that the macros 
 that every point of the core outside the macros has a cluster within 20 um (*2.1 run*:
 the farthest free point, at 113.1 by 1.1 um, lies 17.7 um from a cluster's centre). A spare flop takes the clock of a neighbouring leaf when it is used.
 
-``runs/hge-2.1.spares.csv`` lists every spare cell with its position (lower-left corner, um
-from the origin), as ``eco/spares.py report`` wrote it from the final database. The cluster
-centres are:
+Release 2.2 uses 23 spare gates and both spare flops of clusters 29 and 35 (*2.2 ECO run*),
+so 1,319 spare cells stay free, among them 82 flops. ``runs/hge-2.2.spares.csv`` lists
+every spare cell with its position (lower-left corner, um from the origin) and, for those
+in use, the nets on its pins or the register that it holds, as ``eco/metal/patch.py``
+wrote it. ``runs/hge-2.1.spares.csv`` is the list of release 2.1. The cluster centres
+are:
 
 ======= ========= ========= ======= ======= ========= ========= =======
 cluster x (um)    y (um)    cells   cluster x (um)    y (um)    cells
@@ -373,6 +408,9 @@ What rests on estimates
 What was not run
 ----------------
 
+- Release 2.2's release run from an empty build folder has not ended, so its figures here
+  come from the ECO on release 2.1's database of the release 2.1 run.
+
 - Gate-level runs of release 2.1's new wait tests with delays, and a bench on the routed
   netlist.
 - Flat timing of the 16 instances at the top.
@@ -384,4 +422,9 @@ What was not run
   each corner within tolerance, scan shift through all 16 chains (chain 4 with 478 flops,
   chain 15 with 32), the reset simulation, 12 of 12 floorplan checks and the spares'
   reach. Sign-off of both releases' databases ends SIGNOFF OPEN: every check passes but goals, which is open on the long-run rate.
-- The IR drop at SS was measured on release 2.0 only (the SS row above).
+- On ``hge-2.2`` (*2.2 ECO run*) the same checks, run by hand with the commands of ``make
+  metal-checks``, passed: SLVT 4.7%, straps 19.2% and 22.1%, no M8, M9, V7 or V8 shape, 364
+  pins with no difference, 1,094 model arcs at each corner within tolerance, scan shift
+  through all 16 chains (chain 15 with 34 flops), the reset simulation, 12 of 12 floorplan
+  checks with the two used spare flops in chain 15, and the spares' reach.
+- The IR drop at SS was not measured on release 2.1.
