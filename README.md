@@ -9,14 +9,28 @@ merge sums the eight copies into one of two result banks, which stream out on a 
 valid/ready port. APB on its own clock holds the commands and status. The block is closed
 flat as the level `hge` on a seven-metal ASAP7 stack (M8 and M9 removed) at 1.25 ns, SS.
 
-<img src="runs/final.png" width="300" alt="routed hge 2.1 by unit: copy macros north and south, result banks at the east edge, M7 supply pins at the north and south edges">
+<img src="runs/final.png" width="300" alt="routed hge 2.2 by unit: copy macros north and south, result banks at the east edge, M7 supply pins at the north and south edges">
 
 The specification is in `doc/` (the plan, the interface specification, the review table and
 the integration notes). The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Status
 
-**Release 2.1 is the product: release 2.0 with the flush-wait interrupt, added as an ECO on
+**Release 2.2 adds the refusal cause in metal alone.** `STATUS` bits [6:5] give the reason
+for the last refused `COMMAND` write (op field, a command pending, core not ready), and `ID`
+reads 0x48474503. The change was mapped onto 23 spare gates and both spare flops of two
+spare clusters of release 2.1, whose inputs left their ties, and only wires and vias
+changed: no cell was added, removed, resized or moved, and the fill stayed
+(`eco/metal/README.rst`, `runs/release5.rst`). On release 2.1's database from the release
+2.1 run, its sign-off (`signoff/hge_metal.toml`) passed 29 checks, `goals` failed on the
+long-run rate alone (now listed in `signoff/pending`) and `record` had no row yet, and the
+own checks of `make metal-checks`, run by hand, passed. Folder `hge-2.2`, manifest
+`runs/hge-2.2.manifest.sha256` (commit 4c29db1). **Release 2.2 is not signed off yet:** its
+release run from an empty build folder (`make signoff`, releases 2.0, 2.1 and 2.2) has
+rebuilt release 2.0 up to detailed routing and is carried on in parts; figures of the 2.2
+column come from the ECO run above.
+
+Release 2.1 remains the product: release 2.0 with the flush-wait interrupt, added as an ECO on
 release 2.0's routed database.** A flush that finds its result bank still full now sets
 `IRQ_STATUS` bit 2 once and can raise `irq` (enabled by `IRQ_ENABLE` bit 2, which resets to
 0), and `ID` reads 0x48474502. The ECO copied the changed logic (86 cells, 10 dead gates
@@ -35,32 +49,38 @@ combining-tree adder has a register after its alignment half, so a tree level ta
 cycles, and everything outside the copy update loop is mapped with fractional drive cells
 (DR-24 to DR-28, `runs/area_trials.rst`). The die fell from 27,823.7 to 23,486.5 um2.
 
-| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) |
-|---|---|---|---|
-| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
-| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest |
-| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** | 7.049, **open** |
-| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist |
-| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% |
-| equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) |
-| frozen: ports, pins, pin order, outline, placement, clock tree | | | passed: no cell moved, 10 dead gates removed, 6 flops and 84 spare flops added, all listed |
-| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps |
-| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps |
-| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps |
-| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps |
-| slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
-| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens |
-| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) |
-| DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) |
-| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) |
-| die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 |
-| no shapes on M8, M9, V7, V8 | none | none | none |
-| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% |
-| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% |
-| scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed |
-| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) |
-| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) |
-| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW |
+| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2, ECO run (4c29db1) |
+|---|---|---|---|---|
+| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
+| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest |
+| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** | 7.049, **open** | 7.049, **open** |
+| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist | 16 of 16 (12 runs, 2 new refusal runs); gatesim 24 of 24; 6 of 6 planted faults of the new logic caught |
+| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% | 29 of 30, control 20 of 20 (none drawn in the new lines); 99.6%, 99.2% |
+| equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) | passed (final netlist against the resynthesized patched RTL) |
+| frozen: ports, pins, pin order, outline, placement, clock tree | | | passed: no cell moved, 10 dead gates removed, 6 flops and 84 spare flops added, all listed | passed, base layers too: 0 cells added, removed, resized or moved; 2 spare flops joined a `pclk` leaf, listed; 185 nets rerouted (bound 232) |
+| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps | +10.5, +248.1, +347.7 ps |
+| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps | +41.7, +24.2, +14.2 ps |
+| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps | 276.7, 83.1, 35.5 ps |
+| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps | 53.8 ps |
+| slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
+| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.5 GB at 6 threads (one ECO route, 5,798 s) |
+| DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) | passed (same) |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS |
+| die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 |
+| no shapes on M8, M9, V7, V8 | none | none | none | none |
+| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% |
+| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% | 19.2% and 22.1% |
+| scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed |
+| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) |
+| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,610 synthesized, 124,806 placed and routed (25 spares in use) |
+| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW |
+
+ECO figures of release 2.2 (ECO run, `runs/release5.rst`): 5 changed endpoints (2 new
+registers, `apb_prdata[0]`, `[5]` and `[6]`), cones cut at 22 existing nets and mapped onto
+23 spare gates of clusters 29 and 35 plus 2 spare flops, 58 nets touched, 57 routed in one
+detailed route with guides of their own, no hold repair needed (new paths keep 16.6 ps at
+FF), worst new read path +817.4 ps at SS.
 
 ECO figures (release 2.1 run): 1,598 cells added (86 of the change, 1,344 spare cells, 168
 tie cells), 10 removed, none resized or moved, 314 nets touched, no hold buffer needed at the
@@ -78,7 +98,10 @@ checks, and the integration notes (`doc/integration.rst`). Added for 2.1: the
 specification of the wait bit, its review (DR-29 to DR-33 in `doc/design_review.rst`), the
 handshake model with the wait flag (65,390 states, no error), the RTL and bench patches in
 `eco/`, the ECO stages, `signoff/hge_eco.toml` with its `[frozen]` table, and the
-`hge-2.1` folder.
+`hge-2.1` folder. Added for 2.2: the specification of the refusal cause, its review (DR-34 to
+DR-38), the RTL and bench patches in `eco/metal/`, the metal-only ECO stages,
+`signoff/hge_metal.toml` with base layers frozen and planted faults, and the `hge-2.2`
+folder. The handshake is unchanged, so the Murphi models were not run again.
 
 Open, with its row in `signoff/pending`:
 
@@ -91,7 +114,13 @@ Open, with its row in `signoff/pending`:
   TT, 14.3 mV (2.27%) at SS.
 
 Not run: a bench on the routed netlist (gatesim runs the synthesized one), flat timing of 16
-instances at a top, and gate-level runs of the new wait tests with delays.
+instances at a top, gate-level runs of the new wait and refusal tests with delays, and the
+release run of release 2.2 to its end (`runs/release5.rst` lists the parts that ran). The
+hand-off files of releases 2.0 and 2.1 rebuilt in that run have not been compared with their
+manifests yet.
+
+The build's content stamps hold no absolute path, so a build folder carries on in any
+checkout, and a second make on one build folder is refused (`runs/release5.rst`).
 
 Weaknesses that pass today but are listed:
 
@@ -109,8 +138,10 @@ Weaknesses that pass today but are listed:
 - The handshake model counts edges, not time, so it holds the wait report to the fifth
   `pclk` edge after the take, one edge looser than the specification, whose fourth edge
   rests on the timing argument and on the bench.
-- The kit's content stamp holds the clone's and the build folder's paths, so a build
-  folder keeps its stamps only under the same paths (`runs/release4.rst`).
+- A metal-only ECO's detailed route also reads the whole die: 5,798 s at six threads for
+  57 nets, and the router moved the wires of 128 neighbours besides.
+- No mutant of the draw falls in release 2.2's new lines. Six planted faults there
+  (`[[fault]]` in `signoff/hge_metal.toml`) are caught instead.
 - The incremental global route of the ECO skipped every net whose cells did not move; the
   second routing stage (`eco/guides.py`, `eco/complete.tcl`) routes them on guides of its
   own, and fails if any net is left open.
@@ -131,9 +162,11 @@ The test command, as CI runs it:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 (with the extra rounding testbench), `signoff run signoff/hge_eco.toml --only
-lock,design,bench` on release 2.1's patched copy, the flow through the legalized, scan-stitched
-placement (no timing repair, and without timing-driven global placement, whose
-single-threaded resizer passes took about 21 of 32 minutes of global placement in a trial),
+lock,design,bench` on release 2.1's patched copy and `signoff run signoff/hge_metal.toml
+--only lock,design,bench` on release 2.2's, the flow through the legalized, scan-stitched
+placement (no timing repair, without timing-driven and routability-driven global placement,
+and without the power grid's early drop analysis, which together took about 10 of CI's 24
+minutes),
 the floorplan, SLVT and strap checks, and `signoff run --early` on that database. Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
 `.ci/run` of 397a28f with an empty HOME passed in 1,424 s (24 minutes) at the lowest
@@ -153,6 +186,12 @@ Release 2.1: `make eco-src` (the patched copy in `build/eco/src`), `make eco-ben
 eco-synth`, `make eco-route` (cone copy, spares, legalization and routing on release 2.0's
 `6_eco.odb`), `make eco-finish`, `make eco-views` (folder
 `build/hge_eco/release/hge-2.1`), `make eco-checks` and `make eco-picture`. `make -j 2
-signoff` signs off release 2.0 while the ECO is built, then release 2.1, then runs both
-releases' own checks. Release 2.0's sources, scripts and configuration are not edited, so
+signoff` signs off release 2.0 while the ECO is built, then release 2.1, then release 2.2,
+then runs every release's own checks.
+
+Release 2.2: `make metal-src` (the patched copy in `build/metal/src`), `make metal-bench`,
+`make metal-synth`, `make metal-route` (spare mapping and one detailed route on release
+2.1's `7_final.odb`), `make metal-finish`, `make metal-views` (folder
+`build/hge_metal/release/hge-2.2`), `make metal-checks` and `make metal-picture`.
+`signoff/hge_metal_ss.toml` runs power and IR drop of release 2.2 at SS. Release 2.0's sources, scripts and configuration are not edited, so
 its stages keep their content stamps.
