@@ -287,6 +287,24 @@ without macros. Each run has its record beside this table.
      - SIGNOFF OPEN (goals: long-run rate)
      - 124,806 placed / 11,876 routed cell area
      - ``release4.rst``
+   * - release 2.2 ECO run, metal only, on release 2.1's final database (19b6b73 to eb1b66e)
+     - sign-off
+     - +10.5
+     - 0
+     - +41.7 SS, +24.2 TT, +14.2 FF
+     - none
+     - 29 passed; goals (long-run rate), record (no row yet)
+     - 124,806 placed, 0 added / 11,876 routed cell area
+     - ``release5.rst``
+   * - release run of releases 2.0 to 2.2 from an empty build folder (e52a9a2 on), part 1
+     - in progress
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release5.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run
