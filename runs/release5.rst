@@ -155,3 +155,35 @@ What failed or went unchecked
 - ``record`` needs a run with ``--record``, which the release run makes.
 - The ECO run used release 2.1's database from the release 2.1 run, not one rebuilt in this
   release run.
+
+Release run from an empty build folder
+--------------------------------------
+
+The release run builds releases 2.0, 2.1 and 2.2 in one new build folder and signs off all
+three (``make signoff THREADS=8`` with ``--record``). It takes longer than a working
+stretch, so it is carried on in stage-sized parts at unchanged content stamps.
+
+========== ========================================= ============= ======================
+part       what ran                                  commit, clone result
+========== ========================================= ============= ======================
+1          ``make views THREADS=8``, 22:13 to 02:17  e52a9a2,      synthesis 22:21,
+           UTC                                       /work/rel6    placement 23:02, tree
+                                                                   23:17, global route
+                                                                   00:41; detailed route
+                                                                   killed (below)
+check      ``make grt THREADS=8``                    0100a2d,      every stage up to date,
+                                                     /work/rel6b   nothing ran
+========== ========================================= ============= ======================
+
+- The detailed route of release 2.0 was killed by the kernel's out-of-memory killer at
+  02:17, 1 h 35 min in, with 25.4 GB resident. The ECO's own sign-off ran beside it at six
+  threads, and the two did not fit in 47 GB. Its content stamp was written and its database
+  was not, so the next part starts at the detailed route. A detailed route must run with
+  nothing large beside it.
+- The second line is the test of the stamp fix: a clone at another path, at a later
+  commit that changes no stage input, found the kit and every stage through global routing
+  current in the folder that the first clone filled.
+- The rebuilt synthesized netlist, pin file and chain list equal release 2.0's of the
+  release 2.1 run byte for byte, and the pin file matches the hash in
+  ``runs/hge-2.0.manifest.sha256``. The hand-off files of 2.0 and 2.1 are compared with
+  their manifests when the run reaches them.
