@@ -27,8 +27,9 @@ long-run rate alone (now listed in `signoff/pending`) and `record` had no row ye
 own checks of `make metal-checks`, run by hand, passed. Folder `hge-2.2`, manifest
 `runs/hge-2.2.manifest.sha256` (commit 4c29db1). **Release 2.2 is not signed off yet:** its
 release run from an empty build folder (`make signoff`, releases 2.0, 2.1 and 2.2) has
-rebuilt release 2.0 up to detailed routing and is carried on in parts; figures of the 2.2
-column come from the ECO run above.
+rebuilt release 2.0 through global routing, with its netlist, pins and chains equal to the
+earlier build; its detailed route was killed for memory while a sign-off ran beside it, and
+the run carries on from there. Figures of the 2.2 column come from the ECO run above.
 
 Release 2.1 remains the product: release 2.0 with the flush-wait interrupt, added as an ECO on
 release 2.0's routed database.** A flush that finds its result bank still full now sets
