@@ -293,7 +293,7 @@ without macros. Each run has its record beside this table.
      - 0
      - +41.7 SS, +24.2 TT, +14.2 FF
      - none
-     - 29 passed; goals (long-run rate), record (no row yet)
+     - SIGNOFF OPEN (goals: long-run rate), 29 passed
      - 124,806 placed, 0 added / 11,876 routed cell area
      - ``release5.rst``
    * - release run of releases 2.0 to 2.2 from an empty build folder (e52a9a2 on), part 1

@@ -103,7 +103,8 @@ Sign-off
 
 ``signoff run signoff/hge_metal.toml -j 6`` on that database ended with 29 checks passed,
 ``goals`` failed on the long-run rate alone (7.049, now listed in ``signoff/pending``) and
-``record`` failed because ``runs/signoff.csv`` had no row for ``hge_metal`` yet. ``frozen``
+``record`` failed because ``runs/signoff.csv`` had no row for ``hge_metal`` yet (see the
+end of this record for the run with ``--record``). ``frozen``
 passed every item: ports, pins, pin order, outline, placement and base layers unchanged,
 the clock tree changed only by the two listed spare flops. The six planted faults of the
 new logic were all caught.
@@ -152,7 +153,20 @@ What failed or went unchecked
   ``apb_prdata[8]``'s, as an internal signal for ``apb_prdata[0]``. Port nets and the nets
   of the clock and scan trees are now excluded from the cut, and the run above used the
   fixed script.
-- ``record`` needs a run with ``--record``, which the release run makes.
+- ``record`` needed a run with ``--record``. A second whole sign-off of the same database
+  with ``--record`` wrote the 16 figures of ``hge_metal`` to ``runs/signoff.csv`` and ended
+  **SIGNOFF OPEN**: 29 passed, only ``goals`` open on the long-run rate, now in
+  ``signoff/pending``. The release run compares its own figures with these.
+- Power and drop at SS (``signoff/hge_metal_ss.toml --only power,ir``): 46.87 mW, VDD 14.3
+  mV (2.27%), VSS 12.0 mV (1.91%), both passed.
+- The own checks ran by hand with the commands of ``make metal-checks`` (the development
+  folder has no stamps for ``make``) and passed: SLVT 4.7%, straps 19.2% and 22.1%, no
+  shape on M8, M9, V7 or V8, 364 pins with no difference in the database and the LEF,
+  1,094 model arcs at each corner within tolerance, scan shift through 16 chains (chain 15
+  with 34 flops), the reset simulation, 12 of 12 floorplan checks, and the spares' reach
+  (17.7 um). The floorplan check was seen to fail on a bad input: with release 2.1's chain
+  list on release 2.2's database it reports both used spare flops as spares whose pins are
+  not tied.
 - The ECO run used release 2.1's database from the release 2.1 run, not one rebuilt in this
   release run.
 

@@ -32,3 +32,19 @@ hge_eco,setup_slack_ns,0.010674
 hge_eco,synth_cells,105401
 hge_eco,timed_endpoints,31506
 hge_eco,wire_length_um,420637
+hge_metal,bench_flush_cycles,274
+hge_metal,bench_increments_per_cycle,8
+hge_metal,bench_long_run_increments_per_cycle,7.049
+hge_metal,cell_area_um2,11876
+hge_metal,core_area_um2,22826.5
+hge_metal,die_area_um2,23486.5
+hge_metal,excepted_endpoints,52
+hge_metal,exceptions,18
+hge_metal,hold_slack_ns,0.014196
+hge_metal,max_delays_ns,1.25
+hge_metal,period_ns,1.25
+hge_metal,power_mw,50.018
+hge_metal,setup_slack_ns,0.010495
+hge_metal,synth_cells,105600
+hge_metal,timed_endpoints,31518
+hge_metal,wire_length_um,421257

@@ -22,9 +22,10 @@ reads 0x48474503. The change was mapped onto 23 spare gates and both spare flops
 spare clusters of release 2.1, whose inputs left their ties, and only wires and vias
 changed: no cell was added, removed, resized or moved, and the fill stayed
 (`eco/metal/README.rst`, `runs/release5.rst`). On release 2.1's database from the release
-2.1 run, its sign-off (`signoff/hge_metal.toml`) passed 29 checks, `goals` failed on the
-long-run rate alone (now listed in `signoff/pending`) and `record` had no row yet, and the
-own checks of `make metal-checks`, run by hand, passed. Folder `hge-2.2`, manifest
+2.1 run, its sign-off (`signoff run signoff/hge_metal.toml --record`) ended **SIGNOFF
+OPEN** with 29 checks passed and only `goals` open, on the long-run rate that releases 2.0
+and 2.1 miss too (its row is in `signoff/pending`), and the own checks of `make
+metal-checks`, run by hand, passed. Folder `hge-2.2`, manifest
 `runs/hge-2.2.manifest.sha256` (commit 4c29db1). **Release 2.2 is not signed off yet:** its
 release run from an empty build folder (`make signoff`, releases 2.0, 2.1 and 2.2) has
 rebuilt release 2.0 through global routing, with its netlist, pins and chains equal to the
