@@ -171,9 +171,9 @@ and without the power grid's early drop analysis, which together took about 10 o
 minutes),
 the floorplan, SLVT and strap checks, and `signoff run --early` on that database. Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
-`.ci/run` of 397a28f with an empty HOME passed in 1,424 s (24 minutes) at the lowest
-priority beside the release 2.1 run; one of 3572aa1, before the release 2.1 bench was
-added, took 1,462 s. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
+`.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
+run for its first 16 minutes; release 2.1's CI, without the early-drop and routability
+savings and one bench fewer, took 1,424 s. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
 (global and detailed routing), `make eco` (post-route Vt swaps), `make finish` (GDS), `make
 views` (the release folder `build/hge/release/hge-2.0` with GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF, SDC of both modes, pin order and manifest), `make picture` (the layout
