@@ -201,3 +201,14 @@ check      ``make grt THREADS=8``                    0100a2d,      every stage u
   release 2.1 run byte for byte, and the pin file matches the hash in
   ``runs/hge-2.0.manifest.sha256``. The hand-off files of 2.0 and 2.1 are compared with
   their manifests when the run reaches them.
+
+CI time
+-------
+
+Release 2.1's CI took 1,424 s against the aim of 20 minutes. In its log the power grid
+stage took 4.5 minutes, 3 of them in the early drop analysis, and placement 7 minutes, most
+of it in the routability rounds of global placement. CI now skips both (``flow/ci_pdn.tcl``,
+``flow/ci_place.tcl``), which the flow's own stages keep. Run alone at four threads on
+release 2.0's floorplan, the power grid took 1.6 minutes and placement 1.5, and the
+placement passed the floorplan check (12 of 12) and ``signoff run --early``. A clean
+``.ci/run`` of 0100a2d with an empty HOME, release 2.2's bench included, passed in 1,103 s.

@@ -167,7 +167,7 @@ It runs the reference model's tests, `signoff run --only lock,design,bench,mutan
 lock,design,bench` on release 2.1's patched copy and `signoff run signoff/hge_metal.toml
 --only lock,design,bench` on release 2.2's, the flow through the legalized, scan-stitched
 placement (no timing repair, without timing-driven and routability-driven global placement,
-and without the power grid's early drop analysis, which together took about 10 of CI's 24
+and without the power grid's early drop analysis, which together took about 8 of CI's 24
 minutes),
 the floorplan, SLVT and strap checks, and `signoff run --early` on that database. Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
