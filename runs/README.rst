@@ -297,13 +297,22 @@ without macros. Each run has its record beside this table.
      - 124,806 placed, 0 added / 11,876 routed cell area
      - ``release5.rst``
    * - release run of releases 2.0 to 2.2 from an empty build folder (e52a9a2 on), part 1
-     - in progress
+     - stopped in detailed route (memory); folder lost with its machine
      - 
      - 
      - 
      - 
      - 
      - 
+     - ``release5.rst``
+   * - release run of releases 2.0 to 2.2, second start from an empty build folder (6a7bc3a), parts A to C
+     - release 2.0 to sign-off; 2.1 and 2.2 not run yet
+     - +10.9
+     - 0
+     - +45.3 SS, +26.4 TT, +16.0 FF
+     - none
+     - ``hge``: SIGNOFF OPEN (goals: long-run rate), 27 passed, figures equal to the record
+     - 123,218 placed / 11,745.4 um2
      - ``release5.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.

@@ -199,8 +199,69 @@ check      ``make grt THREADS=8``                    0100a2d,      every stage u
   current in the folder that the first clone filled.
 - The rebuilt synthesized netlist, pin file and chain list equal release 2.0's of the
   release 2.1 run byte for byte, and the pin file matches the hash in
-  ``runs/hge-2.0.manifest.sha256``. The hand-off files of 2.0 and 2.1 are compared with
-  their manifests when the run reaches them.
+  ``runs/hge-2.0.manifest.sha256``.
+- Before the next part, the machine was replaced and its cache folder, with the build
+  folder of part 1, was lost. The release run started again from an empty build folder
+  (below).
+
+Second start, from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clone ``/work/rel7`` of 6a7bc3a, build folder ``/var/cache/rel7-build`` (empty at the
+start), 8 threads, on a new machine of the same kind (15 cores, 47 GB). Later commits change
+only records and documents, no stage input.
+
+========== ============================================= ===================================
+part       what ran (UTC, 25 December)                   result
+========== ============================================= ===================================
+A          ``make views THREADS=8``, 03:04 to 07:25      release 2.0 to its hand-off folder:
+           (4 h 21 min, largest 27.2 GB)                 synthesis 03:09, placement 03:40,
+                                                         tree 03:57, global route 05:02
+                                                         (3,744 s), detailed route 07:12
+                                                         (7,668 s, peak 26.5 GB, 0
+                                                         violations), ECO 07:15, GDS 07:18,
+                                                         views 07:25
+B          ``make -j3 signoff-2.0 eco-synth              ``hge``: SIGNOFF OPEN, 27 passed,
+           metal-synth THREADS=8``, 07:28 to 07:51       only ``goals`` open (long-run rate,
+           (largest process 12.4 GB)                     pending row); 16 figures written
+                                                         with ``--record``, equal to the
+                                                         committed ``runs/signoff.csv``;
+                                                         the two ECO syntheses (105,401 and
+                                                         105,600 cells)
+C          ``make checks THREADS=8``, 07:51 to 07:57     12 of 12 floorplan checks, SLVT
+                                                         4.8%, straps 19.2/22.1%, no M8/M9/
+                                                         V7/V8 shapes, pin order 364 pins no
+                                                         difference, timing models 1,086
+                                                         arcs within tolerance at each
+                                                         corner, scan shift 16 chains, reset
+                                                         simulation: all pass
+========== ============================================= ===================================
+
+Release 2.0 of this run, from the sign-off (``signoff run signoff/hge.toml -j 8 --record``,
+part B): setup SS/TT/FF +10.9/+247.2/+346.0 ps, hold +45.3/+26.4/+16.0 ps (func and shift),
+105,196 synthesized and 123,218 placed cells, 11,745.4 um2 of cells, die 23,486.5 um2,
+417,560 um of wire, power 50.01 mW, IR drop 13.5 mV (1.93%) at TT, 0 router markers and 0
+DRC. These are release 2.0's recorded figures.
+
+Comparison of the rebuilt ``hge-2.0`` folder with ``runs/hge-2.0.manifest.sha256``
+(``sha256sum -c``): 8 of 12 files are equal byte for byte (``hge.lef``, ``hge.v``,
+``hge_pins.csv``, ``hge_func.sdc``, ``hge_shift.sdc``, and the three timing models). 4
+differ:
+
+- ``hge.gds``: the stream holds its write time in the library and in every structure
+  header (25 December 2026, 07:18:21 here).
+- ``hge_slow.spef``, ``hge_typical.spef``, ``hge_fast.spef`` (one file under three names):
+  the header's ``*DATE`` line holds the extraction time.
+
+The earlier files are not on this machine, so their contents without the dates were not
+compared. The timing models, which are written from that SPEF, and the netlist are equal,
+and the sign-off's figures equal the recorded ones.
+
+The build folder is copied after each part to ``/work/rel7-build-save``, outside the
+repository (``/work`` kept its contents through the last machine change), so that the
+next part can carry on from the same contents and stamps if the cache folder is lost
+again. Not run yet: release 2.1's ECO and its views, release 2.2's ECO and its views, the
+sign-offs of ``hge_eco`` and ``hge_metal``, and their own checks.
 
 CI time
 -------

@@ -27,10 +27,11 @@ OPEN** with 29 checks passed and only `goals` open, on the long-run rate that re
 and 2.1 miss too (its row is in `signoff/pending`), and the own checks of `make
 metal-checks`, run by hand, passed. Folder `hge-2.2`, manifest
 `runs/hge-2.2.manifest.sha256` (commit 4c29db1). **Release 2.2 is not signed off yet:** its
-release run from an empty build folder (`make signoff`, releases 2.0, 2.1 and 2.2) has
-rebuilt release 2.0 through global routing, with its netlist, pins and chains equal to the
-earlier build; its detailed route was killed for memory while a sign-off ran beside it, and
-the run carries on from there. Figures of the 2.2 column come from the ECO run above.
+release run from an empty build folder (`make signoff`, releases 2.0, 2.1 and 2.2) started
+again on a new machine after the first folder was lost, and has rebuilt and signed off
+release 2.0 (6a7bc3a): SIGNOFF OPEN, 27 passed, only `goals` open, every recorded figure
+equal, and `make checks` passed. Releases 2.1 and 2.2 of that run have not been built yet.
+Figures of the 2.2 column come from the ECO run above.
 
 Release 2.1 remains the product: release 2.0 with the flush-wait interrupt, added as an ECO on
 release 2.0's routed database.** A flush that finds its result bank still full now sets
@@ -117,9 +118,10 @@ Open, with its row in `signoff/pending`:
 
 Not run: a bench on the routed netlist (gatesim runs the synthesized one), flat timing of 16
 instances at a top, gate-level runs of the new wait and refusal tests with delays, and the
-release run of release 2.2 to its end (`runs/release5.rst` lists the parts that ran). The
-hand-off files of releases 2.0 and 2.1 rebuilt in that run have not been compared with their
-manifests yet.
+release run of release 2.2 to its end (`runs/release5.rst` lists the parts that ran). Of
+the rebuilt `hge-2.0` files, the LEF, netlist, pins, SDCs and timing models equal the
+manifest byte for byte; the GDS and the SPEF differ, since each holds its write time, and
+their contents without the dates were not compared. `hge-2.1` has not been rebuilt yet.
 
 The build's content stamps hold no absolute path, so a build folder carries on in any
 checkout, and a second make on one build folder is refused (`runs/release5.rst`).
