@@ -273,3 +273,4 @@ of it in the routability rounds of global placement. CI now skips both (``flow/c
 release 2.0's floorplan, the power grid took 1.6 minutes and placement 1.5, and the
 placement passed the floorplan check (12 of 12) and ``signoff run --early``. A clean
 ``.ci/run`` of 0100a2d with an empty HOME, release 2.2's bench included, passed in 1,103 s.
+On the new machine, a clean ``.ci/run`` of aec6020 with an empty HOME passed in 708 s.
