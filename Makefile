@@ -264,8 +264,9 @@ checks: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 # Every release is signed off, release 2.0 as built, release 2.1 after its ECO and release
-# 2.2 after the metal-only ECO on 2.1. Under make -j 2 the sign-off of one release runs while
-# the next ECO is built. The own checks run
+# 2.2 after the metal-only ECO on 2.1. Run it without -j on a 48 GB machine: a sign-off
+# beside a detailed route does not fit in memory (the kernel stopped the route of release
+# 2.0 that way in the first part of release 2.2's release run). The own checks run
 # whatever the verdicts, and the target fails if any of them fails. A clean-checkout run
 # writes its figures to runs/signoff.csv for the record check.
 RECORD ?= --record

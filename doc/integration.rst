@@ -10,9 +10,10 @@ interface specification, and its floorplan and power grid in the plan.
 These notes describe release 2.2 (folder ``hge-2.2``), which is release 2.1 with the
 refusal cause in ``STATUS`` added in metal alone, on the spare cells that release 2.1
 carries. It keeps every cell, the fill, the clock tree, the pins and the outline of release
-2.1. Figures marked *2.2 ECO run* come from that ECO on release 2.1's final database from
-the release 2.1 run (``runs/release5.rst``, manifest of 4c29db1); release 2.2's own release
-run from an empty build folder has not ended. Release 2.1 is release 2.0 with the
+2.1. Figures marked *2.2 release run* come from release 2.2's release run of 6a7bc3a from
+an empty build folder (``runs/release5.rst``, manifest of 6a7bc3a), which rebuilt releases
+2.0 and 2.1 and then made the ECO. They equal those of the first ECO run, on release 2.1's
+final database from the release 2.1 run (manifest of 4c29db1), figure for figure. Release 2.1 is release 2.0 with the
 flush-wait interrupt added by an ECO on its routed database. The ECO
 keeps every placed cell, the clock tree, the pins and the outline of release 2.0 (folder
 ``hge-2.0``, manifest of commit 1e2f587), with its two cycles for each tree level and its
@@ -115,7 +116,7 @@ other ports in ``shift``                                2.5 ns each way
 driver at every input                                   ``BUFx4_ASAP7_75t_L``
 ======================================================= ======================
 
-The reference (mean clock arrival at the port registers and the port skew, *2.2 ECO run*;
+The reference (mean clock arrival at the port registers and the port skew, *2.2 release run*;
 release 2.1 read 276.7, 60.9 and 35.0 ps at SS):
 
 ====== ============ ============ ===========================
@@ -183,12 +184,12 @@ its pin shapes only.
 ======= ================================ ===================== ===========================
 corner  block drop                       left to the top       run
 ======= ================================ ===================== ===========================
-TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.38%  sign-off, *2.2 ECO run*
+TT      VDD 13.53 mV (1.93%), VSS 11.4  VDD 1.07%, VSS 1.38%  sign-off, *2.2 release run*
         mV (1.62%) at 50.02 mW                                 (2.0 and 2.1 the same
                                                                within 0.01%)
 SS      VDD 14.31 mV (2.27%), VSS 12.0  VDD 0.73%, VSS 1.10%  power and IR at SS,
-        mV (1.91%) at 46.87 mW                                 *2.2 ECO run* (2.0 the
-                                                               same within 0.05 mW)
+        mV (1.91%) at 46.87 mW                                 *2.2 release run* (2.0
+                                                               the same within 0.05 mW)
 ======= ================================ ===================== ===========================
 
 The top's grid, from its bumps to the block's pins,
@@ -205,7 +206,7 @@ Clocks
 - The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
   by dividing another clock, the divided clock itself must be brought to ``pclk``.
 
-Insertion delay of the rising edge, as the timing models of ``hge-2.2`` carry it (*2.2 ECO
+Insertion delay of the rising edge, as the timing models of ``hge-2.2`` carry it (*2.2 release
 run*), for the top's clock balancing. The two cause flops on a ``pclk`` leaf add up to
 1.0 ps to ``pclk`` against release 2.1 (48.5 to 54.5 ps at SS), and ``clk`` is unchanged
 within 0.1 ps:
@@ -306,7 +307,7 @@ The top must note what the models leave out:
   SPEF.
 - The setup arcs of ``rst_n`` and ``presetn`` subtract the clock latency, while the block
   bounds both to 1.25 ns without it. The top must constrain them as asynchronous inputs.
-- Hold inside the block passes at FF by 14.2 ps in both modes (*2.2 ECO run*; 14.0 ps in
+- Hold inside the block passes at FF by 14.2 ps in both modes (*2.2 release run*; 14.0 ps in
   release 2.1, 16.0 ps in release 2.0). The five worst hold paths at FF are the ECO's new APB paths (from
   ``apb_pwdata[2]`` and between the new flops, 14.0 to 19.6 ps). Flat timing
   at a top can read hold a few picoseconds worse than the block alone.
@@ -350,7 +351,7 @@ Software written for an earlier release that compares ``STATUS`` as a whole word
 bits [6:5]. A driver that waits for ``STATUS`` to read exactly 0x2 hangs after a write
 refused during a core reset, because cause 3 stays until the next accepted write (DR-35).
 The worst read path, ``apb_paddr[10]`` to ``apb_prdata[5]``, keeps 817.4 ps of the 4.5 ns
-output budget at SS (*2.2 ECO run*).
+output budget at SS (*2.2 release run*).
 
 Spare cells
 -----------
@@ -364,7 +365,7 @@ flops are not. The clusters lie on a 27 um grid and in the gaps that the macros 
 that every point of the core outside the macros has a cluster within 20 um (*2.1 run*:
 the farthest free point, at 113.1 by 1.1 um, lies 17.7 um from a cluster's centre). A spare flop takes the clock of a neighbouring leaf when it is used.
 
-Release 2.2 uses 23 spare gates and both spare flops of clusters 29 and 35 (*2.2 ECO run*),
+Release 2.2 uses 23 spare gates and both spare flops of clusters 29 and 35 (*2.2 release run*),
 so 1,319 spare cells stay free, among them 82 flops. ``runs/hge-2.2.spares.csv`` lists
 every spare cell with its position (lower-left corner, um from the origin) and, for those
 in use, the nets on its pins or the register that it holds, as ``eco/metal/patch.py``
@@ -408,22 +409,20 @@ What rests on estimates
 What was not run
 ----------------
 
-- Release 2.2's release run from an empty build folder has not ended, so its figures here
-  come from the ECO on release 2.1's database of the release 2.1 run.
-
 - Gate-level runs of release 2.1's new wait tests with delays, and a bench on the routed
   netlist.
 - Flat timing of the 16 instances at the top.
 - The models' combinational arcs (APB address to read data) are not compared with the
   block, and the LEF obstructions and the GDS are not compared shape for shape.
-- ``make checks`` passed on the *release run* views (``hge-2.0``) and again in the 2.1 run,
-  and ``make eco-checks`` passed on ``hge-2.1`` (*2.1 run*): SLVT share 4.7%, straps 19.2%
+- ``make checks`` passed on the *release run* views (``hge-2.0``) and again in the 2.1 run
+  and the 2.2 release run,
+  and ``make eco-checks`` passed on ``hge-2.1`` (*2.1 run*, and again in the *2.2 release
+  run*): SLVT share 4.7%, straps 19.2%
   and 22.1%, no M8, M9, V7 or V8 shape, 364 pins with no difference, 1,090 model arcs at
   each corner within tolerance, scan shift through all 16 chains (chain 4 with 478 flops,
   chain 15 with 32), the reset simulation, 12 of 12 floorplan checks and the spares'
   reach. Sign-off of both releases' databases ends SIGNOFF OPEN: every check passes but goals, which is open on the long-run rate.
-- On ``hge-2.2`` (*2.2 ECO run*) the same checks, run by hand with the commands of ``make
-  metal-checks``, passed: SLVT 4.7%, straps 19.2% and 22.1%, no M8, M9, V7 or V8 shape, 364
+- On ``hge-2.2`` (*2.2 release run*) ``make metal-checks`` passed: SLVT 4.7%, straps 19.2% and 22.1%, no M8, M9, V7 or V8 shape, 364
   pins with no difference, 1,094 model arcs at each corner within tolerance, scan shift
   through all 16 chains (chain 15 with 34 flops), the reset simulation, 12 of 12 floorplan
   checks with the two used spare flops in chain 15, and the spares' reach.

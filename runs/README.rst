@@ -306,13 +306,22 @@ without macros. Each run has its record beside this table.
      - 
      - ``release5.rst``
    * - release run of releases 2.0 to 2.2, second start from an empty build folder (6a7bc3a), parts A to C
-     - release 2.0 to sign-off; 2.1 and 2.2 not run yet
+     - release 2.0 to sign-off
      - +10.9
      - 0
      - +45.3 SS, +26.4 TT, +16.0 FF
      - none
      - ``hge``: SIGNOFF OPEN (goals: long-run rate), 27 passed, figures equal to the record
      - 123,218 placed / 11,745.4 um2
+     - ``release5.rst``
+   * - the same release run, parts D to I: release 2.1's ECO, release 2.2's metal-only ECO
+     - both ECOs to sign-off and own checks
+     - +10.7 (2.1), +10.5 (2.2)
+     - 0
+     - 2.1: +41.4 SS, +23.9 TT, +14.0 FF; 2.2: +41.7 SS, +24.2 TT, +14.2 FF
+     - none
+     - ``hge_eco``: SIGNOFF OPEN (goals: long-run rate), 28 passed; ``hge_metal``: SIGNOFF OPEN (goals: long-run rate), 29 passed; figures equal to the record
+     - 124,806 placed / 11,876.0 um2 (2.2)
      - ``release5.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.

@@ -5,8 +5,8 @@ Release 2.2 adds ``STATUS`` bits [6:5], the cause of the last refused ``COMMAND`
 ``ID`` 0x48474503. It is built from the spare cells that release 2.1 placed, on release
 2.1's final database with its fill, and changes only wires and vias
 (``eco/metal/README.rst``). This record has three parts: the build fixes, the ECO run on
-release 2.1's database, and the release run from an empty build folder, which is carried on
-in parts and has not ended.
+release 2.1's database, and the release run from an empty build folder, which was carried
+on in parts over two working stretches and has ended.
 
 Build fixes
 -----------
@@ -235,6 +235,61 @@ C          ``make checks THREADS=8``, 07:51 to 07:57     12 of 12 floorplan chec
                                                          arcs within tolerance at each
                                                          corner, scan shift 16 chains, reset
                                                          simulation: all pass
+D          ``make eco-views THREADS=8``, 08:50 to 11:49  release 2.1 to its hand-off folder:
+           (2 h 59 min, next session of the same         cone copy 08:51 (86 added, 10
+           machine; the cache folder was still there)    removed), spares and legalization
+                                                         08:57 (1,598 cells added, none
+                                                         moved, 314 nets touched), first
+                                                         detailed route 10:19 (4,734 s, peak
+                                                         28.2 GB, markers 2,185, 1,135,
+                                                         1,110, 111, 7, 0; 53 nets left
+                                                         open, as in the release 2.1 run),
+                                                         guides and second route 11:37
+                                                         (4,549 s, peak 27.0 GB, markers
+                                                         545, 316, 325, 1, 0; no net open),
+                                                         GDS 11:38, views 11:49
+E          ``make metal-views THREADS=8``, 11:49 to      release 2.2 to its hand-off folder:
+           13:12 (1 h 23 min)                            patch 11:50 (23 spare gates, 2
+                                                         spare flops, 58 nets touched, the
+                                                         ECO run's edit), guides 11:56 (57
+                                                         nets without wires), no endpoint
+                                                         under the 10 ps hold margin,
+                                                         detailed route 13:01 (3,726 s,
+                                                         peak 28.8 GB, markers 447, 254,
+                                                         253, 1, 0), GDS 13:01, views 13:12
+F          ``make signoff-2.2 THREADS=8``, 13:12 to      ``hge_metal``: SIGNOFF OPEN, 29
+           13:54                                         passed, only ``goals`` open
+                                                         (long-run rate, pending row); 16
+                                                         figures written with ``--record``,
+                                                         equal to the committed
+                                                         ``runs/signoff.csv``
+G          ``make -k metal-checks THREADS=8``, 13:54 to  SLVT 4.7%, straps 19.2/22.1%, no
+           14:01; beside it, ``signoff run               M8/M9/V7/V8 shapes, pin order 364
+           signoff/hge_metal_ss.toml --only power,ir``   pins no difference, timing models
+           (own ``--out``)                               1,094 arcs within tolerance at each
+                                                         corner, scan shift 16 chains
+                                                         (chain 15: 34 flops), reset
+                                                         simulation, 12 of 12 floorplan
+                                                         checks, spares' reach 17.7 um: all
+                                                         pass. Power and drop at SS: 46.87
+                                                         mW, VDD 14.3 mV (2.27%), VSS 12.0
+                                                         mV (1.91%), both passed, as in the
+                                                         ECO run
+H          ``make signoff-2.1 THREADS=8``, 14:01 to      ``hge_eco``: SIGNOFF OPEN, 28
+           14:27                                         passed, only ``goals`` open
+                                                         (long-run rate, pending row); 17
+                                                         figures written with ``--record``,
+                                                         equal to the committed
+                                                         ``runs/signoff.csv``
+I          ``make -k eco-checks THREADS=8``, 14:27 to    SLVT 4.7%, straps 19.2/22.1%, no
+           14:35                                         M8/M9/V7/V8 shapes, pin order 364
+                                                         pins no difference, timing models
+                                                         1,090 arcs within tolerance at each
+                                                         corner, scan shift 16 chains
+                                                         (chain 4: 478, chain 15: 32 flops),
+                                                         reset simulation, 12 of 12
+                                                         floorplan checks, spares' reach
+                                                         17.7 um: all pass
 ========== ============================================= ===================================
 
 Release 2.0 of this run, from the sign-off (``signoff run signoff/hge.toml -j 8 --record``,
@@ -257,11 +312,52 @@ The earlier files are not on this machine, so their contents without the dates w
 compared. The timing models, which are written from that SPEF, and the netlist are equal,
 and the sign-off's figures equal the recorded ones.
 
+Comparison of the rebuilt ``hge-2.1`` folder with ``runs/hge-2.1.manifest.sha256`` (part
+D): the same 8 of 12 files are equal byte for byte, and the same 4 differ for the same
+reasons: the GDS holds its write time (25 December 2026, 11:38:29 here) and the SPEF its
+``*DATE`` line (11:40:58). The release 2.1 run's files are not on this machine either, so
+their contents without the dates were not compared.
+
+Release 2.2 of this run, from its sign-off (``signoff run signoff/hge_metal.toml -j 8
+--record``, part F), gave every figure of the ECO run again: setup SS/TT/FF
++10.5/+248.1/+347.7 ps, hold +41.7/+24.2/+14.2 ps (func and shift), clock latency 276.7 ps,
+register arrival spread 83.1 ps and port skew 35.5 ps at SS (26.1 ps at TT, 21.1 ps at FF),
+clock slew 53.8 ps at TT, power 50.02 mW and IR drop 13.5 mV (1.93%) at TT, 105,600
+synthesized and 124,806 placed cells, 0 router markers, DRC and LVS passed. ``frozen``
+passed with 0 cells added, removed, resized or moved and 185 nets rerouted (bound 232), and
+the six planted faults were caught. The 16 figures that ``--record`` wrote equal those of
+the ECO run in ``runs/signoff.csv``. The detailed route ran at 8 threads in 3,726 s, with
+the ECO run's marker trajectory (447, 254, 253, 1, 0; the ECO run took 5,798 s at 6
+threads).
+
+Comparison of the rebuilt ``hge-2.2`` folder with the ECO run's manifest (commit 4c29db1):
+the same 8 of 12 files are equal byte for byte, and the GDS (write time 13:01:50) and the
+SPEF (``*DATE`` 13:04:07) differ. The spare list of this run
+(``build/hge_metal/spares_used.csv``) equals ``runs/hge-2.2.spares.csv`` byte for byte, and
+the layout and congestion pictures, drawn from this run's database with the commands of
+``make metal-picture``, equal ``runs/final.png`` and ``runs/congestion.png`` byte for byte.
+``runs/hge-2.2.manifest.sha256`` now holds this run's manifest (commit 6a7bc3a); it differs
+from the ECO run's in the GDS and SPEF lines alone.
+
+So that a later rebuild can compare the SPEF without its date, the hashes of this run's
+SPEF without the ``*DATE`` line (``grep -v '^\*DATE' hge_slow.spef | sha256sum``) are:
+
+::
+
+   hge-2.0  ace29c252a4efa991d340db9cb18707e59b3a5a5a5db0b428edf2681d6851662
+   hge-2.1  209cb92f11ffcd003b3833c128beccbd9a1d743b3c32ac3d9d3db77711aa95d0
+   hge-2.2  7a417896203185d25b53b475b8b2649751521de746455da1abed18853dc777e7
+
+Release 2.1 of this run, from its sign-off (part H), gave the release 2.1 run's figures:
+setup SS/TT/FF +10.7/+247.9/+347.3 ps, hold +41.4/+23.9/+14.0 ps, clock latency 276.7 ps,
+arrival spread 83.1 ps and port skew 35.0 ps at SS, clock slew 53.8 ps at TT, power 50.02 mW
+and IR drop 13.5 mV (1.93%) at TT, 105,401 synthesized and 124,806 placed cells, 0 router
+markers, DRC and LVS passed, ``frozen`` passed.
+
 The build folder is copied after each part to ``/work/rel7-build-save``, outside the
 repository (``/work`` kept its contents through the last machine change), so that the
 next part can carry on from the same contents and stamps if the cache folder is lost
-again. Not run yet: release 2.1's ECO and its views, release 2.2's ECO and its views, the
-sign-offs of ``hge_eco`` and ``hge_metal``, and their own checks.
+again.
 
 CI time
 -------

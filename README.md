@@ -21,20 +21,22 @@ for the last refused `COMMAND` write (op field, a command pending, core not read
 reads 0x48474503. The change was mapped onto 23 spare gates and both spare flops of two
 spare clusters of release 2.1, whose inputs left their ties, and only wires and vias
 changed: no cell was added, removed, resized or moved, and the fill stayed
-(`eco/metal/README.rst`, `runs/release5.rst`). On release 2.1's database from the release
-2.1 run, its sign-off (`signoff run signoff/hge_metal.toml --record`) ended **SIGNOFF
-OPEN** with 29 checks passed and only `goals` open, on the long-run rate that releases 2.0
-and 2.1 miss too (its row is in `signoff/pending`), and the own checks of `make
-metal-checks`, run by hand, passed. Folder `hge-2.2`, manifest
-`runs/hge-2.2.manifest.sha256` (commit 4c29db1). **Release 2.2 is not signed off yet:** its
-release run from an empty build folder (`make signoff`, releases 2.0, 2.1 and 2.2) started
-again on a new machine after the first folder was lost, and has rebuilt and signed off
-release 2.0 (6a7bc3a): SIGNOFF OPEN, 27 passed, only `goals` open, every recorded figure
-equal, and `make checks` passed. Releases 2.1 and 2.2 of that run have not been built yet.
-Figures of the 2.2 column come from the ECO run above.
+(`eco/metal/README.rst`, `runs/release5.rst`).
 
-Release 2.1 remains the product: release 2.0 with the flush-wait interrupt, added as an ECO on
-release 2.0's routed database.** A flush that finds its result bank still full now sets
+**Release run of 6a7bc3a from an empty build folder** (the targets of `make signoff`,
+carried on in parts A to I over two working stretches, `runs/release5.rst`): it rebuilt
+releases 2.0, 2.1 and 2.2 and ran the sign-off of each with `--record`. `hge`, `hge_eco`
+and `hge_metal` ended **SIGNOFF OPEN** with 27, 28 and 29 checks passed, each with only
+`goals` open on the long-run rate that all three releases miss (its row is in
+`signoff/pending`), and every figure that `--record` wrote equals the committed record:
+release 2.0's and 2.1's those of their own release runs, release 2.2's those of the first
+ECO run on the release 2.1 run's database. The own
+checks of `make checks`, `make metal-checks` and `make eco-checks` passed. Hand-off
+folder `hge-2.2`, manifest `runs/hge-2.2.manifest.sha256` (commit 6a7bc3a). No release is
+signed off in the sense of SIGNOFF PASS: the long-run rate stays open in each.
+
+Release 2.1 is release 2.0 with the flush-wait interrupt, added as an ECO on release 2.0's
+routed database. A flush that finds its result bank still full now sets
 `IRQ_STATUS` bit 2 once and can raise `irq` (enabled by `IRQ_ENABLE` bit 2, which resets to
 0), and `ID` reads 0x48474502. The ECO copied the changed logic (86 cells, 10 dead gates
 removed) and 42 clusters of spare cells into free sites without moving a cell of release
@@ -52,7 +54,7 @@ combining-tree adder has a register after its alignment half, so a tree level ta
 cycles, and everything outside the copy update loop is mapped with fractional drive cells
 (DR-24 to DR-28, `runs/area_trials.rst`). The die fell from 27,823.7 to 23,486.5 um2.
 
-| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2, ECO run (4c29db1) |
+| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) |
 |---|---|---|---|---|
 | 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
 | flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest |
@@ -67,7 +69,7 @@ cycles, and everything outside the copy update loop is mapped with fractional dr
 | clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps | 53.8 ps |
 | slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
 | routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens |
-| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.5 GB at 6 threads (one ECO route, 5,798 s) |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.8 GB at 8 threads (one ECO route, 3,726 s) |
 | DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) | passed (same) |
 | static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS |
 | die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 |
@@ -76,10 +78,11 @@ cycles, and everything outside the copy update loop is mapped with fractional dr
 | M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% | 19.2% and 22.1% |
 | scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed |
 | floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) |
-| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,610 synthesized, 124,806 placed and routed (25 spares in use) |
+| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) |
 | power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW |
 
-ECO figures of release 2.2 (ECO run, `runs/release5.rst`): 5 changed endpoints (2 new
+ECO figures of release 2.2 (release run, the same as the ECO run on the release 2.1 run's
+database, `runs/release5.rst`): 5 changed endpoints (2 new
 registers, `apb_prdata[0]`, `[5]` and `[6]`), cones cut at 22 existing nets and mapped onto
 23 spare gates of clusters 29 and 35 plus 2 spare flops, 58 nets touched, 57 routed in one
 detailed route with guides of their own, no hold repair needed (new paths keep 16.6 ps at
@@ -91,8 +94,9 @@ tie cells), 10 removed, none resized or moved, 314 nets touched, no hold buffer 
 incremental global route had skipped; a second stage gave them guides and routed them
 (4,025 s, 0 markers, no net open).
 
-Figures come from the three release runs (`runs/release2.rst`, `runs/release3.rst`,
-`runs/release4.rst`).
+Figures come from the release runs (`runs/release2.rst`, `runs/release3.rst`,
+`runs/release4.rst`, `runs/release5.rst`); the 2.2 column is the release run of 6a7bc3a,
+whose 2.0 and 2.1 figures equal the columns beside it (all recorded figures equal).
 
 Closed in 1.1 and carried into 2.0 and 2.1: the specification with the flush wait, the
 reference model and the Murphi models, the RTL, the bench, mutants and coverage in CI, the
@@ -117,11 +121,12 @@ Open, with its row in `signoff/pending`:
   TT, 14.3 mV (2.27%) at SS.
 
 Not run: a bench on the routed netlist (gatesim runs the synthesized one), flat timing of 16
-instances at a top, gate-level runs of the new wait and refusal tests with delays, and the
-release run of release 2.2 to its end (`runs/release5.rst` lists the parts that ran). Of
-the rebuilt `hge-2.0` files, the LEF, netlist, pins, SDCs and timing models equal the
-manifest byte for byte; the GDS and the SPEF differ, since each holds its write time, and
-their contents without the dates were not compared. `hge-2.1` has not been rebuilt yet.
+instances at a top, and gate-level runs of the new wait and refusal tests with delays. Of
+the rebuilt `hge-2.0`, `hge-2.1` and `hge-2.2` files, the LEF, netlist, pins, SDCs and
+timing models equal their manifests byte for byte; the GDS and the SPEF differ, since each
+holds its write time, and the earlier files' contents without the dates were not compared
+(the earlier files are not on this machine). The record gives this run's SPEF hashes
+without the date line for the next rebuild.
 
 The build's content stamps hold no absolute path, so a build folder carries on in any
 checkout, and a second make on one build folder is refused (`runs/release5.rst`).
@@ -142,8 +147,8 @@ Weaknesses that pass today but are listed:
 - The handshake model counts edges, not time, so it holds the wait report to the fifth
   `pclk` edge after the take, one edge looser than the specification, whose fourth edge
   rests on the timing argument and on the bench.
-- A metal-only ECO's detailed route also reads the whole die: 5,798 s at six threads for
-  57 nets, and the router moved the wires of 128 neighbours besides.
+- A metal-only ECO's detailed route also reads the whole die: 5,798 s at six threads and
+  3,726 s at eight for 57 nets, and the router moved the wires of 128 neighbours besides.
 - No mutant of the draw falls in release 2.2's new lines. Six planted faults there
   (`[[fault]]` in `signoff/hge_metal.toml`) are caught instead.
 - The incremental global route of the ECO skipped every net whose cells did not move; the
@@ -189,9 +194,9 @@ unit from a synthesized netlist, and `scripts/ir_centre.tcl` the drop on a place
 Release 2.1: `make eco-src` (the patched copy in `build/eco/src`), `make eco-bench`, `make
 eco-synth`, `make eco-route` (cone copy, spares, legalization and routing on release 2.0's
 `6_eco.odb`), `make eco-finish`, `make eco-views` (folder
-`build/hge_eco/release/hge-2.1`), `make eco-checks` and `make eco-picture`. `make -j 2
-signoff` signs off release 2.0 while the ECO is built, then release 2.1, then release 2.2,
-then runs every release's own checks.
+`build/hge_eco/release/hge-2.1`), `make eco-checks` and `make eco-picture`. `make signoff` signs off release 2.0, then
+builds and signs off release 2.1, then release 2.2, then runs every release's own checks.
+Run it without `-j`: a sign-off beside a detailed route does not fit in 48 GB.
 
 Release 2.2: `make metal-src` (the patched copy in `build/metal/src`), `make metal-bench`,
 `make metal-synth`, `make metal-route` (spare mapping and one detailed route on release
