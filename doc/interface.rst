@@ -465,3 +465,149 @@ Where requests meet
    * - a beat offered in the first cycle that ``req_ready`` is high after a reset or a
        command
      - accepted, and counted in the new epoch
+
+The dual-copy derivative (``hge_dual``)
+---------------------------------------
+
+``hge_dual`` (release 3.0) is a derivative of release 2.2 with two private copies of the
+bins for each lane, used alternately by epoch, so that a flush or a clear never closes the
+ingress. Its ports, their clocks and timing, the lane operations, both formats, the summing
+order, the result stream, the APB protocol, the registers of release 2.2 (with the wait
+interrupt and the refusal cause) and both resets are those given above. This section gives
+every place where it differs, and each difference is marked *(hge_dual)*. Where this
+section is silent, the rules above hold.
+
+Epochs and the epoch edge *(hge_dual)*
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the core takes a flush or a clear, the current epoch ends at one rising edge of
+``clk``, the epoch edge E. E is the first rising edge of ``clk`` after the edge at which the
+core takes the command, and it is the fourth or the fifth rising edge of ``clk`` after the
+``pclk`` edge that completes the accepted ``COMMAND`` write (never later than the fifth).
+
+- A beat accepted at an edge before E belongs to the ending epoch. A beat accepted at E or
+  after it belongs to the new epoch. This replaces the rule that ``req_ready`` decides the
+  epoch.
+- The new epoch uses the command's next format from E on. A beat accepted at E or after is
+  decoded and summed in the new format, and a beat accepted before E in the old format,
+  whatever the other beats in flight.
+- E is not visible at the ports. The number of beats that the ending epoch holds is given
+  by ``EPOCH_BEATS`` (below), so software can tell exactly which beats a result holds.
+- A flush whose bank is still full when the core takes it still has its epoch edge at E.
+  It waits for the bank with the ingress open, as above, but the beats accepted during the
+  wait belong to the new epoch *(hge_dual)*. The wait delays only the merge of the ending
+  epoch into the bank. The rules of the wait interrupt (``IRQ_STATUS`` wait) are unchanged.
+
+Ready *(hge_dual)*
+~~~~~~~~~~~~~~~~~~
+
+``req_ready`` is high whenever the core is out of reset and its reset clear is done. No
+command lowers it: it stays high through every flush and clear, including the wait of a
+flush for its bank. Only ``rst_n`` lowers it, as given under Resets. A steady stream of
+full beats therefore gives eight increments in every cycle also across commands, and with
+a flush after every 2,048 full beats.
+
+Command end, busy and done *(hge_dual)*
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After E the core merges the ending epoch into the flush's bank, or discards it for a clear,
+and clears the copies that held it. The command ends when those copies are clear, and the
+core then raises its acknowledge. Busy, done and the rules for the ``COMMAND`` write are
+as given under Registers, with the command's end in place of ``req_ready`` rising:
+
+- ``STATUS`` busy reads 1 from the accepted ``COMMAND`` write until the command is reported
+  done, and ``IRQ_STATUS`` done is set no later than the eighth rising edge of ``pclk``
+  after the command ends.
+- A ``COMMAND`` write while busy reads 1 is refused with ``apb_pslverr`` and cause 2, also
+  during the merge and the clearing of the ending epoch. So the copies of an epoch are
+  always clear before the core can start another.
+- A flush completes within 1,200 core cycles, counted from the end of its APB write to
+  ``STATUS`` busy reading 0 (the done edge), when its bank is empty on arrival or the
+  result stream takes a beat in every cycle until it is. A clear completes within the same
+  bound. The ingress plays no part in either bound.
+- The results of a flush are written to its bank before the command ends, and the bank's
+  first beat can be offered before ``STATUS`` busy reads 0 for it.
+
+``EPOCH_BEATS`` *(hge_dual)*
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48474430 *(hge_dual)*
+   * - 0x014
+     - ``EPOCH_BEATS``
+     - RO
+     - [31:0] beats of the epoch that the last reported command ended *(hge_dual)*
+
+- The core counts the beats accepted in each epoch, modulo 2^32. A beat whose lanes are all
+  idle counts. The count starts at 0 when the core's reset clear ends and at each E, and
+  the count of the ending epoch is kept at E.
+- ``EPOCH_BEATS`` is loaded at the ``pclk`` edge that sets ``IRQ_STATUS`` done for a
+  command, with the number of beats accepted from the start of the epoch that the command
+  ended up to the edge before its E. For a flush this is the number of beats in its
+  results, and for a clear the number of beats it discarded. The value then holds until the
+  next command is reported done, so it is valid from the edge at which ``STATUS`` busy
+  reads 0 until the next accepted ``COMMAND`` write is reported done.
+- An APB reset sets it to 0. A core reset alone leaves it as it was. A command reported as
+  dropped, and a command that completes after an APB reset and so is not reported, do not
+  load it.
+- A write to ``EPOCH_BEATS`` completes with ``apb_pslverr`` high and changes nothing.
+
+The epoch of the first flush after a core reset starts at the first edge at which
+``req_ready`` is high after the reset.
+
+Format and status *(hge_dual)*
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The format changes at E, with the ingress open. An epoch's results are summed and merged
+  in that epoch's format, whatever format the next epoch uses.
+- ``STATUS`` active format shows the format of the epoch whose beats are being accepted. It
+  changes at E, seen through its synchronizer, so a read in the second APB cycle after E
+  or later returns the new format. During a flush's wait it therefore already shows the
+  new epoch's format.
+- ``STATUS`` bank 0 full and bank 1 full, the refusal cause and ``IRQ_STATUS`` are as in
+  release 2.2.
+
+Resets *(hge_dual)*
+~~~~~~~~~~~~~~~~~~~
+
+- A core reset alone clears both copies of every lane in one 128-cycle sweep and starts
+  the first epoch in INT32. As above, it discards all beats in flight, empties both banks,
+  withdraws a pending command as dropped, and keeps ``req_ready``, ``res_valid`` and core
+  ready low until its sweep ends. This holds also when it takes effect between the command's
+  take and E, during the merge of the ending epoch, or during the wait of a flush.
+- An APB reset alone at any point of a command, before E or after it, during the merge or
+  during the wait of a flush, leaves the core to carry the command to its end with the word
+  that it took, as above. The command is not reported and does not load ``EPOCH_BEATS``.
+- An APB access in the first cycle after an APB reset completes normally, and a ``COMMAND``
+  write there is accepted when the core is idle. After a core reset, a beat offered in the
+  first cycle that ``req_ready`` is high is accepted and counted in the first epoch.
+
+Where requests meet *(hge_dual)*
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - a command against beats in flight
+     - every beat accepted before E belongs to the ending epoch, and none accepted at E or
+       after it. Beats on the same bin on both sides of E never add into each other
+   * - a format change against beats in flight
+     - each beat is summed in the format of its own epoch
+   * - a flush against a bank still streaming
+     - the epoch ends at E, the ingress stays open, and beats accepted during the wait
+       belong to the new epoch. The merge waits for the bank's bin 255 to be taken
+   * - a command write while the ending epoch is merged or cleared
+     - refused with ``apb_pslverr`` and cause 2
