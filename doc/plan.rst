@@ -488,3 +488,106 @@ The flow adds these checks:
 - synthesis at ``LANES`` 6 and 10 in the sizing run,
 - our scripts for the SLVT share, the strap occupancy, the empty upper layers and the
   floorplan targets.
+
+Dual-copy derivative
+--------------------
+
+The level ``hge_dual`` (release 3.0) removes the read-slot bound of the long-run rate with
+a second copy of the bins for every lane. The two sets of copies are used alternately by
+epoch, so a flush or a clear switches the ingress to the other set and never closes it.
+The ending set is merged and cleared beside the traffic of the new epoch. ``hge`` keeps
+its ten macros and stays as released. The derivative carries the function of release 2.2
+(wait interrupt, refusal cause), and its ports and registers are given in the interface
+specification, section The dual-copy derivative.
+
+Memories
+~~~~~~~~
+
+============ ====================== ============= =============================================
+use          macro                  count         organisation
+============ ====================== ============= =============================================
+private copy ``fakeregfile_128x64`` 2 x ``LANES`` as in ``hge``. Copy (s, k) is set s of lane k
+result bank  ``fakeram7_256x32``    2             as in ``hge``
+============ ====================== ============= =============================================
+
+Sets and formats
+~~~~~~~~~~~~~~~~
+
+- The sequencer flips the active set at the edge that takes a command, so the beat
+  accepted at that edge still belongs to the ending epoch, and the epoch edge E is the next
+  edge. The new set's format register is loaded from the held command word at the same edge.
+- Each beat takes the active set and that set's format into the ingress stage and carries
+  both through P1, P2, the tree stages and T, X and W. Conflict detection decodes each beat
+  in its own format, and every tree stage adds in the format of the beat it holds. A tree
+  adder is cut by its middle register, so it keeps the format in that register as well
+  (``hge_dual_fp_add``). The copy's update adder takes the format of the beat in X.
+- Forwarding matches bin and set, so no value crosses from one epoch into the next.
+- The core counts the beats accepted in each epoch and keeps the ending epoch's count at
+  the take edge. The APB side loads ``EPOCH_BEATS`` from it when it sees the command done.
+  The kept count is steady from the take until the next command is taken, and the next
+  take needs a new request, so the load is a held-word crossing like the command word.
+
+Copy unit
+~~~~~~~~~
+
+- Each macro's read port follows the set of the beat in C3b, and its write port the set of
+  the beat in W. The read data of both sets join in a 2:1 set mux in T, ahead of the half
+  select. The X loop is unchanged: one FP32 add and one 2:1 mux.
+- The merge has its own pipeline in each copy (read, T, X and the clearing write), with its
+  own adder. As in ``hge``, the first copy of each row hands its value on unchanged, so at
+  eight lanes there are six merge adders and the join adder. The merge reads the ending set
+  through the read port that the new epoch does not use, and clears each word through that
+  set's write port after both halves are read.
+- The sweep of the ending set starts once no beat of that set is left in any stage from the
+  ingress register to W, taken from the stages' valid and set bits, and, for a flush, once
+  its bank is empty. A wire stage added later is counted without a change. The drained
+  flags lag by one register, so the sequencer waits one cycle after the take before it
+  trusts them. A flush that finds its bank full waits with the ingress open, and the wait
+  delays only the sweep.
+- The command ends, and the core raises the acknowledge, once the sweep has cleared the
+  ending set. Until the APB side sees that end, busy reads 1 and a new command is refused,
+  so the active set is never switched to a set that is not clear.
+- A core reset makes set 0 active, sets both formats to INT32 and clears both sets in one
+  128-cycle sweep through both write ports.
+
+Floorplan
+~~~~~~~~~
+
+Eighteen macros. The two macros of a lane form a pair in its row. Set 0 is mirrored so that
+its pins face east and set 1 is unmirrored with its pins facing west, so both face the
+channel between them, which holds the lane's update and merge logic. The rows stay flush
+with the north and south core edges, copies 0 to 3 in the north row and 7 to 4 in the south
+row from west to east, and the two result banks stay at the east end of the band. Pins are
+placed as in ``hge``. The outline keeps 1.2:1, taller than wide, and 56% starting
+utilization, taken from the derivative's first synthesis and frozen with its RTL.
+
+Budgets
+~~~~~~~
+
+============================== ===========================================================================
+item                           budget
+============================== ===========================================================================
+macro power for drop analysis  3 mW a copy (16) and 2 mW a bank, 52 mW in all, 82.5 mA at 0.63 V against
+                               44.4 mA in ``hge``. A sweep beside full traffic and the clear after a reset
+                               use both sets at once, so this is the normal case. The early drop analysis
+                               is redone on the derivative's outline before the straps are fixed
+cells                          release 2.2's 105,600 synthesized, plus the merge adders (about 1,500 cells
+                               each), port steering, set muxes and the set and format bits, about 121,000
+                               in all against the ceiling of 150,000
+die                            from the first synthesis at 56% and 1.2:1, about 161 x 194 um
+flush, free bank               crossing and take (5 cycles) + drain (13) + sweep (about 270) + handshake
+                               (up to 8 APB cycles), about 350 core cycles against 1,200
+flush, bank full               the above + a wait of up to 256 beats of a stream taking a beat every
+                               cycle, about 610 core cycles
+long-run rate                  eight increments every cycle, since no command closes the ingress
+============================== ===========================================================================
+
+Verification
+~~~~~~~~~~~~
+
+The reference model (``model/hge_dual_model.py``) splits the stream of accepted beats at
+the count that ``EPOCH_BEATS`` reports and sums each epoch in its own format with the trees
+and merge order of ``hge``. The Murphi model ``copy_pipeline_dual`` adds the set bit and the
+switch to the copy pipeline. The derivative's testbench is written from the interface
+specification by an engineer other than the RTL's author and keeps every run of release
+2.2's bench that still applies.
