@@ -1,7 +1,7 @@
 BUILD      := $(abspath ../../build/model)
 THREADS    := 4
 TIME_LIMIT := 300
-MODELS     := handshake handshake_wait copy_pipeline
+MODELS     := handshake handshake_wait copy_pipeline copy_pipeline_dual copy_pipeline_dual_wire
 
 .PHONY: all $(MODELS)
 .PRECIOUS: $(BUILD)/%.c
@@ -12,6 +12,15 @@ $(BUILD):
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	rumur --threads $(THREADS) --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	rumur --threads $(THREADS) --output $@ $<
+
+# The dual model once more with a wire stage ahead of C3b.
+$(BUILD)/copy_pipeline_dual_wire.m: copy_pipeline_dual.m | $(BUILD)
+	sed 's/^\(  LATENCY *: *\)11;/\112;/' $< > $@.tmp
+	grep -q '^  LATENCY *: *12;' $@.tmp
+	mv $@.tmp $@
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
