@@ -54,17 +54,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=forward,single_bin",
+      "+test=forward,single_bin,edge_single_bin",
       "+test=specials,refusal_cause",
-      "+test=format,flush_traffic",
-      "+test=commands,stall",
+      "+test=format,flush_traffic,edge_format",
+      "+test=commands,stall,sweep_refusal",
       "+test=core_reset,apb_reset",
       "+test=long_run,random +seed=1",
-      "+test=flush_wait,wait_stall",
+      "+test=flush_wait,wait_stall,idle_flush",
       "+test=wait_resets,wait_core_reset",
       "+test=irq_back_to_back,wait_irq",
-      "+test=apb_reset_command,wait_apb_reset",
-      "+test=reset_latency,refusal_reset"
+      "+test=apb_reset_command,wait_apb_reset,switch_apb_reset",
+      "+test=reset_latency,refusal_reset,switch_core_reset"
     ]
   },
   "spec": "doc/plan.rst",
