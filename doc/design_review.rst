@@ -441,3 +441,89 @@ of the bench change found one more wording fault. The findings were:
        Both lists are in the same order, so no outcome changes.
      - bench runs ``specials,refusal_cause`` and ``reset_latency,refusal_reset`` (two and
        three reasons at once)
+
+Dual-copy derivative (``hge_dual``, release 3.0)
+------------------------------------------------
+
+The derivative gives every lane two copies of the bins, used alternately by epoch, so that
+no command closes the ingress. One reviewer worked it through the whole design, reading the
+requirements and the plan, and the plan was fixed for every finding before the RTL was
+written. Each serious finding is covered by a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DD-1
+     - The active set flips at the epoch edge E while the beats accepted at E-8 to E-1 are
+       still on their way to W. With the ports following the active set, those beats write
+       the new set, so the flush is short by up to 64 increments and the new epoch starts
+       with them. A sweep started a fixed number of cycles after E fails the same way once
+       a wire stage lengthens the pipeline.
+     - serious
+     - Each port follows the beat that uses it: a macro's read port the set bit of the beat
+       in C3b and its write port that of the beat in W. The sweep starts only when no stage
+       from the ingress register to W holds a beat of the ending set, from the stages' own
+       valid and set bits.
+     - Murphi model ``copy_pipeline_dual`` at 11 and 12 stages (it finds ports steered by
+       the active set, a sweep after a fixed count with a wire stage, and forwarding
+       without the set), bench run ``forward,single_bin,edge_single_bin`` (every lane on
+       one bin across E, both epochs checked against the split at ``EPOCH_BEATS``)
+   * - DD-2
+     - Epoch n is INT32 and copies 0 and 1 hold 1 in bin 5. A flush to FP32 switches the
+       format at E, and the sweep then adds 0x00000001 twice in FP32, a subnormal that is
+       flushed to zero, so bin 5 reads 0 in place of 2. From FP32 to INT32, 1.0 + 1.0 gives
+       0x7F000000 in place of 0x40000000.
+     - serious
+     - A format register for each set, loaded at the take edge. Each beat carries its
+       format to W, every tree stage adds in the format of the beat it holds (the tree
+       adders keep it in their middle register), and the merge and join adders use the
+       format of the set being swept.
+     - reference model tests of a format change each way across E (both cases above),
+       bench run ``format,flush_traffic,edge_format`` (both directions under full traffic,
+       the same bins on both sides of E, bit for bit)
+   * - DD-3
+     - Six merge adders, the steering of 16 macros' ports and the set muxes add about
+       15,000 cells to release 2.2's 105,600, and the macros grow from ten to 18 (5,197
+       against 2,949 um2), which the budget did not count.
+     - serious
+     - Budget of about 121,000 cells against the ceiling of 150,000 and a die of about
+       161 x 194 um, redone from the derivative's first synthesis. The derivative has 18
+       macros by design, and ``hge`` keeps ten.
+     - first synthesis: 128,177 cells, 5.9% over the estimate and 15% under the ceiling,
+       since each merge adder is a whole single-cycle adder of about 3,250 cells; outline
+       161.190 x 193.050 um at 56% (records of the first synthesis and of the placement)
+   * - DD-4
+     - One merge adder shared by a row sweeps in 1,024 cycles. With a free bank that
+       passes, but a flush that waits up to 256 cycles for its bank behind a stream taking
+       a beat every cycle ends after about 1,310 cycles.
+     - serious
+     - No sharing: every copy position that adds has its own merge adder, so the sweep
+       takes about 270 cycles as in ``hge``.
+     - bench run ``flush_wait,wait_stall,idle_flush`` (ingress idle, both banks full,
+       ``res_ready`` high in every cycle): 552 cycles against 1,200
+   * - DD-5
+     - ``flush_cycles`` was counted to ``req_ready`` rising, which no longer falls, so the
+       figure is missing or 0.
+     - minor
+     - Counted from the end of the ``COMMAND`` write to the done edge, where busy reads 0.
+     - every flushing run prints it (328 cycles with a free bank)
+   * - DD-6
+     - A window that includes the reset clear or an idle cycle reads below 8 (100 periods
+       from reset give 7.995).
+     - minor
+     - Counted from the first accepted beat of the window to the last. The run fails if
+       ``req_ready`` falls, a command is refused or a cycle passes without a beat.
+     - bench run ``long_run,random +seed=1``: 8.000 (8,192 beats in 8,192 cycles)
+   * - DD-7
+     - The plan called 52 mW of macro power a margin, but a sweep beside full traffic and
+       the clear after a reset use both sets at once (82.5 mA against 44.4 mA).
+     - minor
+     - The remark is gone, and the early drop is analysed on the derivative's outline at
+       52 mW before the straps are fixed.
+     - early drop analysis at the power grid stage (record of the placement run)
