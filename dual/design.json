@@ -53,7 +53,7 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
+      "+test=workload,ports_by_set,sweep_start,forward_by_set",
       "+test=forward,single_bin,edge_single_bin",
       "+test=specials,refusal_cause",
       "+test=format,flush_traffic,edge_format",

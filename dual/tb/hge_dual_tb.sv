@@ -490,6 +490,7 @@ module hge_dual_tb;
   longint flushes_started = 0;
   longint packets_streamed = 0;
   int stream_index = 0;
+  logic [31:0] streamed [BINS];            // last bank as the design streamed it
 
   bit window_open = 0;
   longint window_cycles = 0;
@@ -621,6 +622,7 @@ module hge_dual_tb;
         if (result_last !== (stream_index == BINS - 1))
           fail($sformatf("res_last %0b on bin %0d", result_last, stream_index));
         result_log.push_back({result_last, result_data});
+        streamed[stream_index] = result_data;
         stream_index++;
         if (stream_index == BINS) begin
           stream_index = 0;
@@ -697,6 +699,10 @@ module hge_dual_tb;
   longint hole_edge = -1;
   longint driver_edges = 0;
 
+  // Placed beats go ahead of the queue, each offered for its own clk edge alone.
+  beat_t placed_beats [$];
+  longint placed_edges [$];
+
   function automatic beat_t random_beat();
     beat_t beat;
     for (int word = 0; word < (BEAT_BITS + 31) / 32; word++)
@@ -706,9 +712,17 @@ module hge_dual_tb;
 
   always @(posedge clk) begin
     driver_edges++;
-    if (req_valid && req_ready && beat_queue.size() > 0)
+    if (placed_edges.size() > 0 && placed_edges[0] <= driver_edges) begin
+      if (placed_edges[0] < driver_edges || !(req_valid && req_ready))
+        fail($sformatf("placed beat not taken at clk edge %0d", placed_edges[0]));
+      void'(placed_beats.pop_front());
+      void'(placed_edges.pop_front());
+    end else if (req_valid && req_ready && beat_queue.size() > 0)
       void'(beat_queue.pop_front());
-    if (beat_queue.size() > 0 && driver_edges + 1 != hole_edge &&
+    if (placed_edges.size() > 0 && placed_edges[0] == driver_edges + 1) begin
+      req_valid <= 1'b1;
+      {req_op, req_weight, req_bin} <= placed_beats[0];
+    end else if (beat_queue.size() > 0 && driver_edges + 1 != hole_edge &&
         (valid_percent >= 100 || $urandom_range(99) < valid_percent)) begin
       req_valid <= 1'b1;
       {req_op, req_weight, req_bin} <= beat_queue[0];
@@ -3775,17 +3789,131 @@ module hge_dual_tb;
     flush_and_check(INT32, "after the commands refused in sweeps");
   endtask
 
+  // PIPELINE MODEL TRACES
+
+  localparam int TRACE_BEATS = 3;
+
+  // Beats are placed at clk edges counted from E, with every lane counting on one bin. The
+  // 4th edge after the write gets an idle beat when no placed beat falls on it, so that
+  // EPOCH_BEATS shows which edge E was.
+  function automatic void place_trace(longint write_edge, longint epoch_edge, int bin,
+                                      int offsets [TRACE_BEATS], int count);
+    longint edges [$];
+    longint probe_edge = write_edge + EDGE_FIRST;
+    bit probe = 1;
+
+    for (int index = 0; index < count; index++) begin
+      edges.push_back(epoch_edge + offsets[index]);
+      if (epoch_edge + offsets[index] == probe_edge)
+        probe = 0;
+    end
+    if (probe)
+      edges.push_back(probe_edge);
+    edges.sort();
+
+    foreach (edges[index]) begin
+      idle_lanes();
+      if (!probe || edges[index] != probe_edge)
+        for (int lane = 0; lane < LANES; lane++)
+          set_lane(lane, bin, LANE_COUNT, random_weight(INT32, 0));
+      placed_beats.push_back({lane_ops, lane_weights, lane_bins});
+      placed_edges.push_back(edges[index]);
+    end
+  endfunction
+
+  function automatic string trace_name(int offsets [TRACE_BEATS], int count);
+    string text = "";
+    for (int index = 0; index < count; index++)
+      text = {text, (index == 0) ? "" : (index == count - 1) ? " and " : ", ",
+              (offsets[index] == 0) ? "E" : $sformatf("E%0d", offsets[index])};
+    return text;
+  endfunction
+
+  // One flush across E with the beats placed for E at the given edge after the write, then
+  // the next flush. The figures of the trace are checked on the streamed banks when E fell
+  // there, and the scoreboard compares every bin of both banks in either case.
+  task automatic run_trace(int assumed, int bin, int offsets [TRACE_BEATS], int count,
+                           logic [31:0] ending_value, logic [31:0] next_value, string what,
+                           output bit hit);
+    longint write_edge;
+    string outcome [2] = '{"missed", "met"};
+    string label = $sformatf("%s, bin %0d at %s placed for E at clk edge %0d", what, bin,
+                             trace_name(offsets, count), assumed);
+
+    post_aligned();
+    write_edge = edges_at(pclk_edge_after($realtime, 2));
+    place_trace(write_edge, write_edge + assumed, bin, offsets, count);
+    command(OP_FLUSH, INT32, 1, label);
+    if (command_write_edge != write_edge)
+      fail($sformatf("%s: the write completed at clk edge %0d, not %0d", label, command_write_edge, write_edge));
+    finish_command(label);
+    drain_results(label);
+    if (placed_edges.size() != 0)
+      fail($sformatf("%s: %0d placed beats not taken", label, placed_edges.size()));
+
+    hit = (last_epoch_edge == write_edge + assumed);
+    if (last_epoch_edge < 0)
+      fail($sformatf("%s: EPOCH_BEATS %0d does not place E", label, last_epoch_beats));
+    $display("%s: E at clk edge %0d after the write, EPOCH_BEATS %0d, trace %s", label,
+             last_epoch_edge - write_edge, last_epoch_beats, outcome[hit]);
+    if (hit && streamed[bin] !== ending_value)
+      fail($sformatf("%s: bin %0d of the ending epoch streamed as 0x%08h, expected %0d", label, bin,
+                     streamed[bin], ending_value));
+
+    flush_and_check(INT32, {label, ", next flush"});
+    if (hit && streamed[bin] !== next_value)
+      fail($sformatf("%s: bin %0d of the next epoch streamed as 0x%08h, expected %0d", label, bin,
+                     streamed[bin], next_value));
+  endtask
+
+  // Each trace is run for E at the 4th and at the 5th clk edge, and one of the two must meet it.
+  task automatic sweep_trace(int bin, int offsets [TRACE_BEATS], int count, logic [31:0] ending_value,
+                             logic [31:0] next_value, string what);
+    bit hit;
+    int hits = 0;
+
+    sink_mode = SINK_ALWAYS;
+    valid_percent = 100;
+    for (int assumed = EDGE_FIRST; assumed <= EDGE_LAST; assumed++) begin
+      run_trace(assumed, bin, offsets, count, ending_value, next_value, what, hit);
+      hits += int'(hit);
+    end
+    if (hits != 1)
+      fail($sformatf("%s, bin %0d at %s: %0d placements met E", what, bin, trace_name(offsets, count), hits));
+  endtask
+
+  // Both beats are written after E, and a port taken by the active set writes the first
+  // into the new set.
+  task automatic test_ports_by_set();
+    sweep_trace(0, '{-10, -9, 0}, 2, 32'd16, 32'd0, "ports by set");
+  endtask
+
+  // Bin 0 is in the first word swept, so a sweep started a fixed count after E reads it as
+  // the only write of the epoch lands.
+  task automatic test_sweep_start();
+    sweep_trace(0, '{-1, 0, 0}, 1, 32'd8, 32'd0, "sweep start");
+  endtask
+
+  // The new beat reaches T while the last write of the ending set is still held for
+  // forwarding, three, two and one cycles behind it.
+  task automatic test_forward_by_set();
+    sweep_trace(3, '{-4, -3, 0}, 3, 32'd16, 32'd8, "forwarding by set");
+    sweep_trace(3, '{-3, -2, 0}, 3, 32'd16, 32'd8, "forwarding by set");
+    sweep_trace(3, '{-2, -1, 0}, 3, 32'd16, 32'd8, "forwarding by set");
+  endtask
+
   // RUNS
 
   // Each run sits in its own process, which keeps every generated function small enough
   // for a quick C++ build.
-  localparam int RUN_NAMES = 29;
+  localparam int RUN_NAMES = 32;
   localparam string RUN_NAME [RUN_NAMES] = '{
     "workload", "single_bin", "forward", "specials", "format", "stall",
     "core_reset", "apb_reset", "commands", "flush_traffic", "random", "long_run",
     "flush_wait", "wait_resets", "irq_back_to_back", "apb_reset_command", "reset_latency",
     "wait_irq", "wait_stall", "wait_core_reset", "wait_apb_reset", "refusal_cause", "refusal_reset",
-    "edge_single_bin", "edge_format", "idle_flush", "switch_core_reset", "switch_apb_reset", "sweep_refusal"
+    "edge_single_bin", "edge_format", "idle_flush", "switch_core_reset", "switch_apb_reset", "sweep_refusal",
+    "ports_by_set", "sweep_start", "forward_by_set"
   };
 
   int run = -1;
@@ -3896,5 +4024,8 @@ module hge_dual_tb;
   initial begin wait (run == 26); test_switch_core_reset(); end_run(); end
   initial begin wait (run == 27); test_switch_apb_reset(); end_run(); end
   initial begin wait (run == 28); test_sweep_refusal(); end_run(); end
+  initial begin wait (run == 29); test_ports_by_set(); end_run(); end
+  initial begin wait (run == 30); test_sweep_start(); end_run(); end
+  initial begin wait (run == 31); test_forward_by_set(); end_run(); end
 
 endmodule
