@@ -286,8 +286,9 @@ signoff-2.2: $(METAL_BUILD)/7_final.gds $(METAL_RELEASE)/manifest.sha256 $(METAL
 
 # CI
 # The flow stops at the legalized, scan-stitched placement. Under make -j the bench runs
-# beside synthesis, which takes one core.
-ci: model-test bench eco-bench metal-bench ci-flow
+# beside synthesis, which takes one core. The derivative hge_dual adds its bench with
+# mutants and coverage and its own flow to the same point.
+ci: model-test bench eco-bench metal-bench ci-flow dual-bench dual-ci-flow
 
 # CI's power grid leaves out the early drop analysis (flow/ci_pdn.tcl).
 ci: PDN_SCRIPT = ci_pdn
@@ -529,5 +530,114 @@ metal-checks: $(METAL_BUILD)/7_final.gds $(METAL_RELEASE)/manifest.sha256 $(META
 metal-picture:
 	$(OPENROAD_PYTHON) flow/picture.py extract $(METAL_BUILD)/7_final.odb $(BUILD)/6_1_grt.odb $(METAL_BUILD)/picture.json
 	$(PYTHON_EXE) flow/picture.py draw $(METAL_BUILD)/picture.json runs/final.png runs/congestion.png
+
+# HGE_DUAL: THE DUAL-COPY DERIVATIVE
+# Two copy sets a lane, 16 copy macros and the two banks. Its scripts are in dual/flow, and
+# release 2.0's scripts serve unchanged where they fit (scan, power grid, spares).
+DUAL_BUILD ?= build/hge_dual
+DUAL_SIGNOFF := signoff/hge_dual.toml
+ifeq ($(origin DUAL_RTL_FILES),undefined)
+DUAL_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("dual/design.json"))["files"])')
+endif
+DUAL_LIBS := $(KIT)/asap7sc7p5t_LVT_SS.lib $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeram7_256x32.lib
+
+dual_stage_sources = dual/flow/$(1).tcl dual/flow/common.tcl $(wildcard dual/flow/$(1)_*.tcl dual/flow/$(1)*.py) $(SDC_FILES) $(KIT)/stamp
+
+define dual_openroad
+	BUILD=$(DUAL_BUILD) openroad -no_init -exit -threads $(THREADS) -log $(DUAL_BUILD)/$(1).log $(2)
+endef
+
+.PHONY: dual-synth dual-units dual-floorplan dual-pdn dual-place dual-check-floorplan dual-early dual-picture
+.PHONY: dual-bench dual-ci-flow dual-clean
+
+# DUAL SYNTHESIS
+# Release 2.0's settings, with the top as the only change
+dual-synth: $(DUAL_BUILD)/1_synth.v
+
+$(DUAL_BUILD)/1_synth.inputs: $(KIT)/stamp FORCE
+	$(call digest,dual/flow/synth.tcl $(DUAL_RTL_FILES) $(KIT)/stamp,LANES=$(LANES))
+
+$(DUAL_BUILD)/1_synth.v: $(DUAL_BUILD)/1_synth.inputs
+	TMPDIR=/tmp BUILD=$(DUAL_BUILD) RTL_FILES="$(DUAL_RTL_FILES)" yosys -q -l $(DUAL_BUILD)/1_synth.log -c dual/flow/synth.tcl
+	@head -6 $(DUAL_BUILD)/1_synth.stat
+
+dual-units: $(DUAL_BUILD)/1_synth_units.rst
+
+$(DUAL_BUILD)/1_synth_units.rst: $(DUAL_BUILD)/1_synth.v dual/scripts/unit_area.py
+	$(PYTHON) dual/scripts/unit_area.py $< $(DUAL_LIBS) > $@.new
+	mv $@.new $@
+
+# DUAL FLOORPLAN
+dual-floorplan: $(DUAL_BUILD)/2_floorplan.odb
+
+$(DUAL_BUILD)/2_floorplan.inputs: $(DUAL_BUILD)/1_synth.v FORCE
+	$(call digest,$(call dual_stage_sources,floorplan) flow/scan.py $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/2_floorplan.odb: $(DUAL_BUILD)/2_floorplan.inputs
+	$(call dual_openroad,2_floorplan,dual/flow/floorplan.tcl)
+
+# DUAL POWER GRID
+# Release 2.0's grid. The flow's own run adds the early drop analysis at the derivative's
+# macro power, and CI leaves it out (flow/ci_pdn.tcl).
+DUAL_PDN_SCRIPT ?= dual/flow/pdn.tcl
+dual-pdn: $(DUAL_BUILD)/3_pdn.odb
+
+$(DUAL_BUILD)/3_pdn.inputs: $(DUAL_BUILD)/2_floorplan.odb FORCE
+	$(call digest,$(call dual_stage_sources,pdn) flow/pdn.tcl flow/common.tcl $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/3_pdn.odb: $(DUAL_BUILD)/3_pdn.inputs
+	$(call dual_openroad,3_pdn,$(DUAL_PDN_SCRIPT))
+
+# DUAL PLACEMENT
+# Global placement and the scan chains, then release 2.1's spare clusters, then legalization,
+# port buffers, the scan-enable tree and repair. The spares are added by their own script
+# between two sessions.
+dual-place: $(DUAL_BUILD)/4_place.odb
+
+$(DUAL_BUILD)/4_place.inputs: $(DUAL_BUILD)/3_pdn.odb FORCE
+	$(call digest,$(call dual_stage_sources,place) $(FLOW_SDC) flow/scan.py dual/flow/scan.py eco/spares.py $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/4_place.odb: $(DUAL_BUILD)/4_place.inputs
+	$(call dual_openroad,4_place_global,dual/flow/place_global.tcl)
+	$(OPENROAD_PYTHON) eco/spares.py add $(DUAL_BUILD)/4_2_scan.odb $(DUAL_BUILD)/4_2_spares.odb
+	$(call dual_openroad,4_place,dual/flow/place.tcl)
+
+dual-check-floorplan: $(DUAL_BUILD)/4_place.odb
+	$(OPENROAD_PYTHON) dual/scripts/check_floorplan.py --floorplan $(DUAL_BUILD)/2_floorplan.odb --placed $< \
+	  --chains $(DUAL_BUILD)/scan_chains.json --spares 'spare_*'
+
+dual-early: $(DUAL_BUILD)/4_place.odb
+	signoff run $(DUAL_SIGNOFF) --early $< -j $(THREADS) --out build/signoff-dual-early
+
+# The databases are read as they are and never rebuilt, so the target has no prerequisites.
+dual-picture:
+	$(OPENROAD_PYTHON) dual/flow/picture.py extract $(DUAL_BUILD)/4_place.odb $(DUAL_BUILD)/picture.json
+	$(PYTHON_EXE) dual/flow/picture.py draw $(DUAL_BUILD)/picture.json runs/hge_dual_place.png
+
+# DUAL VERIFICATION
+dual-bench:
+	signoff run $(DUAL_SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff-dual-bench
+
+# DUAL CI
+# As ci-flow: the legalized, scan-stitched placement without timing-driven or
+# routability-driven global placement, the power grid without the early drop analysis, the
+# floorplan, SLVT and strap checks, and sign-off's early check.
+dual-ci-flow: DUAL_PDN_SCRIPT = flow/ci_pdn.tcl
+
+$(DUAL_BUILD)/4_3_dpl.odb: $(DUAL_BUILD)/4_place.inputs dual/flow/ci_place_global.tcl dual/flow/ci_place.tcl
+	rm -f $@
+	$(call dual_openroad,4_place_global_ci,dual/flow/ci_place_global.tcl)
+	$(OPENROAD_PYTHON) eco/spares.py add $(DUAL_BUILD)/4_2_scan.odb $(DUAL_BUILD)/4_2_spares.odb
+	$(call dual_openroad,4_place_ci,dual/flow/ci_place.tcl)
+
+dual-ci-flow: $(DUAL_BUILD)/4_3_dpl.odb
+	$(OPENROAD_PYTHON) dual/scripts/check_floorplan.py --floorplan $(DUAL_BUILD)/2_floorplan.odb --placed $< \
+	  --chains $(DUAL_BUILD)/scan_chains.json --spares 'spare_*'
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $<
+	$(OPENROAD_PYTHON) scripts/check_straps.py $(DUAL_BUILD)/3_pdn.odb
+	signoff run $(DUAL_SIGNOFF) --early $< -j $(THREADS) --out build/signoff-dual-early
+
+dual-clean:
+	rm -rf $(DUAL_BUILD) build/signoff-dual-bench build/signoff-dual-early
 
 endif
