@@ -473,7 +473,10 @@ written. Each serious finding is covered by a run of its own.
      - Murphi model ``copy_pipeline_dual`` at 11 and 12 stages (it finds ports steered by
        the active set, a sweep after a fixed count with a wire stage, and forwarding
        without the set), bench run ``forward,single_bin,edge_single_bin`` (every lane on
-       one bin across E, both epochs checked against the split at ``EPOCH_BEATS``)
+       one bin across E, both epochs checked against the split at ``EPOCH_BEATS``), and
+       the bench's three trace runs ``ports_by_set``, ``sweep_start`` and
+       ``forward_by_set``, one for each counterexample, each seen failing on the RTL with
+       its fault (record of the bench)
    * - DD-2
      - Epoch n is INT32 and copies 0 and 1 hold 1 in bin 5. A flush to FP32 switches the
        format at E, and the sweep then adds 0x00000001 twice in FP32, a subnormal that is
@@ -526,4 +529,6 @@ written. Each serious finding is covered by a run of its own.
      - minor
      - The remark is gone, and the early drop is analysed on the derivative's outline at
        52 mW before the straps are fixed.
-     - early drop analysis at the power grid stage (record of the placement run)
+     - early drop analysis at the power grid stage (record of the placement run): 26.75 mV
+       on VDD and 26.77 mV on VSS against 21.0 mV at TT with release 2.0's grid and the
+       timer's default activity, so this row is open until the routed drop is measured

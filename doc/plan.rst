@@ -569,17 +569,27 @@ item                           budget
 ============================== ===========================================================================
 macro power for drop analysis  3 mW a copy (16) and 2 mW a bank, 52 mW in all, 82.5 mA at 0.63 V against
                                44.4 mA in ``hge``. A sweep beside full traffic and the clear after a reset
-                               use both sets at once, so this is the normal case. The early drop analysis
-                               is redone on the derivative's outline before the straps are fixed
+                               use both sets at once, so this is the normal case. Measured: the early drop
+                               analysis on the derivative's outline with release 2.0's grid reads 26.75 mV
+                               on VDD and 26.77 mV on VSS at TT against 21.0 mV, with 56.4 mW of cells at
+                               the timer's default activity (power-grid stage of the placement run in
+                               ``runs/hge_dual_place.rst``); open, see there
 cells                          release 2.2's 105,600 synthesized, plus the merge adders (about 1,500 cells
                                each), port steering, set muxes and the set and format bits, about 121,000
-                               in all against the ceiling of 150,000
-die                            from the first synthesis at 56% and 1.2:1, about 161 x 194 um
+                               in all against the ceiling of 150,000. Measured at the first synthesis:
+                               128,177 cells, each merge adder about 3,250 (``runs/hge_dual_synth.rst``)
+die                            from the first synthesis at 56% and 1.2:1, about 161 x 194 um. Measured:
+                               161.190 x 193.050 um, 31,117.7 um2, core at 55.97% and 1.2003:1
+                               (``runs/hge_dual_synth.rst``)
 flush, free bank               crossing and take (5 cycles) + drain (13) + sweep (about 270) + handshake
-                               (up to 8 APB cycles), about 350 core cycles against 1,200
+                               (up to 8 APB cycles), about 350 core cycles against 1,200. Measured by the
+                               bench: 328 cycles from the end of the ``COMMAND`` write to busy falling
+                               (``runs/hge_dual_bench.rst``)
 flush, bank full               the above + a wait of up to 256 beats of a stream taking a beat every
-                               cycle, about 610 core cycles
-long-run rate                  eight increments every cycle, since no command closes the ingress
+                               cycle, about 610 core cycles. Measured by the bench: at most 552 cycles
+                               (``runs/hge_dual_bench.rst``)
+long-run rate                  eight increments every cycle, since no command closes the ingress. Measured
+                               by the bench's long run: 8.000 (``runs/hge_dual_bench.rst``)
 ============================== ===========================================================================
 
 Verification

@@ -76,7 +76,7 @@ reason = "APB reset pin, asserted and released through a two-flop synchronizer i
 [[crossing]]
 scheme = "qualified"
 from = ["command_op", "command_format"]
-to = ["u_command.op", "u_command.next_format"]
+to = ["u_command.op", "u_command.set_format"]
 reason = "the APB command word is held while the request is high; the core copies it only when the synchronized request (u_command.u_sync_request) is taken"
 
 [[crossing]]
@@ -84,6 +84,13 @@ scheme = "qualified"
 from = ["ended_beats"]
 to = ["u_apb.epoch_beats"]
 reason = "the core keeps the ending epoch's beat count from the epoch edge until the next command is taken; the APB side loads it only when it sees the command's busy and acknowledge low again through their synchronizers, and no new command can be taken before that"
+
+# GOALS
+# The frozen outline of hge_dual, 161.190 x 193.050 um (31,117.7 um2), from its first
+# synthesis at 56% and 1.2:1. The specification's limit stays in the limits file.
+[[goal]]
+figure = "die_area_um2"
+max = 31118
 
 # STRUCTURE
 [[allow]]
