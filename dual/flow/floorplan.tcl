@@ -58,6 +58,53 @@ tapcell \
   -halo_width_y $halo_y \
   -row_min_width 4.0
 
+# EAST CORNERS
+# East of the last pair of each macro row, beside the banks' column, no macro stands. In the
+# first placement these two corners drew most of the update logic of lanes 3 and 4 (2,823 and
+# 2,547 cells) out of the channels between their copies, so their rows are dropped with their
+# end caps and taps, as the short rows between the banks are. The band between them, with
+# the banks, the port buffers and the pins, keeps its rows.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_east [$core xMin]
+set north_low [$core yMax]
+set south_high [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_east [expr {max($row_east, [$box xMax] + $halo_x_dbu)}]
+  if {[$box yMin] > $middle} {
+    set north_low [expr {min($north_low, [$box yMin] - $halo_y_dbu)}]
+  } else {
+    set south_high [expr {max($south_high, [$box yMax] + $halo_y_dbu)}]
+  }
+}
+proc in_corner {box} {
+  upvar row_east row_east north_low north_low south_high south_high
+  return [expr {[$box xMin] >= $row_east && ([$box yMin] >= $north_low || [$box yMax] <= $south_high)}]
+}
+set dropped_cells 0
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [in_corner [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr dropped_cells
+  }
+}
+set dropped_rows 0
+foreach row [$block getRows] {
+  if {[in_corner [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr dropped_rows
+  }
+}
+puts [format "east corners: %d rows east of x %.3f um dropped, with %d end caps and taps" $dropped_rows \
+  [expr {double($row_east) / [$block getDbUnitsPerMicron]}] $dropped_cells]
+if {$dropped_rows == 0} {
+  error "floorplan: no corner rows found east of the copy rows"
+}
+
 # SCAN FLOPS
 run_python flow/scan.py swap $build/2_3_macros.odb $build/2_4_scan_swap.tcl
 source $build/2_4_scan_swap.tcl

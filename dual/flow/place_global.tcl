@@ -11,44 +11,9 @@ source $kit/routing.tcl
 # repair must be free to swap those cells to their SLVT twins.
 set_dont_use {ICG* DFF* DHL* DLL* SDFL* HB*}
 
-# EAST CORNERS
-# East of the last pair of each macro row, beside the banks' column, no macro stands. In the
-# first placement these two corners drew most of the update logic of lanes 3 and 4 (2,823 and
-# 2,547 cells) out of the channels between their copies, so they are closed to cells. The
-# band between them, with the banks, the port buffers and the pins, stays open.
-set core [$block getCoreArea]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set row_east [$core xMin]
-set north_low [$core yMax]
-set south_high [$core yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set halo [$inst getHalo]
-  set row_east [expr {max($row_east, [$box xMax] + [$halo xMax])}]
-  if {[$box yMin] > $middle} {
-    set north_low [expr {min($north_low, [$box yMin] - [$halo yMin])}]
-  } else {
-    set south_high [expr {max($south_high, [$box yMax] + [$halo yMax])}]
-  }
-}
-set corners [list [list $row_east $north_low [$core xMax] [$core yMax]] \
-  [list $row_east [$core yMin] [$core xMax] $south_high]]
-set corner_area 0
-foreach corner $corners {
-  lassign $corner x1 y1 x2 y2
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-  set corner_area [expr {$corner_area + double($x2 - $x1) * ($y2 - $y1)}]
-  puts [format "corner closed to cells: %.3f %.3f %.3f %.3f um" [expr {double($x1) / $units}] \
-    [expr {double($y1) / $units}] [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
-}
-
 # GLOBAL PLACEMENT
-# The target leaves ten points above the cells' share of the free rows, the closed corners
-# left out.
-set free [expr {-$corner_area}]
+# The target leaves ten points above the cells' share of the free rows.
+set free 0
 set cell_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -76,7 +41,6 @@ write_db $build/4_1_gpl.odb
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set edges {}
-set keepouts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -84,14 +48,10 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set halo [$inst getHalo]
-  lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
   if {[regexp {memory\\?\[1\\?\]} [$inst getName]] && [$box yMin] > $middle} {
     lappend edges [expr {[$box xMax] + [$halo xMax]}]
   }
 }
-# The closed corners hold no free rows either.
-set keepouts [concat $keepouts $corners]
 set edges [concat [$core xMin] [lsort -integer $edges] [$core xMax]]
 set scale [expr {double($units) * $units}]
 set report [open $build/4_1_gpl_columns.rpt w]
@@ -99,13 +59,14 @@ puts $report [format "%-7s %9s %9s %9s %9s" column x_um cells_um2 free_um2 densi
 for {set column 0} {$column < [llength $edges] - 1} {incr column} {
   set left [lindex $edges $column]
   set right [lindex $edges [expr {$column + 1}]]
-  set column_area [expr {double($right - $left) * [$core dy]}]
-  foreach keepout $keepouts {
-    lassign $keepout x1 y1 x2 y2
-    set dx [expr {min($x2, $right) - max($x1, $left)}]
-    set dy [expr {min($y2, [$core yMax]) - max($y1, [$core yMin])}]
-    if {$dx > 0 && $dy > 0} {
-      set column_area [expr {$column_area - double($dx) * $dy}]
+  # Free area is the rows' own, so the halos, the dropped corners and the rows cut between the
+  # banks are left out.
+  set column_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+    if {$dx > 0} {
+      set column_area [expr {$column_area + double($dx) * [$box dy]}]
     }
   }
   set used 0
