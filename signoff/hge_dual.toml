@@ -83,7 +83,7 @@ reason = "the APB command word is held while the request is high; the core copie
 scheme = "qualified"
 from = ["ended_beats"]
 to = ["u_apb.epoch_beats"]
-reason = "the core keeps the ending epoch's beat count from the epoch edge until the next command is taken; the APB side loads it only when it sees the command's busy and acknowledge low again through their synchronizers, and no new command can be taken before that"
+reason = "the core keeps the ending epoch's beat count from the edge after the epoch edge until the next command is taken; the APB side loads it only when it sees the command's busy and acknowledge low again through their synchronizers, and no new command can be taken before that"
 
 # GOALS
 # The frozen outline of hge_dual, 161.190 x 193.050 um (31,117.7 um2), from its first

@@ -21,7 +21,7 @@ module hge_dual_command (
   output logic        sweep_start,
   output logic        sweep_merge,
   output logic        sweep_both,
-  output logic [31:0] ended_beats,      // beats of the ending epoch, kept from the epoch edge
+  output logic [31:0] ended_beats,      // beats of the ending epoch, kept from the edge after the epoch edge
   output logic        core_ready,
   output logic        busy,
   output logic        acknowledge,
@@ -114,23 +114,40 @@ module hge_dual_command (
   assign sweep_format = set_format[sweep_set];
 
   // EPOCH BEATS
-  // The kept count has no reset, since the APB side may load it while a core reset
-  // is being asserted. It changes only at an epoch edge.
+  // The count runs one edge behind the ingress, from registered copies of accept and take,
+  // so that no path runs from the req_valid port through the 32-bit increment. At the edge
+  // after the take, the held accept is the beat taken at the epoch edge itself, which still
+  // belongs to the ending epoch, and the count starts again from zero for the new one.
+  // The kept count has no reset, since the APB side may load it while a core reset is being
+  // asserted. It changes only at the edge after an epoch edge, hundreds of cycles before the
+  // command's done edge, at which the APB side loads it.
   logic [31:0] epoch_count;
+  logic        accept_held;
+  logic        take_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accept_held <= 1'b0;
+      take_held <= 1'b0;
+    end else begin
+      accept_held <= accept;
+      take_held <= take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       epoch_count <= 32'd0;
-    end else if (take) begin
+    end else if (take_held) begin
       epoch_count <= 32'd0;
-    end else if (accept) begin
+    end else if (accept_held) begin
       epoch_count <= epoch_count + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~reset & take) begin
-      ended_beats <= epoch_count + 32'(accept);
+    if (~reset & take_held) begin
+      ended_beats <= epoch_count + 32'(accept_held);
     end
   end
 
