@@ -323,6 +323,24 @@ without macros. Each run has its record beside this table.
      - ``hge_eco``: SIGNOFF OPEN (goals: long-run rate), 28 passed; ``hge_metal``: SIGNOFF OPEN (goals: long-run rate), 29 passed; figures equal to the record
      - 124,806 placed / 11,876.0 um2 (2.2)
      - ``release5.rst``
+   * - ``hge_dual`` first synthesis (3779b34) and synthesis at RTL freeze (f5a51df)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 128,177 / 11,192.5; 127,964 / 11,176.3
+     - ``hge_dual_synth.rst``
+   * - ``hge_dual`` bench, mutants, coverage and trace runs (f5a51df)
+     - RTL bench: 12 of 12 runs, long run 8.000, flush 328 and at most 552 cycles, mutants 30 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``hge_dual_bench.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

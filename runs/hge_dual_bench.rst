@@ -1,14 +1,16 @@
 Bench, mutants and coverage of hge_dual
 =======================================
 
-Runs on the work tree of commit c73ec8b (RTL of 3779b34, bench with the three trace runs),
-on 25 December 2026:
+Runs on the work tree of commit f5a51df (the frozen RTL, with the epoch count behind the
+ingress, and the bench with the three trace runs), on 25 December 2026:
 
 - ``signoff run signoff/hge_dual.toml --only lock,design,bench,mutants,coverage -j 6 --out
   build/signoff-dual-bench`` (what ``make dual-bench`` runs), beside the placement run;
-- ``dual/scripts/trace_mutants.sh /var/cache/trace-mutants
-  build/signoff-dual-bench1/bench/models.sv``, with the macro models of an earlier bench
-  run of the same tree.
+- ``dual/scripts/trace_mutants.sh /var/cache/trace-mutants2
+  build/signoff-dual-bench/bench/models.sv``, with the macro models of that bench run.
+
+The same runs on c73ec8b (RTL of 3779b34, before the epoch count moved) gave the same
+verdicts and figures, with 707 of 711 lines and 348 of 351 branches covered.
 
 Sign-off's bench, mutants and coverage
 --------------------------------------
@@ -16,11 +18,11 @@ Sign-off's bench, mutants and coverage
 ::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  design       14 of 14 items passed, 14 s
-    PASS  bench        16 of 16 items passed, 167 s
-    PASS  coverage     3 of 3 items passed, 201 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 139 s
+    PASS  coverage     3 of 3 items passed, 169 s
             note: 11 points in constant functions, or in code that constants switch off, are not counted
-    PASS  mutants      2 of 2 items passed, 399 s
+    PASS  mutants      2 of 2 items passed, 337 s
     figures: bench_increments_per_cycle=8 bench_flush_cycles=328 bench_long_run_increments_per_cycle=8
     SIGNOFF PARTIAL hge_dual (not signed off): 5 passed
 
@@ -30,7 +32,7 @@ Sign-off's bench, mutants and coverage
    * - figure
      - value
    * - runs
-     - 12 of 12 print ``BENCH PASS``, 10.4 s of simulation in all
+     - 12 of 12 print ``BENCH PASS``, 9.5 s of simulation in all
    * - increments per cycle, uniform and single-bin
      - 8.000 and 8.000
    * - long run, a flush after every 2,048 full beats (DD-6)
@@ -43,11 +45,11 @@ Sign-off's bench, mutants and coverage
    * - mutants
      - 30 of 30 caught (2 others proved equivalent), control 20 of 20
    * - line coverage
-     - 99.44%, 707 of 711; not covered: the exponent-lowest case of both adder variants
+     - 99.44%, 714 of 718; not covered: the exponent-lowest case of both adder variants
        (``dual/rtl/hge_dual_fp_add.sv`` 370-371, ``rtl/hge_fp_add.sv`` 367-368)
    * - branch coverage
-     - 99.15%, 348 of 351; not covered: the same two adder branches and the wait in the
-       sequencer's reset state for both sets to drain (``hge_dual_command.sv`` line 154,
+     - 99.15%, 350 of 353; not covered: the same two adder branches and the wait in the
+       sequencer's reset state for both sets to drain (``hge_dual_command.sv`` line 171,
        else), since no beat is in flight when a reset ends
 
 No mutant survived, so no test was added for one.

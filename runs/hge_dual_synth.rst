@@ -167,3 +167,26 @@ area is taken from the LEF outlines, as for ``hge``.
 
 The die lies within 1 um of the plan's estimate of about 161 x 194 um and is 32% larger than
 release 2.0's 23,486.5 um2.
+
+Synthesis at RTL freeze
+-----------------------
+
+The placement of the first RTL had its worst path from the ``req_valid`` port through the
+32-bit epoch-count increment, so the count was moved one edge behind the ingress (commit
+f5a51df, ``runs/hge_dual_place.rst``). ``make dual-place THREADS=8`` synthesized that RTL
+again with the same script and settings::
+
+    lanes                8
+    cells                127964
+    flops                8244
+    cell_area_um2        11176.3
+    macros               18
+    macro_area_um2       5091.0
+
+``dual/scripts/unit_area.py`` on this netlist: 127,982 cells with the shared ones split,
+16,267.2 um2 with the macros, 106,326 adder-cone cells; APB and command 858 cells and 158
+flops (863 and 156 before); trees 0 to 7 70,343 cells (70,506 before), copy update units
+30,129 (29,920), merges 1 to 6 19,311 (19,548), merge stream and join 3,189 (3,232). The
+units outside the command changed only in how ABC mapped them this time. 87,150 of the 127,964 standard cells (68.1%) are of fractional
+drive. The outline stays as fixed above: the frozen netlist starts at 55.96% in the same
+core.
