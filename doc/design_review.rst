@@ -529,6 +529,7 @@ written. Each serious finding is covered by a run of its own.
      - minor
      - The remark is gone, and the early drop is analysed on the derivative's outline at
        52 mW before the straps are fixed.
-     - early drop analysis at the power grid stage (record of the placement run): 26.75 mV
-       on VDD and 26.77 mV on VSS against 21.0 mV at TT with release 2.0's grid and the
-       timer's default activity, so this row is open until the routed drop is measured
+     - early drop analysis at the power grid stage (record of the placement runs): 27.68 mV
+       on VDD and 27.22 mV on VSS against 21.0 mV at TT on the frozen outline with release
+       2.0's grid and the timer's default activity, so this row is open until the routed
+       drop is measured

@@ -570,10 +570,10 @@ item                           budget
 macro power for drop analysis  3 mW a copy (16) and 2 mW a bank, 52 mW in all, 82.5 mA at 0.63 V against
                                44.4 mA in ``hge``. A sweep beside full traffic and the clear after a reset
                                use both sets at once, so this is the normal case. Measured: the early drop
-                               analysis on the derivative's outline with release 2.0's grid reads 26.75 mV
-                               on VDD and 26.77 mV on VSS at TT against 21.0 mV, with 56.4 mW of cells at
-                               the timer's default activity (power-grid stage of the placement run in
-                               ``runs/hge_dual_place.rst``); open, see there
+                               analysis on the derivative's frozen outline with release 2.0's grid reads
+                               27.68 mV on VDD and 27.22 mV on VSS at TT against 21.0 mV, with 56.0 mW of
+                               cells at the timer's default activity (power-grid stage of the last
+                               placement run in ``runs/hge_dual_place.rst``); open, see there
 cells                          release 2.2's 105,600 synthesized, plus the merge adders (about 1,500 cells
                                each), port steering, set muxes and the set and format bits, about 121,000
                                in all against the ceiling of 150,000. Measured at the first synthesis:

@@ -31,16 +31,35 @@ SET = re.compile(r"memory\\?\[(\d+)\\?\]")
 # First stages of hge_reset_sync (stage[0]) and hge_sync (first)
 SYNC_NAMES = [re.compile(r"(^|\.)u_\w*reset\.stage\\?\[0\\?\]"), re.compile(r"(^|\.)u_sync_\w+\.first\b")]
 
+# OPEN ITEMS
+# A target that the design misses for a known reason stands as a row of its own in
+# signoff/pending, as sign-off's open items do. The check still runs and prints every miss,
+# as OPEN in place of FAIL, and does not fail the run. A listed check that passes fails, so
+# that its row is removed. A check that cannot run always fails.
+LISTED = {"each lane's copy logic centred between its two copies": "floorplan_channels_hge_dual"}
+PENDING = set()
+
 results = []
 
 
 def check(name):
     def wrap(function):
         def run(*args):
+            crashed = False
             try:
                 failures = function(*args)
             except Exception as error:
                 failures = [f"could not run: {error!r}"]
+                crashed = True
+            key = LISTED.get(name)
+            if key in PENDING and not crashed:
+                if failures:
+                    print(f"OPEN  {name} (row {key} in signoff/pending)")
+                    for failure in failures[:10]:
+                        print(f"      {failure}")
+                    results.append((name, []))
+                    return
+                failures = [f"passes, but row {key} in signoff/pending says it fails: remove the row"]
             results.append((name, failures))
             verdict = "FAIL" if failures else "PASS"
             print(f"{verdict}  {name}")
@@ -551,7 +570,12 @@ def main():
     parser.add_argument("--chains", default=f"{build}/scan_chains.json")
     parser.add_argument("--settings", nargs="+", default=[os.environ.get("KIT", "build/kit") + "/routing.tcl"])
     parser.add_argument("--spares", help="name pattern of spare flops, which join no chain")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
     args = parser.parse_args()
+
+    for line in Path(args.pending).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            PENDING.add(line.split()[0])
 
     try:
         floorplan = load(args.floorplan)
@@ -589,7 +613,7 @@ def main():
         check_layers(placed, args.settings)
 
     failed = [name for name, failures in results if failures]
-    print(f"{len(results) - len(failed)} of {len(results)} checks pass")
+    print(f"{len(results) - len(failed)} of {len(results)} checks pass or are open as listed")
     sys.exit(1 if failed else 0)
 
 

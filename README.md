@@ -159,6 +159,44 @@ Weaknesses that pass today but are listed:
 - The placed loop report once covered copies 0 and 7 only, since synthesis names most X
   registers after the row links; it now finds them by their gated clock.
 
+### hge_dual: the dual-copy derivative (release 3.0 in progress, RTL frozen, placed)
+
+`hge_dual` gives every lane two copy macros, used alternately by epoch, so that a flush or a
+clear never closes the ingress and the long-run rate with a flush after every 2,048 full
+beats reaches 8.000, where releases 2.0 to 2.2 read 7.049. It carries release 2.2's whole
+function and adds `EPOCH_BEATS` (0x014) and an `ID` of its own, 0x48474430 (interface
+specification, section "The dual-copy derivative (hge_dual)"; plan, section "Dual-copy
+derivative"; review rows DD-1 to DD-7; the files are in `dual/`, see `dual/README.rst`).
+Release 2.2 stays the product until `hge_dual` is signed off.
+
+**RTL freeze at f5a51df**, with the outline 161.190 x 193.050 um (31,117.7 um2), fixed in
+`dual/flow/floorplan.py` and `dual/scripts/check_floorplan.py` and held by the goal
+`die_area_um2` of at most 31,118 in `signoff/hge_dual.toml`. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+| figure | hge_dual | run |
+|---|---|---|
+| cells at the first synthesis (plan about 121,000, ceiling 150,000) | 128,177 (trees 70,506, copy update units 29,920, merge adders 19,548); 127,964 at freeze | `runs/hge_dual_synth.rst` |
+| macros | 18: 16 `fakeregfile_128x64`, 2 `fakeram7_256x32` | |
+| bench, 12 runs | 16 of 16 items; 8.000 increments per cycle uniform and single-bin | `runs/hge_dual_bench.rst`, f5a51df |
+| long run, a flush after every 2,048 full beats | 8.000 | the same |
+| flush cycles, write to busy falling (1,200 at most) | 328 with a free bank, 552 at most (ingress idle, both banks full) | the same |
+| mutants, coverage | 30 of 30, control 20 of 20; 99.44% lines, 99.15% branches | the same |
+| trace runs of the Murphi counterexamples | each fails on the RTL with its fault | the same |
+| placed setup at SS, 40 ps, 5% OCV, ideal clocks | WNS +10.1 ps, TNS 0 (-178.7 ps before repair) | `runs/hge_dual_place.rst`, run 3 |
+| cells placed, SLVT | 141,615, 2.2% | the same |
+| floorplan checks | 15 of 16, and lane 2's copy logic 1.6 um east of its channel, open as listed (98.4 um in the CI flow's placement) | the same |
+| strap occupancy M6, M7 (30% at most) | 19.0%, 21.9% | the same |
+| early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV, **open** | the same |
+| sign-off `--early` on the placement | SIGNOFF PARTIAL, 5 passed (lock, placement, constrained, exceptions, sdc) | the same |
+
+Open, with rows in `signoff/pending`: the early drop (`ir_early_hge_dual`, left for the
+routed measurement, DD-7) and the channel target of lane 2 (`floorplan_channels_hge_dual`).
+Not run yet: the clock tree, routing, the post-route ECO, GDS, sign-off's full run
+(`crossings` and `structure` need the final database), the own checks on a routed database
+(scan shift, reset simulation), the hand-off folder and the integration notes. The Murphi
+model of the two-set copy pipeline runs in `make model`, outside CI.
+
 ## Use
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD, Yosys with
@@ -176,7 +214,11 @@ lock,design,bench` on release 2.1's patched copy and `signoff run signoff/hge_me
 placement (no timing repair, without timing-driven and routability-driven global placement,
 and without the power grid's early drop analysis, which together took about 8 of CI's 24
 minutes),
-the floorplan, SLVT and strap checks, and `signoff run --early` on that database. Synthesis
+the floorplan, SLVT and strap checks, and `signoff run --early` on that database; and for
+`hge_dual`, `signoff run signoff/hge_dual.toml --only lock,design,bench,mutants,coverage`
+(`make dual-bench`) and its own flow to the same point with its floorplan check (which reads
+the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --early`
+(`make dual-ci-flow`). Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
 `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
 run for its first 16 minutes; release 2.1's CI, without the early-drop and routability
