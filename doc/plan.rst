@@ -522,10 +522,14 @@ Sets and formats
   adder is cut by its middle register, so it keeps the format in that register as well
   (``hge_dual_fp_add``). The copy's update adder takes the format of the beat in X.
 - Forwarding matches bin and set, so no value crosses from one epoch into the next.
-- The core counts the beats accepted in each epoch and keeps the ending epoch's count at
-  the take edge. The APB side loads ``EPOCH_BEATS`` from it when it sees the command done.
-  The kept count is steady from the take until the next command is taken, and the next
-  take needs a new request, so the load is a held-word crossing like the command word.
+- The core counts the beats accepted in each epoch and keeps the ending epoch's count. The
+  count runs one edge behind the ingress, from registered copies of accept and take, so
+  that no path runs from the ``req_valid`` port through its 32-bit increment (the placed
+  worst path of the first RTL); the count is kept at the edge after the take, with the beat
+  accepted at the take edge in it. The APB side loads ``EPOCH_BEATS`` from it when it sees
+  the command done. The kept count is steady from the edge after the take until the next
+  command is taken, and the next take needs a new request, so the load is a held-word
+  crossing like the command word.
 
 Copy unit
 ~~~~~~~~~
@@ -559,7 +563,11 @@ channel between them, which holds the lane's update and merge logic. The rows st
 with the north and south core edges, copies 0 to 3 in the north row and 7 to 4 in the south
 row from west to east, and the two result banks stay at the east end of the band. Pins are
 placed as in ``hge``. The outline keeps 1.2:1, taller than wide, and 56% starting
-utilization, taken from the derivative's first synthesis and frozen with its RTL.
+utilization, taken from the derivative's first synthesis and frozen with its RTL. The rows of
+the two corners east of the last pair of each row, beside the banks' column, are dropped:
+in the first placement they drew the update logic of lanes 3 and 4 out of their channels. A
+channel of 15.1 x 33.6 um holds less than its lane's update and merge logic, so the logic is
+centred on the channel and spills into the band below or above it.
 
 Budgets
 ~~~~~~~

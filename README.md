@@ -220,7 +220,8 @@ the floorplan, SLVT and strap checks, and `signoff run --early` on that database
 the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --early`
 (`make dual-ci-flow`). Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
-`.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
+`.ci/run` of 2832bbf, with `hge_dual`, passed with an empty HOME in 696 s (11.6 minutes)
+with nothing else running on the machine (15 cores). A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
 run for its first 16 minutes; release 2.1's CI, without the early-drop and routability
 savings and one bench fewer, took 1,424 s. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
 (global and detailed routing), `make eco` (post-route Vt swaps), `make finish` (GDS), `make
