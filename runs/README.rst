@@ -341,6 +341,15 @@ without macros. Each run has its record beside this table.
      - 
      - 
      - ``hge_dual_bench.rst``
+   * - ``hge_dual`` floorplan, grid and placement, four runs; the last on the frozen RTL (f5a51df)
+     - placement (repair, ideal clocks)
+     - -178.7 before repair, +10.1 after (run 1: +6.9, run 2: +1.6)
+     - 0
+     - 
+     - 
+     - 
+     - 141,615 placed; SLVT 2.2%; early drop 27.68 mV at TT against 21.0 (open)
+     - ``hge_dual_place.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

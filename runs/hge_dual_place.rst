@@ -117,7 +117,25 @@ Repair (``build/hge_dual/4_place.log``)::
 The five worst ``core_clk`` paths (``build/hge_dual/4_place_paths.rpt``) are the design's
 own adders: the copy update loop of lane 2 (``t_newest`` to ``x_result[26]``, +10.06 ps) and
 lane 7 (+10.13 ps), the merge adders of lanes 5 and 3 (+10.12 and +10.23 ps), and a tree adder
-of lane 1. The scan-enable tree has 448 buffers in 4 levels.
+of lane 1. The scan-enable tree has 448 buffers in 4 levels. The worst, shortened (49 of its
+54 stages left out)::
+
+    Startpoint: u_lanes.lane_slice[2].u_copy.t_newest$_DFF_P_
+    Endpoint: u_lanes.lane_slice[2].u_copy.x_result[26]$_DFF_P_
+    Path Group: core_clk
+       0.00    0.00   clock network delay (ideal)
+      52.04   52.04 v u_lanes.lane_slice[2].u_copy.t_newest$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+      30.37   82.40 v place35706/Y (BUFx6f_ASAP7_75t_L)
+      20.94  103.34 ^ _135948_/Y (INVx4_ASAP7_75t_SL)
+      ...
+      23.17 1162.80 ^ _138299_/Y (OAI21x1_ASAP7_75t_L)
+       0.26 1163.06 ^ u_lanes.lane_slice[2].u_copy.x_result[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     -40.00 1210.00   clock uncertainty
+     -36.88 1173.12   library setup time
+              10.06   slack (MET)
+
+This is the copy update loop of ``hge``: the forwarding select feeding the update adder, the
+adder and the write-back register, within one cycle.
 
 In runs 1 and 2 the worst path ran from the ``req_valid`` port (450 ps of input budget)
 through the accept term and the 32-bit increment of the epoch count to
