@@ -117,8 +117,8 @@ Repair (``build/hge_dual/4_place.log``)::
 The five worst ``core_clk`` paths (``build/hge_dual/4_place_paths.rpt``) are the design's
 own adders: the copy update loop of lane 2 (``t_newest`` to ``x_result[26]``, +10.06 ps) and
 lane 7 (+10.13 ps), the merge adders of lanes 5 and 3 (+10.12 and +10.23 ps), and a tree adder
-of lane 1. The scan-enable tree has 448 buffers in 4 levels. The worst, shortened (49 of its
-54 stages left out)::
+of lane 1. The scan-enable tree has 448 buffers in 4 levels. The worst, shortened (most of its
+stages left out)::
 
     Startpoint: u_lanes.lane_slice[2].u_copy.t_newest$_DFF_P_
     Endpoint: u_lanes.lane_slice[2].u_copy.x_result[26]$_DFF_P_
