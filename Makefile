@@ -602,6 +602,26 @@ $(DUAL_BUILD)/4_place.odb: $(DUAL_BUILD)/4_place.inputs
 	$(OPENROAD_PYTHON) eco/spares.py add $(DUAL_BUILD)/4_2_scan.odb $(DUAL_BUILD)/4_2_spares.odb
 	$(call dual_openroad,4_place,dual/flow/place.tcl)
 
+# DUAL CLOCK TREE AND GLOBAL ROUTE
+# Release 2.0's stages as they are: they read the build folder that BUILD names and find
+# the macros, gates and registers by query.
+.PHONY: dual-cts dual-grt
+dual-cts: $(DUAL_BUILD)/5_cts.odb
+
+$(DUAL_BUILD)/5_cts.inputs: $(DUAL_BUILD)/4_place.odb FORCE
+	$(call digest,$(call stage_sources,cts) $(FLOW_SDC) $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/5_cts.odb: $(DUAL_BUILD)/5_cts.inputs
+	$(call dual_openroad,5_cts,flow/cts.tcl)
+
+dual-grt: $(DUAL_BUILD)/6_1_grt.odb
+
+$(DUAL_BUILD)/6_1_grt.inputs: $(DUAL_BUILD)/5_cts.odb FORCE
+	$(call digest,$(call stage_sources,grt) $(FLOW_SDC) $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/6_1_grt.odb: $(DUAL_BUILD)/6_1_grt.inputs
+	$(call dual_openroad,6_1_grt,flow/grt.tcl)
+
 dual-check-floorplan: $(DUAL_BUILD)/4_place.odb
 	$(OPENROAD_PYTHON) dual/scripts/check_floorplan.py --floorplan $(DUAL_BUILD)/2_floorplan.odb --placed $< \
 	  --chains $(DUAL_BUILD)/scan_chains.json --spares 'spare_*'

@@ -350,6 +350,15 @@ without macros. Each run has its record beside this table.
      - 
      - 141,615 placed; SLVT 2.2%; early drop 27.68 mV at TT against 21.0 (open)
      - ``hge_dual_place.rst``
+   * - ``hge_dual`` first clock tree and global route (f5a51df), release 2.0's stages
+     - global route, hold repair unfinished
+     - tree: -2.5; global route: -139.9 before repair, -69.3 after
+     - tree: -16.9; global route: -41,785
+     - tree: +12.6 SS, -1.5 FF
+     - none (M2 41.3%, M3 43.9%)
+     - 
+     - 151,120 after the tree; SLVT 2.8%; core_clk skew 145.1 ps at SS
+     - ``hge_dual_cts.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

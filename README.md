@@ -190,9 +190,15 @@ reason from a report, a review or a failing test.
 | early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV, **open** | the same |
 | sign-off `--early` on the placement | SIGNOFF PARTIAL, 5 passed (lock, placement, constrained, exceptions, sdc) | the same |
 
+The full pass has begun with release 2.0's clock-tree and global-route stages (`make
+dual-cts dual-grt`, `runs/hge_dual_cts.rst`): after the tree setup reads -2.5 ps and hold
+-1.5 ps at FF, with 145.1 ps of core_clk skew at SS; the global route has no overflow and
+reads -69.3 ps after setup repair, and its hold repair had not finished when this was
+written.
+
 Open, with rows in `signoff/pending`: the early drop (`ir_early_hge_dual`, left for the
 routed measurement, DD-7) and the channel target of lane 2 (`floorplan_channels_hge_dual`).
-Not run yet: the clock tree, routing, the post-route ECO, GDS, sign-off's full run
+Not run yet: detailed routing, the post-route ECO, GDS, sign-off's full run
 (`crossings` and `structure` need the final database), the own checks on a routed database
 (scan shift, reset simulation), the hand-off folder and the integration notes. The Murphi
 model of the two-set copy pipeline runs in `make model`, outside CI.
