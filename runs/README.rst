@@ -351,10 +351,10 @@ without macros. Each run has its record beside this table.
      - 141,615 placed; SLVT 2.2%; early drop 27.68 mV at TT against 21.0 (open)
      - ``hge_dual_place.rst``
    * - ``hge_dual`` first clock tree and global route (f5a51df), release 2.0's stages
-     - global route, hold repair unfinished
-     - tree: -2.5; global route: -139.9 before repair, -69.3 after
-     - tree: -16.9; global route: -41,785
-     - tree: +12.6 SS, -1.5 FF
+     - global route with repair
+     - tree: -2.5; global route: -139.9 before repair, -82.1 after
+     - tree: -16.9; global route: -44,834
+     - tree: +12.6 SS, -1.5 FF; global route: +40.9 SS, +12.3 FF
      - none (M2 41.3%, M3 43.9%)
      - 
      - 151,120 after the tree; SLVT 2.8%; core_clk skew 145.1 ps at SS

@@ -57,6 +57,14 @@ No overflow after four extra iterations: M2 41.3%, M3 43.9%, M4 15.9%, M5 17.3%,
 146,638 nets, 45 s. Setup at SS on the global routes: -139.9 ps before repair (``hge`` 2.0:
 -202.5), -69.3 ps after it with RSZ-0062, TNS -41,785 ps at the endpoints, 1,219 endpoints
 short (``hge`` 2.0: -66.4 ps, which detailed routing and the post-route ECO took to +10.9).
-Hold repair then found 7,657 endpoints inside its margin. Its one iteration was still running 50 minutes later, when this
-record was written, so the stage had written no ``6_1_grt.odb`` yet; the repaired global
-route's figures are still to come.
+Hold repair then found 7,657 endpoints inside its 25 ps margin and inserted 47 hold buffers
+(RSZ-0064: not all within the margin), which took most of the stage's 3,694 s. After
+``repair_design``, legalization and the incremental global route (no overflow), from
+``build/hge_dual/6_1_grt.log``::
+
+    after repair slow: setup wns -82.1 tns -44834.2, hold wns 40.9 tns 0.0
+    after repair fast: setup wns 292.2 tns 0.0, hold wns 12.3 tns 0.0
+
+``hge`` 2.0 read -66.4 ps of setup and +48.2 / +14.5 ps of hold at this point. The setup
+miss and the hold repair's hour are the first items for the next run; detailed routing was
+not started.

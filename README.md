@@ -193,8 +193,8 @@ reason from a report, a review or a failing test.
 The full pass has begun with release 2.0's clock-tree and global-route stages (`make
 dual-cts dual-grt`, `runs/hge_dual_cts.rst`): after the tree setup reads -2.5 ps and hold
 -1.5 ps at FF, with 145.1 ps of core_clk skew at SS; the global route has no overflow and
-reads -69.3 ps after setup repair, and its hold repair had not finished when this was
-written.
+reads -82.1 ps of setup at SS and +12.3 ps of hold at FF after repair (release 2.0: -66.4
+ps, closed by detailed routing and the post-route ECO). Detailed routing has not started.
 
 Open, with rows in `signoff/pending`: the early drop (`ir_early_hge_dual`, left for the
 routed measurement, DD-7) and the channel target of lane 2 (`floorplan_channels_hge_dual`).
