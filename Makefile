@@ -622,6 +622,74 @@ $(DUAL_BUILD)/6_1_grt.inputs: $(DUAL_BUILD)/5_cts.odb FORCE
 $(DUAL_BUILD)/6_1_grt.odb: $(DUAL_BUILD)/6_1_grt.inputs
 	$(call dual_openroad,6_1_grt,flow/grt.tcl)
 
+# DUAL DETAILED ROUTE
+# Release 2.0's stage as it is. The route reads the whole die: never run sign-off beside it.
+.PHONY: dual-route
+dual-route: $(DUAL_BUILD)/6_route.odb
+
+$(DUAL_BUILD)/6_route.inputs: $(DUAL_BUILD)/6_1_grt.odb FORCE
+	$(call digest,$(call stage_sources,route) $(FLOW_SDC) $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/6_route.odb: $(DUAL_BUILD)/6_route.inputs
+	$(call dual_openroad,6_route,flow/route.tcl)
+
+# DUAL POST-ROUTE ECO
+# Release 2.0's rounds of Vt swaps on the routed database
+.PHONY: dual-eco dual-finish dual-views
+dual-eco: $(DUAL_BUILD)/6_eco.odb
+
+$(DUAL_BUILD)/6_eco.inputs: $(DUAL_BUILD)/6_route.odb FORCE
+	$(call digest,$(call stage_sources,eco) $(FLOW_SDC) $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/6_eco.odb: $(DUAL_BUILD)/6_eco.inputs
+	rm -f $(DUAL_BUILD)/6_eco_round* $(DUAL_BUILD)/6_eco_swaps_* $(DUAL_BUILD)/6_eco_setup_* $(DUAL_BUILD)/6_eco_hold_*
+	cp $(DUAL_BUILD)/6_route.odb $(DUAL_BUILD)/6_eco_work.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round $(call dual_openroad,6_eco_round$$round,flow/eco.tcl) || exit 1; \
+	  [ -s $(DUAL_BUILD)/6_eco_swaps_$$round.txt ] && [ $$round -lt $(ECO_ROUNDS) ] || break; \
+	  $(OPENROAD_PYTHON) flow/eco.py $(DUAL_BUILD)/6_eco_work.odb $(DUAL_BUILD)/6_eco_swaps_$$round.txt || exit 1; \
+	done; \
+	cat $(DUAL_BUILD)/6_eco_round*.rpt > $(DUAL_BUILD)/6_eco.rpt
+	mv $(DUAL_BUILD)/6_eco_work.odb $@
+
+# DUAL FINISH
+dual-finish: $(DUAL_BUILD)/7_final.gds
+
+$(DUAL_BUILD)/7_final.inputs: $(DUAL_BUILD)/6_eco.odb FORCE
+	$(call digest,dual/flow/finish.tcl flow/common.tcl $(KIT)/stamp $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/7_final.odb $(DUAL_BUILD)/7_final.gds &: $(DUAL_BUILD)/7_final.inputs
+	$(call dual_openroad,7_final,dual/flow/finish.tcl)
+
+# DUAL HAND-OFF VIEWS
+# As for release 2.0, each timing model and each mode's SDC in a session of its own
+DUAL_VERSION := 3.0
+DUAL_RELEASE := $(DUAL_BUILD)/release/hge_dual-$(DUAL_VERSION)
+DUAL_RELEASE_FILES := $(subst hge,hge_dual,$(RELEASE_FILES))
+dual-views: $(DUAL_RELEASE)/manifest.sha256
+
+$(DUAL_BUILD)/8_views.inputs: $(DUAL_BUILD)/7_final.odb FORCE
+	$(call digest,dual/flow/views.tcl flow/common.tcl $(SDC_FILES) $(KIT)/stamp $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/views/hge_dual.lef: $(DUAL_BUILD)/8_views.inputs
+	$(call dual_openroad,8_views,dual/flow/views.tcl)
+	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(call dual_openroad,8_views_$$corner,dual/flow/views.tcl) || exit 1; done
+	for mode in func shift; do VIEW_MODE=$$mode $(call dual_openroad,8_views_$$mode,dual/flow/views.tcl) || exit 1; done
+
+$(DUAL_RELEASE)/hge_dual.lef: $(DUAL_BUILD)/views/hge_dual.lef $(DUAL_BUILD)/7_final.gds $(DUAL_BUILD)/2_3_pins.csv
+	rm -rf $(DUAL_RELEASE)
+	mkdir -p $(DUAL_RELEASE)
+	cp $(DUAL_BUILD)/7_final.gds $(DUAL_RELEASE)/hge_dual.gds
+	cp $(DUAL_BUILD)/2_3_pins.csv $(DUAL_RELEASE)/hge_dual_pins.csv
+	cp $(addprefix $(DUAL_BUILD)/views/,$(filter-out hge_dual.gds hge_dual_pins.csv,$(DUAL_RELEASE_FILES))) $(DUAL_RELEASE)/
+
+$(DUAL_RELEASE)/manifest.sha256: $(DUAL_RELEASE)/hge_dual.lef
+	{ echo "# hge_dual $(DUAL_VERSION)"; \
+	  echo "# commit $$(git rev-parse HEAD)"; \
+	  git diff --name-only HEAD | sed 's/^/# modified /'; \
+	  cd $(DUAL_RELEASE) && sha256sum $(DUAL_RELEASE_FILES); } > $@.new
+	mv $@.new $@
+
 dual-check-floorplan: $(DUAL_BUILD)/4_place.odb
 	$(OPENROAD_PYTHON) dual/scripts/check_floorplan.py --floorplan $(DUAL_BUILD)/2_floorplan.odb --placed $< \
 	  --chains $(DUAL_BUILD)/scan_chains.json --spares 'spare_*'
