@@ -269,11 +269,17 @@ checks: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 # 2.0 that way in the first part of release 2.2's release run). The own checks run
 # whatever the verdicts, and the target fails if any of them fails. A clean-checkout run
 # writes its figures to runs/signoff.csv for the record check.
+# Release 3.0 is hge_dual. SIGNOFF_LEVELS picks the releases that a run builds and signs
+# off; a release whose stage stamps are unchanged need not be built again.
 RECORD ?= --record
-.PHONY: signoff-2.0 signoff-2.1 signoff-2.2
-signoff: signoff-2.0 signoff-2.1 signoff-2.2
-	$(MAKE) -k checks eco-checks metal-checks; checks=$$?; \
-	exit $$(( $$(cat build/signoff-2.0.verdict) | $$(cat build/signoff-2.1.verdict) | $$(cat build/signoff-2.2.verdict) | checks ))
+SIGNOFF_LEVELS ?= 2.0 2.1 2.2 3.0
+level_checks = $(if $(filter 2.0,$(1)),checks) $(if $(filter 2.1,$(1)),eco-checks) \
+	$(if $(filter 2.2,$(1)),metal-checks) $(if $(filter 3.0,$(1)),dual-checks)
+.PHONY: signoff-2.0 signoff-2.1 signoff-2.2 signoff-3.0
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	$(MAKE) -k $(call level_checks,$(SIGNOFF_LEVELS)); checks=$$?; \
+	verdicts=0; for level in $(SIGNOFF_LEVELS); do verdicts=$$(( verdicts | $$(cat build/signoff-$$level.verdict) )); done; \
+	exit $$(( verdicts | checks ))
 
 signoff-2.0: $(BUILD)/7_final.gds $(RELEASE)/manifest.sha256
 	signoff run $(SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-2.0.verdict
@@ -690,6 +696,11 @@ $(DUAL_RELEASE)/manifest.sha256: $(DUAL_RELEASE)/hge_dual.lef
 	  cd $(DUAL_RELEASE) && sha256sum $(DUAL_RELEASE_FILES); } > $@.new
 	mv $@.new $@
 
+# DUAL SIGN-OFF
+# Release 3.0, signed off as built
+signoff-3.0: $(DUAL_BUILD)/7_final.gds $(DUAL_RELEASE)/manifest.sha256
+	signoff run $(DUAL_SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-3.0.verdict
+
 dual-check-floorplan: $(DUAL_BUILD)/4_place.odb
 	$(OPENROAD_PYTHON) dual/scripts/check_floorplan.py --floorplan $(DUAL_BUILD)/2_floorplan.odb --placed $< \
 	  --chains $(DUAL_BUILD)/scan_chains.json --spares 'spare_*'
@@ -701,6 +712,12 @@ dual-early: $(DUAL_BUILD)/4_place.odb
 dual-picture:
 	$(OPENROAD_PYTHON) dual/flow/picture.py extract $(DUAL_BUILD)/4_place.odb $(DUAL_BUILD)/picture.json
 	$(PYTHON_EXE) dual/flow/picture.py draw $(DUAL_BUILD)/picture.json runs/hge_dual_place.png
+
+# The routed pictures read the databases as they are and never rebuild them.
+.PHONY: dual-picture-routed
+dual-picture-routed:
+	$(OPENROAD_PYTHON) dual/flow/picture.py extract-routed $(DUAL_BUILD)/7_final.odb $(DUAL_BUILD)/6_1_grt.odb $(DUAL_BUILD)/picture_routed.json
+	$(PYTHON_EXE) dual/flow/picture.py draw-routed $(DUAL_BUILD)/picture_routed.json runs/hge_dual_final.png runs/hge_dual_congestion.png
 
 # DUAL VERIFICATION
 dual-bench:
@@ -724,6 +741,8 @@ dual-ci-flow: $(DUAL_BUILD)/4_3_dpl.odb
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $<
 	$(OPENROAD_PYTHON) scripts/check_straps.py $(DUAL_BUILD)/3_pdn.odb
 	signoff run $(DUAL_SIGNOFF) --early $< -j $(THREADS) --out build/signoff-dual-early
+
+include dual/checks.mk
 
 dual-clean:
 	rm -rf $(DUAL_BUILD) build/signoff-dual-bench build/signoff-dual-early

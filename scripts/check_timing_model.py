@@ -96,9 +96,9 @@ foreach vt {{LVT SLVT}} {{
 }}
 read_liberty -corner {corner} $::env(KIT)/fakeregfile_128x64.lib
 read_liberty -corner {corner} $::env(KIT)/fakeram7_256x32.lib
-read_verilog {release}/hge.v
-link_design hge
-read_spef -corner {corner} {release}/hge_{corner}.spef
+read_verilog {release}/{top}.v
+link_design {top}
+read_spef -corner {corner} {release}/{top}_{corner}.spef
 source {sdc}
 set_clock_latency -source 0 [all_clocks]
 
@@ -154,11 +154,12 @@ def tcl_list(pairs):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[2] not in TAGS:
-        sys.exit("usage: check_timing_model.py RELEASE_FOLDER slow|typical|fast")
+    if len(sys.argv) not in (3, 4) or sys.argv[2] not in TAGS:
+        sys.exit("usage: check_timing_model.py RELEASE_FOLDER slow|typical|fast [TOP]")
     release = Path(sys.argv[1]).resolve()
     corner = sys.argv[2]
-    model_path = release / f"hge_{corner}.lib"
+    top = sys.argv[3] if len(sys.argv) == 4 else "hge"
+    model_path = release / f"{top}_{corner}.lib"
     failed = 0
 
     # MODEL
@@ -166,7 +167,7 @@ def main():
         model = parse_liberty(model_path)
         if not model:
             raise ValueError("no pins")
-        sdc_text = (release / "hge_func.sdc").read_text()
+        sdc_text = (release / f"{top}_func.sdc").read_text()
     except (OSError, ValueError) as error:
         print(f"FAIL  {corner}: {error}")
         sys.exit(1)
@@ -176,7 +177,7 @@ def main():
     loads = {port: float(load) for load, port in
              re.findall(r"set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]", sdc_text)}
     if set(clocks) != {"clk", "pclk"}:
-        print(f"FAIL  {corner}: clocks in hge_func.sdc are {clocks}")
+        print(f"FAIL  {corner}: clocks in {top}_func.sdc are {clocks}")
         sys.exit(1)
 
     inputs = {}
@@ -217,7 +218,7 @@ def main():
         (Path(folder) / "margins.sdc").write_text("\n".join(margins) + "\n")
         script = Path(folder) / "block.tcl"
         script.write_text(STA_SCRIPT.format(
-            corner=corner, tag=TAGS[corner], release=release, sdc=sdc, margins=Path(folder) / "margins.sdc",
+            corner=corner, tag=TAGS[corner], release=release, top=top, sdc=sdc, margins=Path(folder) / "margins.sdc",
             inputs=tcl_list((pin, clocks[related[pin]][0]) for pin in sorted(inputs)),
             outputs=tcl_list((pin, clocks[related[pin]][0]) for pin in sorted(outputs))))
         threads = os.environ.get("THREADS", "4")

@@ -12,6 +12,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 build_dir=${BUILD:-build/hge}
 netlist=${1:-$build_dir/7_final.v}
 work=${RESET_WORK:-build/checks/reset}
+top=${TOP:-hge}
 mkdir -p "$work"
 
 for file in "$netlist" tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv \
@@ -69,11 +70,14 @@ print(f"reset: {len(used)} cell types in {netlist}")
 EOF
 
 # SIMULATION
-timeout 600 iverilog -g2012 -o "$work/reset.vvp" -s reset_tb "$netlist" "$work/cells.v" "$work/extra_cells.sv" \
+timeout 600 iverilog -g2012 -DDUT="$top" -o "$work/reset.vvp" -s reset_tb "$netlist" "$work/cells.v" "$work/extra_cells.sv" \
   tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_256x32.sv tests/reset/reset_tb.sv \
   > "$work/compile.log" 2>&1 || { tail -5 "$work/compile.log"; fail "iverilog"; }
 
-timeout 300 vvp -n "$work/reset.vvp" > "$work/run.log" 2>&1
+# RESET_REGISTERS words from address 0 are read back after each phase.
+registers=${RESET_REGISTERS:-0}
+[[ $registers =~ ^[0-9]+$ ]] || fail "RESET_REGISTERS is $registers, not a count"
+timeout 300 vvp -n "$work/reset.vvp" +registers="$registers" > "$work/run.log" 2>&1
 status=$?
 grep -E "^(PASS|FAIL|      )" "$work/run.log"
 [ $status -eq 0 ] || fail "vvp ended with status $status"

@@ -13,6 +13,7 @@ build_dir=${BUILD:-build/hge}
 netlist=${1:-$build_dir/7_final.v}
 chains=${2:-$build_dir/scan_chains.json}
 work=${SCAN_WORK:-build/checks/scan}
+top=${TOP:-hge}
 mkdir -p "$work"
 
 for file in "$netlist" "$chains" tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv \
@@ -91,7 +92,7 @@ print(f"scan: {len(lines)} chains, {len(cells)} instances")
 EOF
 
 # SIMULATION
-timeout 600 iverilog -g2012 -o "$work/scan.vvp" -s scan_shift_tb "$netlist" "$work/cells.v" "$work/extra_cells.sv" \
+timeout 600 iverilog -g2012 -DDUT="$top" -o "$work/scan.vvp" -s scan_shift_tb "$netlist" "$work/cells.v" "$work/extra_cells.sv" \
   tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_256x32.sv tests/scan/scan_shift_tb.sv \
   > "$work/compile.log" 2>&1 || { tail -5 "$work/compile.log"; fail "iverilog"; }
 

@@ -11,17 +11,25 @@ SET = re.compile(r"memory\\?\[(\d+)")
 
 
 # EXTRACTION
-# Release 2.0's extraction, on a placed database that has no global route and no clock tree
-# yet. Each copy is labelled with its lane and set.
+# Release 2.0's extraction. A placed database has no global route and no clock tree yet, so
+# it is drawn without congestion and clock. Each copy is labelled with its lane and set.
 def extract(placed_odb, out_json):
-    import odb
-
     picture.congestion = lambda odb_module, path: None
     picture.COLOURS = {unit: colour for unit, colour in picture.COLOURS.items() if unit != "clock"}
     picture.extract(placed_odb, placed_odb, out_json)
+    label_copies(placed_odb, out_json)
+
+
+def extract_routed(final_odb, grt_odb, out_json):
+    picture.extract(final_odb, grt_odb, out_json)
+    label_copies(final_odb, out_json)
+
+
+def label_copies(database_path, out_json):
+    import odb
 
     database = odb.dbDatabase.create()
-    odb.read_db(database, placed_odb)
+    odb.read_db(database, database_path)
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     labels = {}
@@ -45,14 +53,25 @@ def extract(placed_odb, out_json):
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "extract":
         extract(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "extract-routed":
+        extract_routed(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "draw":
         with open(sys.argv[2]) as stream:
             data = json.load(stream)
         width, height = picture.draw_floorplan(data, sys.argv[3])
         print(f"picture: {sys.argv[3]} {width} x {height} px")
+    elif len(sys.argv) == 5 and sys.argv[1] == "draw-routed":
+        with open(sys.argv[2]) as stream:
+            data = json.load(stream)
+        width, height = picture.draw_floorplan(data, sys.argv[3])
+        print(f"picture: {sys.argv[3]} {width} x {height} px")
+        (width, height), worst = picture.draw_congestion(data["congestion"], sys.argv[4])
+        print(f"picture: {sys.argv[4]} {width} x {height} px, worst tile at {100 * worst:.1f}% of capacity")
     else:
         sys.exit("usage: openroad -python picture.py extract PLACED_ODB JSON\n"
-                 "       python3 picture.py draw JSON PNG")
+                 "       openroad -python picture.py extract-routed FINAL_ODB GRT_ODB JSON\n"
+                 "       python3 picture.py draw JSON PNG\n"
+                 "       python3 picture.py draw-routed JSON PNG CONGESTION_PNG")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT hge
+`endif
+
 module reset_tb;
 
   // PARAMETERS
@@ -18,9 +22,13 @@ module reset_tb;
   logic pclk = 0;
   logic rst_n = 0;
   logic presetn = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic [11:0] apb_paddr = '0;
 
   wire req_ready, res_valid, res_last;
   wire apb_pready, apb_pslverr, irq;
+  wire [31:0] apb_prdata;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
 
@@ -29,7 +37,7 @@ module reset_tb;
     forever #(APB_PERIOD / 2) pclk = ~pclk;
   end
 
-  hge dut (
+  `DUT dut (
     .clk,
     .rst_n,
     .req_valid(1'b0),
@@ -43,12 +51,12 @@ module reset_tb;
     .res_last,
     .pclk,
     .presetn,
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
+    .apb_psel,
+    .apb_penable,
     .apb_pwrite(1'b0),
-    .apb_paddr('0),
+    .apb_paddr,
     .apb_pwdata('0),
-    .apb_prdata(),
+    .apb_prdata,
     .apb_pready,
     .apb_pslverr,
     .irq,
@@ -127,6 +135,30 @@ module reset_tb;
     sample(5, irq, apb_acted);
   end
 
+  // REGISTERS
+  // With +registers=N the words at 0x000 to 4 * (N - 1) are read once at the end of each
+  // phase, and every bit read must be known.
+
+  localparam int REGISTERS = 6;
+
+  string register_name [REGISTERS];
+  int registers;
+  logic [31:0] register_read [PHASES][REGISTERS];
+
+  task automatic read_registers();
+    for (int index = 0; index < registers; index++) begin
+      @(negedge pclk);
+      apb_psel = 1;
+      apb_paddr = index << 2;
+      @(negedge pclk);
+      apb_penable = 1;
+      #(APB_PERIOD / 4) register_read[phase][index] = apb_prdata;
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+  endtask
+
   // SEQUENCE
   // Every flop and macro word starts at X. Both resets are asserted at time 0, and
   // then each is pulsed alone.
@@ -135,6 +167,12 @@ module reset_tb;
     int failed;
     output_name = '{"req_ready", "res_valid", "res_last", "apb_pready", "apb_pslverr", "irq"};
     phase_name = '{"both resets", "core reset alone", "APB reset alone"};
+    register_name = '{"ID", "COMMAND", "STATUS", "IRQ_STATUS", "IRQ_ENABLE", "EPOCH_BEATS"};
+    if (!$value$plusargs("registers=%d", registers)) registers = 0;
+    if (registers > REGISTERS) begin
+      $display("RESET FAIL +registers=%0d, at most %0d", registers, REGISTERS);
+      $finish;
+    end
     phase = 0;
     #(CORE_PERIOD);
     $display("      at %0.2f ns: req_ready %b, res_valid %b, res_last %b, apb_pready %b, apb_pslverr %b, irq %b",
@@ -144,14 +182,17 @@ module reset_tb;
       apb_reset(4);
     join
     repeat (SETTLE_APB_CYCLES) @(posedge pclk);
+    read_registers();
 
     phase = 1;
     core_reset(16);
     repeat (SETTLE_APB_CYCLES) @(posedge pclk);
+    read_registers();
 
     phase = 2;
     apb_reset(4);
     repeat (SETTLE_APB_CYCLES) @(posedge pclk);
+    read_registers();
 
     failed = 0;
     for (int phase_index = 0; phase_index < PHASES; phase_index++) begin
@@ -163,6 +204,16 @@ module reset_tb;
           $display("FAIL  %-16s %-11s unknown in %0d of %0d samples, first at %0.2f ns",
                    phase_name[phase_index], output_name[index], unknown[phase_index][index],
                    samples[phase_index][index], first_unknown[phase_index][index]);
+          failed++;
+        end
+      end
+      for (int index = 0; index < registers; index++) begin
+        if (!$isunknown(register_read[phase_index][index])) begin
+          $display("PASS  %-16s %-11s read %h", phase_name[phase_index], register_name[index],
+                   register_read[phase_index][index]);
+        end else begin
+          $display("FAIL  %-16s %-11s read %h, unknown bits", phase_name[phase_index], register_name[index],
+                   register_read[phase_index][index]);
           failed++;
         end
       end

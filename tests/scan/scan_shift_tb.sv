@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT hge
+`endif
+
 module scan_shift_tb;
 
   // PARAMETERS
@@ -20,7 +24,7 @@ module scan_shift_tb;
   always #(PERIOD / 2) clk = ~clk;
   always #(PERIOD / 2) pclk = ~pclk;
 
-  hge dut (
+  `DUT dut (
     .clk,
     .rst_n(1'b1),
     .req_valid(1'b0),
