@@ -658,10 +658,21 @@ $(DUAL_BUILD)/6_eco.odb: $(DUAL_BUILD)/6_eco.inputs
 	cat $(DUAL_BUILD)/6_eco_round*.rpt > $(DUAL_BUILD)/6_eco.rpt
 	mv $(DUAL_BUILD)/6_eco_work.odb $@
 
+# DUAL ROUTER MARKERS
+# The nets of the markers that the detailed route left are routed again.
+.PHONY: dual-repair
+dual-repair: $(DUAL_BUILD)/6_repair.odb
+
+$(DUAL_BUILD)/6_repair.inputs: $(DUAL_BUILD)/6_eco.odb FORCE
+	$(call digest,dual/flow/repair.tcl flow/common.tcl $(FLOW_SDC) $(SDC_FILES) $(KIT)/stamp $(DUAL_BUILD)/6_route_drc.rpt $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/6_repair.odb: $(DUAL_BUILD)/6_repair.inputs
+	$(call dual_openroad,6_repair,dual/flow/repair.tcl)
+
 # DUAL FINISH
 dual-finish: $(DUAL_BUILD)/7_final.gds
 
-$(DUAL_BUILD)/7_final.inputs: $(DUAL_BUILD)/6_eco.odb FORCE
+$(DUAL_BUILD)/7_final.inputs: $(DUAL_BUILD)/6_repair.odb FORCE
 	$(call digest,dual/flow/finish.tcl flow/common.tcl $(KIT)/stamp $<,LANES=$(LANES))
 
 $(DUAL_BUILD)/7_final.odb $(DUAL_BUILD)/7_final.gds &: $(DUAL_BUILD)/7_final.inputs
@@ -697,9 +708,12 @@ $(DUAL_RELEASE)/manifest.sha256: $(DUAL_RELEASE)/hge_dual.lef
 	mv $@.new $@
 
 # DUAL SIGN-OFF
-# Release 3.0, signed off as built
+# Release 3.0, signed off as built. The static drop is also measured at SS, where leakage
+# is about seven times that at TT, and its verdict counts with the main run's.
 signoff-3.0: $(DUAL_BUILD)/7_final.gds $(DUAL_RELEASE)/manifest.sha256
-	signoff run $(DUAL_SIGNOFF) -j $(THREADS) $(RECORD); echo $$? > build/signoff-3.0.verdict
+	signoff run $(DUAL_SIGNOFF) -j $(THREADS) $(RECORD); main=$$?; \
+	signoff run signoff/hge_dual_ss.toml --only power,ir -j $(THREADS) --out build/signoff-dual-ss; ss=$$?; \
+	echo $$(( main | ss )) > build/signoff-3.0.verdict
 
 dual-check-floorplan: $(DUAL_BUILD)/4_place.odb
 	$(OPENROAD_PYTHON) dual/scripts/check_floorplan.py --floorplan $(DUAL_BUILD)/2_floorplan.odb --placed $< \
