@@ -664,7 +664,7 @@ $(DUAL_BUILD)/6_eco.odb: $(DUAL_BUILD)/6_eco.inputs
 dual-repair: $(DUAL_BUILD)/6_repair.odb
 
 $(DUAL_BUILD)/6_repair.inputs: $(DUAL_BUILD)/6_eco.odb FORCE
-	$(call digest,dual/flow/repair.tcl flow/common.tcl $(FLOW_SDC) $(SDC_FILES) $(KIT)/stamp $(DUAL_BUILD)/6_route_drc.rpt $<,LANES=$(LANES))
+	$(call digest,dual/flow/repair.tcl dual/flow/reroute.txt flow/common.tcl $(FLOW_SDC) $(SDC_FILES) $(KIT)/stamp $(DUAL_BUILD)/6_route_drc.rpt $<,LANES=$(LANES))
 
 $(DUAL_BUILD)/6_repair.odb: $(DUAL_BUILD)/6_repair.inputs
 	$(call dual_openroad,6_repair,dual/flow/repair.tcl)

@@ -47,6 +47,28 @@ foreach name $cleared {
   puts "rerouting $name"
 }
 
+# PINS WITHOUT ACCESS
+# In the first trial the router stopped with DRT-1231 on the scan-enable pin of a flop that
+# the stage does not touch, as release 2.1's ECO route did. The nets of the pins in
+# dual/flow/reroute.txt lose their wires as well and are routed again from their guides.
+# A failed route leaves the database without its wires, so a new pin must be added to the
+# list and the stage run again.
+set handle [open dual/flow/reroute.txt]
+foreach pin [split [string trim [read $handle]] "\n"] {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "dual/flow/reroute.txt: no instance for $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend cleared [$net getName]
+  puts "rerouting [$net getName] for $pin"
+}
+close $handle
+
 # DETAILED ROUTE
 # As in release 2.1's ECO route, the router keeps every wire that it reads and routes the
 # nets that have none, with up to 15 iterations on the markers. The default via on V9 is
@@ -61,12 +83,12 @@ if {[$tech findVia VIA7Pad] eq "NULL"} {
     odb::dbBox_create $top_via [$tech findLayer $layer] -$dx -$dy $dx $dy
   }
 }
+
 set detail_start [clock seconds]
 if {[llength $cleared] > 0} {
-  detailed_route \
-    -output_drc $build/6_repair_drc.rpt \
-    -droute_end_iter 15 \
-    -verbose 1
+  if {[catch {detailed_route -output_drc $build/6_repair_drc.rpt -droute_end_iter 15 -verbose 1} message]} {
+    error "detailed route: $message (a pin named with DRT-1231 in $build/6_repair.log goes into dual/flow/reroute.txt)"
+  }
 } else {
   file copy -force $build/6_route_drc.rpt $build/6_repair_drc.rpt
 }
