@@ -531,5 +531,6 @@ written. Each serious finding is covered by a run of its own.
        52 mW before the straps are fixed.
      - early drop analysis at the power grid stage (record of the placement runs): 27.68 mV
        on VDD and 27.22 mV on VSS against 21.0 mV at TT on the frozen outline with release
-       2.0's grid and the timer's default activity, so this row is open until the routed
-       drop is measured
+       2.0's grid and the timer's default activity; routed, on the first full pass (sign-off
+       record of the derivative): 13.2 mV (1.88%) on VDD and 12.6 mV (1.80%) on VSS at TT,
+       14.5 mV (2.31%) and 13.9 mV (2.21%) at SS, within 3% with the straps unchanged

@@ -359,6 +359,33 @@ without macros. Each run has its record beside this table.
      - 
      - 151,120 after the tree; SLVT 2.8%; core_clk skew 145.1 ps at SS
      - ``hge_dual_cts.rst``
+   * - ``hge_dual`` first detailed route, ECO and marker repair (1b1a1ba, 3b76ebc)
+     - detailed route, ECO, marker repair
+     - routed -35.0, +7.0 after 1,619 Vt swaps (flow's extraction)
+     - -914.4 routed, 0 after
+     - +40.8 SS, +12.6 FF
+     - 
+     - 3 markers after the route, 2 after the repair (M1 corner spacing, open)
+     - 153,266 placed; SLVT 6.6%; 4,922 s and 3,475 s of detailed routing, 32.4 GB
+     - ``hge_dual_route.rst``
+   * - ``hge_dual`` first full sign-off (3b76ebc), not the release run
+     - sign-off
+     - +6.1 SS, +225.1 TT, +332.6 FF
+     - 0
+     - +40.8 SS, +23.8 TT, +12.6 FF
+     - 
+     - 2 router markers; DRC and LVS pass
+     - 122,743 logic cells, 14,288.7 um2; SIGNOFF FAIL, 27 passed (routing, record)
+     - ``hge_dual_signoff.rst``
+   * - ``hge_dual`` release 3.0 run, part 1 (1b1a1ba), synthesis to global route
+     - global route with repair
+     - -82.1 after repair
+     - -44,834
+     - +40.9 SS, +12.3 FF
+     - none
+     - 
+     - every database equal to the development build's
+     - ``hge_dual_release.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

@@ -90,3 +90,39 @@ a flop that the stage had not touched
 cleared that pin's net and routed again stopped at once: the net had no wire left after the
 failed route ("no wire left to clear"). Like release 2.1's ``eco/reroute.txt``, the pin now
 stands in ``dual/flow/reroute.txt``, whose nets lose their wires before the route.
+
+The second trial (3b76ebc) cleared the three markers' nets and the listed pin's net
+(``scan_en_net_1_141``, 21 pins) and ran 16 iterations in 3,475 s, peak 32.0 GB
+(``build/hge_dual/6_repair.rpt``). Iterations 0 to 2 swept the whole die at about 17
+minutes each and left about 700 metal-spacing markers on M1 and M2 around the rerouted
+nets. Iteration 3 took them to 6, and from iteration 6 on two stayed::
+
+    markers after iterations 0 to 15: 743 734 714 6 5 5 2 2 2 2 2 2 (the router prints 12)
+    Corner Spacing  _044128_ / _117101_   (19.855, 134.937) M1
+    Corner Spacing  _066879_ / _066924_   (103.987, 87.957) M1
+
+The M2 marker is gone. The two on M1 came back 0.151 um from where they had been, between
+the same nets. Each lies on the common edge of a MAJIxp5 and a NAND5xp2 that abut in one
+row, both flipped (MX), between the output pin at the east edge of the first and the output
+pin at the west edge of the second (``_223137_`` and ``_239884_``, ``_169244_`` and
+``_169199_``). We take it that the two pin shapes themselves break the corner spacing, so
+no wire can clear it.
+
+The repair stage therefore parts such a pair by one site before it routes: the east cell
+and the cells east of it up to the next gap move a site east, or the west cell and those
+west of it a site west, whichever moves fewer (20 cells at most, a tap stops the search),
+and every net of a moved cell is routed again. On a copy of the ECO database it moved one
+cell for the first marker and three for the second, which had no free site within eight
+sites either side, and cleared 19 nets before the route. The third trial of the stage with
+this change was started on the development build at 02:27 on 26 December; its outcome is
+not part of this record. Wire length after the repair 527,362 um.
+
+What failed or went unchecked
+-----------------------------
+
+- The repair stage of this pass (its second trial) left two router markers (corner spacing
+  on M1), so the routing target of no marker is open after this pass. The sign-off of
+  ``runs/hge_dual_signoff.rst`` ran on that database.
+- The retry of a DRT-1231 stop in the same session does not work, so a new pin without
+  access costs a full run of the stage (about an hour).
+- The stubborn-tile iterations of the main route were not tried, because of their memory.

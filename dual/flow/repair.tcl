@@ -8,34 +8,160 @@ source $kit/routing.tcl
 
 # ROUTER MARKERS
 # The detailed route ends after its guided iterations, and on hge_dual it left three corner
-# spacing markers between signal wires on M1 and M2 (iteration 7). The Vt swaps of the ECO
-# keep every pin shape, so the markers stand as the route left them. For each marker the
-# net with fewer pins loses its wires and is routed again inside its global-route guides,
-# which the database keeps; every other wire stays.
+# spacing markers, two on M1 and one on M2 (iteration 7). The Vt swaps of the ECO keep every
+# pin shape, so the markers stand as the route left them. For each marker the net with
+# fewer pins loses its wires and is routed again inside its global-route guides, which the
+# database keeps; every other wire stays.
 set markers [open $build/6_route_drc.rpt]
-set cleared {}
+set marker_list {}
 foreach line [split [read $markers] "\n"] {
-  if {![regexp {^\s*srcs:\s+(.*)$} $line -> sources]} {
-    continue
-  }
-  set nets {}
-  foreach source $sources {
-    if {[regexp {^net:(\S+)$} $source -> name]} {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        lappend nets [list [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] $name]
+  if {[regexp {^\s*srcs:\s+(.*)$} $line -> sources]} {
+    set nets {}
+    foreach source $sources {
+      if {[regexp {^net:(\S+)$} $source -> name]} {
+        lappend nets $name
       }
+    }
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    lappend marker_list [list $nets [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] $layer]
+  }
+}
+close $markers
+
+set cleared {}
+foreach marker $marker_list {
+  set nets {}
+  foreach name [lindex $marker 0] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets [list [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] $name]
     }
   }
   if {$nets eq ""} {
-    error "marker with no signal net to clear: $line"
+    error "marker with no signal net to clear: $marker"
   }
   set name [lindex [lsort -integer -index 0 $nets] 0 1]
   if {$name ni $cleared} {
     lappend cleared $name
   }
 }
-close $markers
+
+# ABUTTED PINS
+# In the first pass both M1 markers came back after the nets were routed again. Each lay
+# between the output pins of a MAJIxp5 and a NAND5xp2 that abut in one row, both flipped
+# (MX), so the pin shapes themselves break the corner spacing. Where a marker sits on the
+# common edge of two abutted cells of its nets, the two are parted by one site: the east cell
+# and the cells east of it up to the next gap move a site east, or the west cell and those
+# west of it a site west, whichever moves fewer, and every net of a moved cell is routed
+# again.
+proc cells_at {block nets box} {
+  lassign $box x0 y0 x1 y1
+  set reach [ord::microns_to_dbu 0.05]
+  set cells {}
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getBBox]
+      if {[$cell xMin] <= $x1 + $reach && [$cell xMax] >= $x0 - $reach &&
+          [$cell yMin] <= $y1 + $reach && [$cell yMax] >= $y0 - $reach && $inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+proc row_of {block inst} {
+  set cell [$inst getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$cell yMin] && [$box xMin] <= [$cell xMin] && [$box xMax] >= [$cell xMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+# The cells of a row from one cell on, in one direction, up to the first gap of a site: they
+# are the cells that make room when each moves a site that way. A fixed cell (a tap) ends the
+# search, and so does a run of more than 20 cells.
+proc chain {block inst step} {
+  set cell [$inst getBBox]
+  set neighbours {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$box yMin] == [$cell yMin] && [$box yMax] == [$cell yMax] &&
+        ($step > 0 ? [$box xMin] >= [$cell xMin] : [$box xMax] <= [$cell xMax])} {
+      lappend neighbours [list [expr {$step > 0 ? [$box xMin] : -[$box xMax]}] $other]
+    }
+  }
+  set neighbours [lmap entry [lsort -integer -index 0 $neighbours] {lindex $entry 1}]
+  set row [row_of $block $inst]
+  set edge [expr {$step > 0 ? [[$row getBBox] xMax] : [[$row getBBox] xMin]}]
+  set run {}
+  foreach current $neighbours next [concat [lrange $neighbours 1 end] [list ""]] {
+    if {[$current getPlacementStatus] eq "FIXED" || [llength $run] >= 20} {
+      return {}
+    }
+    lappend run $current
+    set box [$current getBBox]
+    if {$next eq ""} {
+      set room [expr {$step > 0 ? $edge - [$box xMax] : [$box xMin] - $edge}]
+    } else {
+      set room [expr {$step > 0 ? [[$next getBBox] xMin] - [$box xMax] : [$box xMin] - [[$next getBBox] xMax]}]
+    }
+    if {$room >= abs($step)} {
+      return $run
+    }
+  }
+  return {}
+}
+
+set moved {}
+foreach marker $marker_list {
+  set cells [cells_at $block [lindex $marker 0] [lindex $marker 1]]
+  set pair {}
+  foreach west $cells {
+    foreach east $cells {
+      if {[[$west getBBox] xMax] == [[$east getBBox] xMin] && [[$west getBBox] yMin] == [[$east getBBox] yMin]} {
+        set pair [list $west $east]
+      }
+    }
+  }
+  if {$pair eq ""} {
+    continue
+  }
+  lassign $pair west east
+  set site [[[row_of $block $east] getSite] getWidth]
+  set east_run [chain $block $east $site]
+  set west_run [chain $block $west -$site]
+  if {$east_run eq "" && $west_run eq ""} {
+    puts "no room beside [$west getName] and [$east getName]"
+    continue
+  }
+  if {$west_run eq "" || ($east_run ne "" && [llength $east_run] <= [llength $west_run])} {
+    set run $east_run
+    set step $site
+  } else {
+    set run $west_run
+    set step -$site
+  }
+  foreach inst $run {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    $inst setPlacementStatus PLACED
+    lappend moved [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $cleared} {
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  puts [format "%d cells moved a site %s, from %s, to part %s and %s" [llength $run] \
+    [expr {$step > 0 ? "east" : "west"}] [[lindex $run 0] getName] [$west getName] [$east getName]]
+}
+
 foreach name $cleared {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -118,6 +244,7 @@ if {[file exists $build/6_repair_drc.rpt]} {
 }
 regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak_kb
 set report [open $build/6_repair.rpt w]
+puts $report [format "cells_moved %d %s" [llength $moved] $moved]
 puts $report [format "nets_rerouted %d %s" [llength $cleared] $cleared]
 puts $report [format "drc_violations %d" $violations]
 puts $report [format "antenna_violations %d" $antennas]

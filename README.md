@@ -54,32 +54,32 @@ combining-tree adder has a register after its alignment half, so a tree level ta
 cycles, and everything outside the copy update loop is mapped with fractional drive cells
 (DR-24 to DR-28, `runs/area_trials.rst`). The die fell from 27,823.7 to 23,486.5 um2.
 
-| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) |
-|---|---|---|---|---|
-| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
-| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest |
-| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** | 7.049, **open** | 7.049, **open** |
-| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist | 16 of 16 (12 runs, 2 new refusal runs); gatesim 24 of 24; 6 of 6 planted faults of the new logic caught |
-| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% | 29 of 30, control 20 of 20 (none drawn in the new lines); 99.6%, 99.2% |
-| equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) | passed (final netlist against the resynthesized patched RTL) |
-| frozen: ports, pins, pin order, outline, placement, clock tree | | | passed: no cell moved, 10 dead gates removed, 6 flops and 84 spare flops added, all listed | passed, base layers too: 0 cells added, removed, resized or moved; 2 spare flops joined a `pclk` leaf, listed; 185 nets rerouted (bound 232) |
-| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps | +10.5, +248.1, +347.7 ps |
-| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps | +41.7, +24.2, +14.2 ps |
-| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps | 276.7, 83.1, 35.5 ps |
-| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps | 53.8 ps |
-| slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
-| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens |
-| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.8 GB at 8 threads (one ECO route, 3,726 s) |
-| DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) | passed (same) |
-| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS |
-| die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 |
-| no shapes on M8, M9, V7, V8 | none | none | none | none |
-| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% |
-| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% | 19.2% and 22.1% |
-| scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed |
-| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) |
-| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) |
-| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW |
+| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) | hge_dual 3.0, first full pass (3b76ebc, not the release run) |
+|---|---|---|---|---|---|
+| 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
+| flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest | 328 counted, 552 longest |
+| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** | 7.049, **open** | 7.049, **open** | 8.000 |
+| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist | 16 of 16 (12 runs, 2 new refusal runs); gatesim 24 of 24; 6 of 6 planted faults of the new logic caught | 16 of 16 (12 runs); gatesim 24 of 24 |
+| mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% | 29 of 30, control 20 of 20 (none drawn in the new lines); 99.6%, 99.2% | 30 of 30, control 20 of 20; 99.44%, 99.15% |
+| equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) | passed (final netlist against the resynthesized patched RTL) | passed |
+| frozen: ports, pins, pin order, outline, placement, clock tree | | | passed: no cell moved, 10 dead gates removed, 6 flops and 84 spare flops added, all listed | passed, base layers too: 0 cells added, removed, resized or moved; 2 spare flops joined a `pclk` leaf, listed; 185 nets rerouted (bound 232) | not applicable (no frozen start) |
+| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps | +10.5, +248.1, +347.7 ps | +6.1, +225.1, +332.6 ps |
+| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps | +41.7, +24.2, +14.2 ps | +40.8, +23.8, +12.6 ps |
+| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps | 276.7, 83.1, 35.5 ps | 304.8, 137.9, 45.2 ps (port skew 32.6 at TT, 25.5 at FF) |
+| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps | 53.8 ps | 25.7 ps |
+| slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
+| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens | **2 markers** (M1 corner spacing, open) |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.8 GB at 8 threads (one ECO route, 3,726 s) | 32.4 GB at 8 threads (route), 32.0 GB (marker repair) |
+| DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) | passed (same) | passed (same) |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.2 mV, 1.88% at TT, 61.6 mW; 14.5 mV, 2.31% at SS |
+| die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 | 31,117.7 um2 (goal of the frozen outline 31,118) |
+| no shapes on M8, M9, V7, V8 | none | none | none | none | none |
+| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% | 6.6% |
+| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% | 19.2% and 22.1% | 19.0% and 21.9% |
+| scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed | 16 chains (534 to 546 flops, chain 15: 66); passed, with ID to EPOCH_BEATS read back |
+| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) | 15 of 16 and lane 2's channel open (listed); spare reach 17.9 um on rows |
+| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) | 127,964 synthesized, 153,266 placed and routed |
+| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW | 61.56 mW (52.02 of macros) |
 
 ECO figures of release 2.2 (release run, the same as the ECO run on the release 2.1 run's
 database, `runs/release5.rst`): 5 changed endpoints (2 new
@@ -190,18 +190,37 @@ reason from a report, a review or a failing test.
 | early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV, **open** | the same |
 | sign-off `--early` on the placement | SIGNOFF PARTIAL, 5 passed (lock, placement, constrained, exceptions, sdc) | the same |
 
-The full pass has begun with release 2.0's clock-tree and global-route stages (`make
-dual-cts dual-grt`, `runs/hge_dual_cts.rst`): after the tree setup reads -2.5 ps and hold
--1.5 ps at FF, with 145.1 ps of core_clk skew at SS; the global route has no overflow and
-reads -82.1 ps of setup at SS and +12.3 ps of hold at FF after repair (release 2.0: -66.4
-ps, closed by detailed routing and the post-route ECO). Detailed routing has not started.
+The table of targets above gives the first full pass in its last column: release 2.0's
+clock-tree, global-route, detailed-route and post-route ECO stages as they are, then the
+derivative's marker repair, fill, GDS and views (3b76ebc, `runs/hge_dual_route.rst`), and
+`signoff run signoff/hge_dual.toml` on that database (`runs/hge_dual_signoff.rst`). It ended
+**SIGNOFF FAIL** with 27 checks passed and two not: `routing`, on two corner-spacing markers
+on M1 that the marker repair put back, and `record`, because `runs/signoff.csv` has no row
+for `hge_dual` until a run with `--record`. The own checks (`make dual-checks`) all passed
+on it, the floorplan check with lane 2's channel open as listed. The routed layout is
+`runs/hge_dual_final.png`, its congestion `runs/hge_dual_congestion.png`.
 
-Open, with rows in `signoff/pending`: the early drop (`ir_early_hge_dual`, left for the
-routed measurement, DD-7) and the channel target of lane 2 (`floorplan_channels_hge_dual`).
-Not run yet: detailed routing, the post-route ECO, GDS, sign-off's full run
-(`crossings` and `structure` need the final database), the own checks on a routed database
-(scan shift, reset simulation), the hand-off folder and the integration notes. The Murphi
-model of the two-set copy pipeline runs in `make model`, outside CI.
+- Setup at SS fell from -82.1 ps on the global routes to -35.0 ps routed, and 1,619 Vt swaps
+  in three ECO rounds brought it to +7.0 ps (sign-off: +6.1 ps). Hold keeps 12.6 ps at FF.
+- The routed drop at TT passes (13.2 mV, 1.88%), At SS, from `signoff/hge_dual_ss.toml`, it
+  reads 14.5 mV (2.31%) on VDD and 13.9 mV (2.21%) on VSS at 61.2 mW, which closes DD-7.
+- The release run (`make signoff SIGNOFF_LEVELS=3.0 THREADS=8` in a clean clone) has built
+  synthesis to global route, byte for byte equal to the development build
+  (`runs/hge_dual_release.rst`). Its detailed route, ECO, repair, views, sign-off with
+  `--record` and own checks are still to run, so there is no hand-off folder
+  `hge_dual-3.0` and no manifest in `runs/` yet. The integration notes of the derivative
+  (`doc/hge_dual_integration.rst`) give the first full pass's figures until then.
+- The two M1 markers lie between the output pins of two abutted cells. The marker repair
+  stage now parts such a pair by a site before it routes again; that trial was still
+  running when these figures were committed.
+
+Open, with rows in `signoff/pending`: the two router markers
+(`hge_dual:routing:rules/Corner_Spacing/M1`), the early drop of the power-grid stage
+(`ir_early_hge_dual`, 27.68 mV with the timer's default activity; the routed drop passes)
+and the channel target of lane 2 (`floorplan_channels_hge_dual`). Not run: the release
+run's later stages, a bench on the routed netlist, gate-level runs with delays and flat
+timing at a top. The Murphi model of the two-set copy pipeline runs in `make model`,
+outside CI.
 
 ## Use
 
@@ -227,7 +246,8 @@ the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --ea
 (`make dual-ci-flow`). Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
 `.ci/run` of 2832bbf, with `hge_dual`, passed with an empty HOME in 696 s (11.6 minutes)
-with nothing else running on the machine (15 cores). A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
+with nothing else running on the machine (15 cores), and one of 3b76ebc in 782 s beside the
+hand-off views of `hge_dual`. A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
 run for its first 16 minutes; release 2.1's CI, without the early-drop and routability
 savings and one bench fewer, took 1,424 s. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
 (global and detailed routing), `make eco` (post-route Vt swaps), `make finish` (GDS), `make
