@@ -159,7 +159,7 @@ Weaknesses that pass today but are listed:
 - The placed loop report once covered copies 0 and 7 only, since synthesis names most X
   registers after the row links; it now finds them by their gated clock.
 
-### hge_dual: the dual-copy derivative (release 3.0 in progress, RTL frozen, placed)
+### hge_dual: the dual-copy derivative (release 3.0 in progress, first full pass through sign-off, not signed off)
 
 `hge_dual` gives every lane two copy macros, used alternately by epoch, so that a flush or a
 clear never closes the ingress and the long-run rate with a flush after every 2,048 full
@@ -202,11 +202,11 @@ on it, the floorplan check with lane 2's channel open as listed. The routed layo
 
 - Setup at SS fell from -82.1 ps on the global routes to -35.0 ps routed, and 1,619 Vt swaps
   in three ECO rounds brought it to +7.0 ps (sign-off: +6.1 ps). Hold keeps 12.6 ps at FF.
-- The routed drop at TT passes (13.2 mV, 1.88%), At SS, from `signoff/hge_dual_ss.toml`, it
+- The routed drop at TT passes (13.2 mV, 1.88%). At SS, from `signoff/hge_dual_ss.toml`, it
   reads 14.5 mV (2.31%) on VDD and 13.9 mV (2.21%) on VSS at 61.2 mW, which closes DD-7.
-- The release run (`make signoff SIGNOFF_LEVELS=3.0 THREADS=8` in a clean clone) has built
-  synthesis to global route, byte for byte equal to the development build
-  (`runs/hge_dual_release.rst`). Its detailed route, ECO, repair, views, sign-off with
+- The release run has built synthesis to global route in a clean clone (part 1, `make
+  dual-grt THREADS=8`), byte for byte equal to the development build, and goes on with `make
+  signoff SIGNOFF_LEVELS=3.0 THREADS=8` in the same folder (`runs/hge_dual_release.rst`). Its detailed route, ECO, repair, views, sign-off with
   `--record` and own checks are still to run, so there is no hand-off folder
   `hge_dual-3.0` and no manifest in `runs/` yet. The integration notes of the derivative
   (`doc/hge_dual_integration.rst`) give the first full pass's figures until then.
