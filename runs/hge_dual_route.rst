@@ -101,7 +101,7 @@ nets. Iteration 3 took them to 6, and from iteration 6 on two stayed::
     Corner Spacing  _044128_ / _117101_   (19.855, 134.937) M1
     Corner Spacing  _066879_ / _066924_   (103.987, 87.957) M1
 
-The M2 marker is gone. The two on M1 came back 0.151 um from where they had been, between
+Wire length after the repair 527,362 um. The M2 marker is gone. The two on M1 came back 0.151 um from where they had been, between
 the same nets. Each lies on the common edge of a MAJIxp5 and a NAND5xp2 that abut in one
 row, both flipped (MX), between the output pin at the east edge of the first and the output
 pin at the west edge of the second (``_223137_`` and ``_239884_``, ``_169244_`` and
@@ -115,7 +115,7 @@ and every net of a moved cell is routed again. On a copy of the ECO database it 
 cell for the first marker and three for the second, which had no free site within eight
 sites either side, and cleared 19 nets before the route. The third trial of the stage with
 this change was started on the development build at 02:27 on 26 December; its outcome is
-not part of this record. Wire length after the repair 527,362 um.
+not part of this record.
 
 What failed or went unchecked
 -----------------------------
