@@ -246,8 +246,8 @@ the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --ea
 (`make dual-ci-flow`). Synthesis
 skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
 `.ci/run` of 2832bbf, with `hge_dual`, passed with an empty HOME in 696 s (11.6 minutes)
-with nothing else running on the machine (15 cores), and one of 3b76ebc in 782 s beside the
-hand-off views of `hge_dual`. A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
+with nothing else running on the machine (15 cores), one of 3b76ebc in 782 s beside the
+hand-off views of `hge_dual`, and one of a744cea in 998 s beside a detailed route. A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
 run for its first 16 minutes; release 2.1's CI, without the early-drop and routability
 savings and one bench fewer, took 1,424 s. Other targets: `make model` (Murphi, outside CI), `make place`, `make route`
 (global and detailed routing), `make eco` (post-route Vt swaps), `make finish` (GDS), `make
