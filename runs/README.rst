@@ -365,7 +365,7 @@ without macros. Each run has its record beside this table.
      - -914.4 routed, 0 after
      - +40.8 SS, +12.6 FF
      - 
-     - 3 markers after the route, 2 after the repair (M1 corner spacing, open)
+     - 3 markers after the route, 2 after the second repair trial, 0 after the third (a744cea)
      - 153,266 placed; SLVT 6.6%; 4,922 s and 3,475 s of detailed routing, 32.4 GB
      - ``hge_dual_route.rst``
    * - ``hge_dual`` first full sign-off (3b76ebc), not the release run

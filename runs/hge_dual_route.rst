@@ -114,15 +114,20 @@ west of it a site west, whichever moves fewer (20 cells at most, a tap stops the
 and every net of a moved cell is routed again. On a copy of the ECO database it moved one
 cell for the first marker and three for the second, which had no free site within eight
 sites either side, and cleared 19 nets before the route. The third trial of the stage with
-this change was started on the development build at 02:27 on 26 December; its outcome is
-not part of this record.
+this change (a744cea, 02:27 to 03:25 on 26 December) moved four cells (``_239884_``, and
+``_169199_``, ``_169193_``, ``_169629_`` east of the second pair), routed 19 nets again and
+ended with **no marker** after 3,397 s, peak 32.1 GB (``6_repair.rpt``)::
+
+    markers after iterations: 769 732 712 4 3 3 0 (iteration 6, stubborn tiles)
+
+Fill, GDS, views and sign-off have not yet been run on that database.
 
 What failed or went unchecked
 -----------------------------
 
-- The repair stage of this pass (its second trial) left two router markers (corner spacing
-  on M1), so the routing target of no marker is open after this pass. The sign-off of
-  ``runs/hge_dual_signoff.rst`` ran on that database.
+- The second trial of the repair stage left two router markers (corner spacing on M1), and
+  the sign-off of ``runs/hge_dual_signoff.rst`` ran on that database. The third trial
+  leaves none, but has not been signed off.
 - The retry of a DRT-1231 stop in the same session does not work, so a new pin without
   access costs a full run of the stage (about an hour).
 - The stubborn-tile iterations of the main route were not tried, because of their memory.

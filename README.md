@@ -211,8 +211,10 @@ on it, the floorplan check with lane 2's channel open as listed. The routed layo
   `hge_dual-3.0` and no manifest in `runs/` yet. The integration notes of the derivative
   (`doc/hge_dual_integration.rst`) give the first full pass's figures until then.
 - The two M1 markers lie between the output pins of two abutted cells. The marker repair
-  stage now parts such a pair by a site before it routes again; that trial was still
-  running when these figures were committed.
+  stage now parts such a pair by a site before it routes again, and its trial on the
+  development build (a744cea) ended with no marker after 3,397 s (4 cells moved, 19 nets
+  routed again, `runs/hge_dual_route.rst`). Fill, views and sign-off have not been run on
+  it yet, so the row stays.
 
 Open, with rows in `signoff/pending`: the two router markers
 (`hge_dual:routing:rules/Corner_Spacing/M1`), the early drop of the power-grid stage
