@@ -158,14 +158,15 @@ The revised plan was reviewed again in the same way.
        request.
      - bench run ``apb_reset`` (flush from INT32 to FP32 with an APB reset in mid-flush)
    * - DR-17
-     - The ingress is closed for about 280 cycles at each flush. With a flush every 2,048
-       full beats the long-run rate falls to about 7.0 increments a cycle.
+     - The ingress is closed for 280 cycles at each flush. With a flush after every 2,048
+       full beats the rate over a flush period falls to 7.038 increments a cycle.
      - serious
      - Open. A merge with the ingress open needs a read slot in every copy for each of 128
        words, and copy 0 reads in every cycle under full traffic. It would never finish or
        must take cycles from the ingress (about 7.5 at best). The rate of eight holds
        between commands.
-     - bench run ``long_run`` (7.054 measured)
+     - bench run ``long_run`` (its window of three flushes averages 7.049 in releases 2.0
+       to 2.2)
 
 Flush wait with the ingress open
 --------------------------------

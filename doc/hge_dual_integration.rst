@@ -46,8 +46,9 @@ What differs from hge
    * - ``req_ready`` in a flush or clear
      - low while the merge reads the copies
      - high; only ``rst_n`` lowers it
-   * - long-run rate, a flush after every 2,048 full beats
-     - 7.049 increments a cycle
+   * - long-run rate over a flush period, a flush after every 2,048 full beats
+     - 7.038 increments a cycle, 280 closed cycles a flush (the bench's window of three
+       flushes averages 7.049)
      - 8.000
    * - scan chains
      - 15 core chains of 471 to 478 flops, chain 15 of 34
@@ -77,6 +78,8 @@ Software
 
 Clocks and timing
 -----------------
+
+``pclk`` may stop while ``STATUS`` busy reads 0, outside reset.
 
 Insertion delay of the rising edge as the timing models carry it
 (``min_clock_tree_path`` and ``max_clock_tree_path``):

@@ -203,6 +203,7 @@ Clocks
 
 - ``clk`` (core_clk, 1.25 ns) and ``pclk`` (apb_clk, 10 ns) are asynchronous to each
   other, and both must run during reset.
+- ``pclk`` may stop while ``STATUS`` busy reads 0, outside reset.
 - The APB ports are timed against ``pclk`` at the block's pin. If the chip derives apb_clk
   by dividing another clock, the divided clock itself must be brought to ``pclk``.
 

@@ -114,7 +114,8 @@ Every port is on the west or east edge. ``LANES`` is a parameter of the level ``
 Both resets are asynchronous at the pins and are synchronized in their own domain by two
 flops, so each reset takes effect at the second rising edge of its clock after the pin
 falls and ends at the second rising edge after it rises. Both clocks must run during
-reset. The exact edges at the ports are given under Resets.
+reset. ``pclk`` may stop while ``STATUS`` busy reads 0, outside reset. The exact edges at
+the ports are given under Resets.
 
 Requests
 --------
@@ -231,7 +232,9 @@ A filled bank streams out as 256 beats on ``res_data``, bin 0 first, with ``res_
 on bin 255. Banks stream in the order in which they were filled. ``res_valid``,
 ``res_data`` and ``res_last`` hold while ``res_valid`` is high and ``res_ready`` is low.
 A bank becomes empty when its bin 255 beat is taken. The results of a flush can be
-offered from the cycle in which ``req_ready`` rises at the end of the flush.
+streamed from the cycle in which ``req_ready`` rises at the end of the flush, after any bank
+filled before it. While ``res_ready`` is high, a bank that can be streamed is offered within
+two cycles, and its beats follow in every cycle.
 
 Registers
 ---------
@@ -326,12 +329,15 @@ a whole word must mask bits [6:5].
   already returns 1. It stays 1 through the whole wait of a flush for its bank. After an
   APB reset, busy shows the core's own state from the first access, and reads 1 while
   the core still carries out a command that it took before the reset.
-- core ready is 0 while the core is in reset or clearing its copies after reset, as seen
-  through a synchronizer. A command write is refused while it reads 0.
+- core ready is 0 while the core is in reset or clearing its copies after reset. A
+  command write is refused while it reads 0.
 - bank 0 full and bank 1 full are 1 from the end of the flush that filled the bank until
   its last beat is taken. During the wait of a flush both read 1. active format is the
-  format of the current epoch, and changes only when the new epoch starts. Each is
-  synchronized to ``pclk`` on its own, so two of them can change in different APB cycles.
+  format of the current epoch, and changes only when the new epoch starts.
+
+Core ready, the two bank full bits and active format are each synchronized to ``pclk`` on
+their own, so two of them can change in different APB cycles. A read in the second APB
+cycle after a field changes in the core, or later, returns the new value.
 
 ``IRQ_STATUS`` done is set at the first ``pclk`` edge at which the APB side, having seen
 the end of its own pending command, sees the core's busy and acknowledge both low again.
@@ -371,11 +377,13 @@ Resets during a wait follow the rules for done and dropped:
   waiting flush out, and neither wait nor done is reported for it. A flush written before
   the APB reset and taken after it is not reported either.
 
-Dropped is set when a pending command is withdrawn because the core was reset. A command
-is reported exactly once, as done or as dropped, unless an APB reset clears the report.
-Where the end of a command and a core reset are seen in the same APB cycle, the command
-is reported as done. A command that the core completes after an APB reset raises no
-interrupt (see Resets).
+Dropped is set when a pending command is withdrawn because the core was reset. It is set
+no later than the fifth rising edge of ``pclk`` after the core reset takes effect, and
+``STATUS`` busy reads 0 no later than the next edge. A command is reported exactly once, as
+done or as dropped, unless an APB reset clears the report. Where the end of a command and
+a core reset are seen in the same APB cycle, the command is reported as done. A command
+that ends at the ``clk`` edge at which a core reset takes effect may be reported as either.
+A command that the core completes after an APB reset raises no interrupt (see Resets).
 
 Resets
 ------
@@ -388,8 +396,9 @@ Core reset alone (``rst_n``):
   ``req_ready`` and ``res_valid`` are still high, where they were, up to that edge and
   fall just after it. While ``req_ready`` is high, a beat offered at the first or the
   second rising edge after ``rst_n`` falls is therefore accepted, and it is then
-  discarded with the rest of the epoch. From the third edge on no beat is accepted and no result is offered until the
-  sweep after the reset ends.
+  discarded with the rest of the epoch. From the third edge on no beat is accepted and no
+  result is offered until the sweep after the reset ends. A beat can first be accepted at
+  the 132nd rising edge of ``clk`` after the reset ends.
 - All beats in flight are discarded. The bins are cleared by a 128-cycle sweep, the
   format becomes INT32 and both banks become empty. The next flush fills bank 0.
 - A readout in progress ends without ``res_last``, so the fabric's receive port must
@@ -418,9 +427,9 @@ APB reset alone (``presetn``):
   reads 0. That completion sets no bit of ``IRQ_STATUS`` and is seen only as ``STATUS``
   busy falling. Busy reads 1 until the core has released the command, and a new command
   write is refused until then.
-- A command written shortly before the APB reset and not yet taken by the core can still
-  be taken in the two core cycles that the request needs to cross. It is then carried out
-  with its written word, and no report is given for it.
+- An accepted ``COMMAND`` write that completes before ``apb_pready`` falls is carried out
+  with its written word, also when the core has not yet taken it, and no report is given
+  for it.
 - The core, the stream and the ingress carry on unchanged.
 
 Where requests meet
@@ -525,8 +534,10 @@ as given under Registers, with the command's end in place of ``req_ready`` risin
   ``STATUS`` busy reading 0 (the done edge), when its bank is empty on arrival or the
   result stream takes a beat in every cycle until it is. A clear completes within the same
   bound. The ingress plays no part in either bound.
-- The results of a flush are written to its bank before the command ends, and the bank's
-  first beat can be offered before ``STATUS`` busy reads 0 for it.
+- A flush's bank can be streamed from the cycle in which its bank full rises in the core
+  (see Format and status), in place of ``req_ready`` rising. While ``res_ready`` is high
+  and no bank filled before it is left to stream, its first beat is offered before the
+  done edge.
 
 ``EPOCH_BEATS`` *(hge_dual)*
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,8 +585,9 @@ Format and status *(hge_dual)*
   changes at E, seen through its synchronizer, so a read in the second APB cycle after E
   or later returns the new format. During a flush's wait it therefore already shows the
   new epoch's format.
-- ``STATUS`` bank 0 full and bank 1 full, the refusal cause and ``IRQ_STATUS`` are as in
-  release 2.2.
+- Bank full rises when the merge has written the bank, before the command ends, so the
+  bank's first beats can be offered before ``STATUS`` shows it. The refusal cause and
+  ``IRQ_STATUS`` are as in release 2.2.
 
 Resets *(hge_dual)*
 ~~~~~~~~~~~~~~~~~~~
@@ -583,8 +595,10 @@ Resets *(hge_dual)*
 - A core reset alone clears both copies of every lane in one 128-cycle sweep and starts
   the first epoch in INT32. As above, it discards all beats in flight, empties both banks,
   withdraws a pending command as dropped, and keeps ``req_ready``, ``res_valid`` and core
-  ready low until its sweep ends. This holds also when it takes effect between the command's
-  take and E, during the merge of the ending epoch, or during the wait of a flush.
+  ready low until its sweep ends. A beat can first be accepted at the 132nd rising edge of
+  ``clk`` after the reset ends. This holds also when the reset takes effect between the
+  command's take and E, during the merge of the ending epoch, or during the wait of a
+  flush.
 - An APB reset alone at any point of a command, before E or after it, during the merge or
   during the wait of a flush, leaves the core to carry the command to its end with the word
   that it took, as above. The command is not reported and does not load ``EPOCH_BEATS``.

@@ -146,10 +146,21 @@ Throughput around commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ingress is closed for the drain and the sweep, so a periodic flush lowers the
-long-run rate below eight increments a cycle. With a flush every 2,048 full beats it comes
-to 8 x 2,048 / (2,048 + 280), about 7.0. The sustained rate of eight a cycle holds between
-commands, and that is where the bench measures it. The wait for a bank no longer costs
-ingress cycles.
+long-run rate below ``LANES`` increments a cycle. With a flush after every 2,048 full
+beats and beats in flight, release 2.2 closes the ingress for C cycles a flush (270 at
+eight lanes with the ingress idle). The rate over one flush period is
+``LANES`` x 2,048 / (2,048 + C):
+
+======= =================== ===========================
+lanes   closed cycles C     increments a cycle
+======= =================== ===========================
+6       278                 5.283
+8       280                 7.038
+10      284                 8.782
+======= =================== ===========================
+
+The sustained rate of eight a cycle holds between commands, and that is where the bench
+measures it. The wait for a bank no longer costs ingress cycles.
 
 A merge beside full traffic still closes the ingress for at least 128 cycles a flush.
 Every copy has one read port, and each leader lane reads the old value of its bin from its
@@ -159,8 +170,11 @@ has no free read slot at all. A sweep needs 128 reads of each copy, one for each
 word, and for copy 0 these can only come from cycles in which the ingress is closed. The
 best case, a merge that steals exactly those cycles, gives 8 x 2,048 / (2,048 + 128 + 9),
 about 7.5 increments a cycle. We keep the closed sweep of about 280 cycles. The long-run
-rate with periodic flushes is an open item of the design, and the bench run ``long_run``
-measures it (7.058 increments a cycle in release 1.1, 7.049 with the longer drain of 2.0).
+rate with periodic flushes is an open item of the design. The bench run ``long_run``
+prints the average over a window of three flushes, which runs on at the full rate after
+the third flush until that command's done report is read. It therefore reads above the
+rate over a flush period, at 7.049 in releases 2.0 to 2.2 and 7.058 in release 1.1, whose
+drain was three cycles shorter.
 
 Command handshake
 -----------------
@@ -457,8 +471,8 @@ run                   content
                       with an APB reset in mid-flush, an access in the first cycle after the reset
 ``commands``          refused command writes, a status read right after a flush write, interrupts
 ``flush_traffic``     commands written at varying points while beats flow
-``long_run``          full beats with a flush every 2,048 beats, prints
-                      ``FIGURE long_run_increments_per_cycle``
+``long_run``          full beats with a flush after every 2,048 beats, prints the average over
+                      three flushes as ``FIGURE long_run_increments_per_cycle``
 ``flush_wait``        both banks full and the stream stalled, a flush written with beats
                       streaming, then the stream released, once without and once with a format
                       change (INT32 to FP32 and back)

@@ -80,9 +80,9 @@ default activity spread over the taps and 52 mW of macro power from the limits f
     VSS worst drop 27.22 mV (3.89%) over 4250 instances, limit 21.0 mV FAIL
 
 On the first floorplan, with the corner rows still in, it read 26.75 and 26.77 mV over 4,736
-taps. In ``hge`` the default activity gives about four times the workload's cell power
-(46.2 mW of cells), and ``hge`` reads 22.5 mV in this analysis but 13.5 mV routed at sign-off
-(the row ``ir_early`` in ``signoff/pending``). The straps were therefore not changed before routing: the
+taps. In ``hge`` the default activity gives about 2.1 times the workload's cell power
+(46.2 mW of cells against 22.0 mW), and ``hge`` reads 22.5 mV in this analysis but 13.5 mV
+routed at sign-off (the row ``ir_early`` in ``signoff/pending``). The straps were therefore not changed before routing: the
 die is 25.4 um taller than ``hge``'s and carries 24 mW more macro power, so the drop is open
 (DD-7) until sign-off measures it on the routed database. Widening the M7 straps is the
 first remedy if it fails there; M7 stands at 21.9% of its tracks against the 30% bar.

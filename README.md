@@ -58,7 +58,7 @@ cycles, and everything outside the copy update loop is mapped with fractional dr
 |---|---|---|---|---|---|
 | 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
 | flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest | 328 counted, 552 longest |
-| long-run rate with a flush every 2,048 beats, at least 8 | 7.058, **open** (read-slot bound in the plan) | 7.049, **open** | 7.049, **open** | 7.049, **open** | 8.000 |
+| long-run rate over a flush period, a flush after every 2,048 full beats, at least 8 (bench window average in parentheses) | (7.058), **open** (read-slot bound in the plan) | 7.038 (7.049), **open** | 7.038 (7.049), **open** | 7.038 (7.049), **open** | 8.000 (8.000) |
 | bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist | 16 of 16 (12 runs, 2 new refusal runs); gatesim 24 of 24; 6 of 6 planted faults of the new logic caught | 16 of 16 (12 runs); gatesim 24 of 24 |
 | mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% | 29 of 30, control 20 of 20 (none drawn in the new lines); 99.6%, 99.2% | 30 of 30, control 20 of 20; 99.44%, 99.15% |
 | equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) | passed (final netlist against the resynthesized patched RTL) | passed |
@@ -112,11 +112,13 @@ folder. The handshake is unchanged, so the Murphi models were not run again.
 
 Open, with its row in `signoff/pending`:
 
-- The long-run rate with periodic flushes (7.049 in 2.0): one read port a copy leaves no
-  read slot for the sweep under full traffic, so a merge closes the ingress for at least 128
-  cycles a flush.
+- The long-run rate with a flush after every 2,048 full beats, 7.038 increments a cycle
+  over a flush period in 2.0 to 2.2, whose flush closes the ingress for 280 cycles. The
+  bench prints 7.049, the average over its window of three flushes. One read port a copy
+  leaves no read slot for the sweep under full traffic, so a merge closes the ingress for
+  at least 128 cycles a flush.
 - The early IR analysis at the power-grid stage reads 22.5 mV on VDD against 21.0 mV with
-  the timer's default activity, about four times the workload's cell power (row
+  the timer's default activity, about 2.1 times the workload's cell power (row
   `ir_early`). Release 1.1 read 34.0 and 35.1 mV. The routed drop of 2.0 passes: 13.5 mV (1.93%) at
   TT, 14.3 mV (2.27%) at SS.
 
@@ -163,8 +165,8 @@ Weaknesses that pass today but are listed:
 
 `hge_dual` gives every lane two copy macros, used alternately by epoch, so that a flush or a
 clear never closes the ingress and the long-run rate with a flush after every 2,048 full
-beats reaches 8.000, where releases 2.0 to 2.2 read 7.049. It carries release 2.2's whole
-function and adds `EPOCH_BEATS` (0x014) and an `ID` of its own, 0x48474430 (interface
+beats reaches 8.000, where releases 2.0 to 2.2 give 7.038 over a flush period. It carries
+release 2.2's whole function and adds `EPOCH_BEATS` (0x014) and an `ID` of its own, 0x48474430 (interface
 specification, section "The dual-copy derivative (hge_dual)"; plan, section "Dual-copy
 derivative"; review rows DD-1 to DD-7; the files are in `dual/`, see `dual/README.rst`).
 Release 2.2 stays the product until `hge_dual` is signed off.
