@@ -9,42 +9,25 @@ LAYERS = ("M6", "M7")
 NETS = ("VDD", "VSS")
 
 
-def union_area(boxes):
-    # Boxes as (cross low, cross high, along low, along high). Overlapping strap pieces
-    # are merged, so a shape drawn twice is counted once.
-    cuts = sorted({edge for box in boxes for edge in box[:2]})
-    area = 0
-    for low, high in zip(cuts, cuts[1:]):
-        spans = sorted(box[2:] for box in boxes if box[0] <= low and high <= box[1])
-        covered, end = 0, None
-        for start, stop in spans:
-            if end is None or start > end:
-                covered += stop - start
-                end = stop
-            elif stop > end:
-                covered += stop - end
-                end = stop
-        area += (high - low) * covered
-    return area
-
-
 def occupancy(block, layer):
-    # Strap area inside the core, over the area of every track that crosses the core.
-    # For straps that run the full core this is the sum of their widths divided by
-    # the track pitch, over the number of tracks.
     core = block.getCoreArea()
     vertical = layer.getDirection() == "VERTICAL"
     cross = (core.xMin(), core.xMax()) if vertical else (core.yMin(), core.yMax())
     along = (core.yMin(), core.yMax()) if vertical else (core.xMin(), core.xMax())
 
+    # CORE TRACKS
     grid = block.findTrackGrid(layer)
     if grid is None:
         raise RuntimeError(f"{layer.getName()} has no tracks")
     positions = grid.getGridX() if vertical else grid.getGridY()
-    tracks = sum(cross[0] <= position <= cross[1] for position in positions)
-    pitch = layer.getPitch()
+    tracks = [position for position in positions if cross[0] <= position <= cross[1]]
 
-    boxes = []
+    # BLOCKED SPANS
+    # A minimum-width wire must keep the spacing that the strap's width calls for, so a strap
+    # takes every track nearer to its edges than that spacing plus half the minimum width.
+    # A track that any strap piece blocks counts as taken over the whole core, as in the
+    # power-grid stage's report (3_pdn_occupancy.rpt).
+    spans = []
     for net_name in NETS:
         net = block.findNet(net_name)
         if net is None:
@@ -55,16 +38,15 @@ def occupancy(block, layer):
                     continue
                 low, high = (box.xMin(), box.xMax()) if vertical else (box.yMin(), box.yMax())
                 start, stop = (box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax())
-                low, high = max(low, cross[0]), min(high, cross[1])
-                start, stop = max(start, along[0]), min(stop, along[1])
-                if low < high and start < stop:
-                    boxes.append((low, high, start, stop))
-    if not boxes or tracks == 0:
-        raise RuntimeError(f"{len(boxes)} strap shapes and {tracks} tracks in the core")
+                if high - low >= stop - start or stop <= along[0] or start >= along[1]:
+                    continue
+                reach = layer.getSpacing(high - low) + layer.getWidth() / 2
+                spans.append((low - reach, high + reach))
+    if not spans or not tracks:
+        raise RuntimeError(f"{len(spans)} strap shapes and {len(tracks)} tracks in the core")
 
-    area = union_area(boxes)
-    widths = area / (along[1] - along[0])
-    return 100.0 * widths / pitch / tracks, len(boxes), widths, pitch, tracks
+    taken = sum(any(low < track < high for low, high in spans) for track in tracks)
+    return 100.0 * taken / len(tracks), len(spans), taken, len(tracks)
 
 
 def main():
@@ -81,13 +63,12 @@ def main():
         print(f"FAIL  strap occupancy: cannot read the database ({error!r})")
         sys.exit(1)
 
-    units = block.getDbUnitsPerMicron()
     for layer_name in LAYERS:
         try:
             layer = tech.findLayer(layer_name)
             if layer is None:
                 raise RuntimeError("no such layer")
-            share, shapes, widths, pitch, tracks = occupancy(block, layer)
+            share, shapes, taken, tracks = occupancy(block, layer)
         except Exception as error:
             print(f"FAIL  {layer_name} strap occupancy: {error}")
             failed += 1
@@ -95,8 +76,7 @@ def main():
         verdict = "PASS" if share <= LIMIT else "FAIL"
         failed += verdict == "FAIL"
         print(f"{verdict}  {layer_name} strap occupancy {share:.1f}%, limit {LIMIT:.0f}% "
-              f"({shapes} shapes, {widths / units:.3f} um of width / {pitch / units:.3f} um pitch "
-              f"/ {tracks} tracks)")
+              f"({shapes} shapes, {taken} of {tracks} tracks taken)")
     sys.exit(1 if failed else 0)
 
 
