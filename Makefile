@@ -583,13 +583,13 @@ $(DUAL_BUILD)/2_floorplan.odb: $(DUAL_BUILD)/2_floorplan.inputs
 	$(call dual_openroad,2_floorplan,dual/flow/floorplan.tcl)
 
 # DUAL POWER GRID
-# Release 2.0's grid. The flow's own run adds the early drop analysis at the derivative's
-# macro power, and CI leaves it out (flow/ci_pdn.tcl).
+# Release 2.0's grid with wider M5 and M7 straps. The flow's own run adds the early drop
+# analysis at the derivative's macro power, and CI leaves it out (dual/flow/ci_pdn.tcl).
 DUAL_PDN_SCRIPT ?= dual/flow/pdn.tcl
 dual-pdn: $(DUAL_BUILD)/3_pdn.odb
 
 $(DUAL_BUILD)/3_pdn.inputs: $(DUAL_BUILD)/2_floorplan.odb FORCE
-	$(call digest,$(call dual_stage_sources,pdn) flow/pdn.tcl flow/common.tcl $<,LANES=$(LANES))
+	$(call digest,$(call dual_stage_sources,pdn) flow/common.tcl $<,LANES=$(LANES))
 
 $(DUAL_BUILD)/3_pdn.odb: $(DUAL_BUILD)/3_pdn.inputs
 	$(call dual_openroad,3_pdn,$(DUAL_PDN_SCRIPT))
@@ -741,7 +741,7 @@ dual-bench:
 # As ci-flow: the legalized, scan-stitched placement without timing-driven or
 # routability-driven global placement, the power grid without the early drop analysis, the
 # floorplan, SLVT and strap checks, and sign-off's early check.
-dual-ci-flow: DUAL_PDN_SCRIPT = flow/ci_pdn.tcl
+dual-ci-flow: DUAL_PDN_SCRIPT = dual/flow/ci_pdn.tcl
 
 $(DUAL_BUILD)/4_3_dpl.odb: $(DUAL_BUILD)/4_place.inputs dual/flow/ci_place_global.tcl dual/flow/ci_place.tcl
 	rm -f $@

@@ -53,8 +53,8 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload,ports_by_set,sweep_start,forward_by_set",
-      "+test=forward,single_bin,edge_single_bin",
+      "+test=workload",
+      "+test=forward,single_bin,edge_single_bin,ports_by_set,sweep_start,forward_by_set",
       "+test=specials,refusal_cause",
       "+test=format,flush_traffic,edge_format",
       "+test=commands,stall,sweep_refusal",

@@ -21,6 +21,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = { typical = "build/kit/fakeram7_256x32.lib" }
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# POWER
+# The sustained workload alone, eight increments a cycle with its flushes. Trace runs start
+# from their own power-up and idle most of the time, so none may share its entry.
+[power]
+workload = "+test=workload"
+
 # MODES
 [[mode]]
 name = "func"
