@@ -7,9 +7,9 @@ source constraints/hge_flow.sdc
 source $kit/routing.tcl
 
 # ROUTER MARKERS
-# The detailed route ends after its guided iterations, and on hge_dual it left three corner
-# spacing markers, two on M1 and one on M2 (iteration 7). The Vt swaps of the ECO keep every
-# pin shape, so the markers stand as the route left them. For each marker the net with
+# The detailed route ends after its guided iterations and can leave a few markers, such as
+# corner spacing between abutted pins. The Vt swaps of the ECO keep every pin shape, so the
+# markers stand as the route left them. For each marker the net with
 # fewer pins loses its wires and is routed again inside its global-route guides, which the
 # database keeps; every other wire stays.
 set markers [open $build/6_route_drc.rpt]
@@ -174,26 +174,29 @@ foreach name $cleared {
 }
 
 # PINS WITHOUT ACCESS
-# In the first trial the router stopped with DRT-1231 on the scan-enable pin of a flop that
-# the stage does not touch, as release 2.1's ECO route did. The nets of the pins in
-# dual/flow/reroute.txt lose their wires as well and are routed again from their guides.
-# A failed route leaves the database without its wires, so a new pin must be added to the
-# list and the stage run again.
-set handle [open dual/flow/reroute.txt]
-foreach pin [split [string trim [read $handle]] "\n"] {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "dual/flow/reroute.txt: no instance for $pin"
+# An incremental route of this database stopped with DRT-1231 on the scan-enable pin of a
+# flop that the stage does not touch, as release 2.1's ECO route did. Whenever the stage
+# routes, the nets of the pins in dual/flow/reroute.txt lose their wires as well and are
+# routed again from their guides. A pin that a later route names with DRT-1231 goes into
+# the list, and the stage is run again from the ECO database. With no marker to repair,
+# the stage does not route at all.
+if {[llength $cleared] > 0} {
+  set handle [open dual/flow/reroute.txt]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "dual/flow/reroute.txt: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend cleared [$net getName]
+    puts "rerouting [$net getName] for $pin"
   }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend cleared [$net getName]
-  puts "rerouting [$net getName] for $pin"
+  close $handle
 }
-close $handle
 
 # DETAILED ROUTE
 # As in release 2.1's ECO route, the router keeps every wire that it reads and routes the
