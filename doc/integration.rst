@@ -418,12 +418,12 @@ What was not run
 - ``make checks`` passed on the *release run* views (``hge-2.0``) and again in the 2.1 run
   and the 2.2 release run,
   and ``make eco-checks`` passed on ``hge-2.1`` (*2.1 run*, and again in the *2.2 release
-  run*): SLVT share 4.7%, straps 19.2%
-  and 22.1%, no M8, M9, V7 or V8 shape, 364 pins with no difference, 1,090 model arcs at
+  run*): SLVT share 4.7%, straps 26.8%
+  and 27.0% of tracks, no M8, M9, V7 or V8 shape, 364 pins with no difference, 1,090 model arcs at
   each corner within tolerance, scan shift through all 16 chains (chain 4 with 478 flops,
   chain 15 with 32), the reset simulation, 12 of 12 floorplan checks and the spares'
   reach. Sign-off of both releases' databases ends SIGNOFF OPEN: every check passes but goals, which is open on the long-run rate.
-- On ``hge-2.2`` (*2.2 release run*) ``make metal-checks`` passed: SLVT 4.7%, straps 19.2% and 22.1%, no M8, M9, V7 or V8 shape, 364
+- On ``hge-2.2`` (*2.2 release run*) ``make metal-checks`` passed: SLVT 4.7%, straps 26.8% and 27.0% of tracks, no M8, M9, V7 or V8 shape, 364
   pins with no difference, 1,094 model arcs at each corner within tolerance, scan shift
   through all 16 chains (chain 15 with 34 flops), the reset simulation, 12 of 12 floorplan
   checks with the two used spare flops in chain 15, and the spares' reach.

@@ -43,7 +43,7 @@ Power grid
 
    * - layer
      - straps (width / pitch, um)
-     - occupancy (own script)
+     - tracks taken
    * - M1, M2
      - follow-pin rails 0.018
      -
@@ -52,14 +52,17 @@ Power grid
      -
    * - M6
      - 0.416 / 4.32
-     - 19.0%
+     - 26.7%
    * - M7
      - 0.544 / 5.0
-     - 21.8%
+     - 26.7%
 
 The supply pins are M7 shapes in the die margin at both ends of every M7 strap, and the
 early analysis feeds each net from those shapes only, as the second review's first case
-asks. Occupancy is from ``scripts/check_straps.py`` on the placed trial database.
+asks. Occupancy counts the core tracks that the straps take, spacing included, as the
+power-grid stage does. Both figures are derived from this outline with the same grid, and the
+M7 figure equals the last grid trial below. The script of that run printed 19.0% and 21.8% of
+metal width on the placed trial database.
 
 Early IR drop
 -------------

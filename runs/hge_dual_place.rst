@@ -68,8 +68,9 @@ Power grid and early drop
 
 Release 2.0's grid (``flow/pdn.tcl``): M5 straps 0.6 um at 3.6 um, M6 0.416 um at 4.32 um,
 M7 0.544 um at 5.0 um with pins at both ends, every macro crossed by two M5 straps of each
-net. Strap occupancy (``scripts/check_straps.py`` in the CI flow, same grid): M6 19.0% and M7
-21.9% of tracks, against 30%.
+net. Strap occupancy (``scripts/check_straps.py`` in the CI flow, same grid): M6 26.6% and M7
+26.7% of tracks, spacing included, against 30% (counted in tracks by the check as it stands;
+the script of that run printed 19.0% and 21.9% of metal width).
 
 The early drop analysis (``dual/flow/ir_early.tcl``), with the cells' power at the timer's
 default activity spread over the taps and 52 mW of macro power from the limits file, at TT
@@ -84,8 +85,9 @@ taps. In ``hge`` the default activity gives about 2.1 times the workload's cell 
 (46.2 mW of cells against 22.0 mW), and ``hge`` reads 22.5 mV in this analysis but 13.5 mV
 routed at sign-off (the row ``ir_early`` in ``signoff/pending``). The straps were therefore not changed before routing: the
 die is 25.4 um taller than ``hge``'s and carries 24 mW more macro power, so the drop is open
-(DD-7) until sign-off measures it on the routed database. Widening the M7 straps is the
-first remedy if it fails there; M7 stands at 21.9% of its tracks against the 30% bar.
+(DD-7) until sign-off measures it on the routed database. If it fails there, wider M5
+straps come first, because no target limits M5. M7 takes 26.7% of its tracks, which leaves
+about 2.5 tracks a pitch below 30%.
 
 Placement of the frozen RTL
 ---------------------------

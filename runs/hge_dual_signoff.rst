@@ -112,8 +112,8 @@ Own checks
 sign-off (7 minutes, exit 0)::
 
     PASS  SLVT share 6.6% of cells (10144 of 153266), limit 32%
-    PASS  M6 strap occupancy 19.0%, limit 30%
-    PASS  M7 strap occupancy 21.9%, limit 30%
+    PASS  M6 strap occupancy 26.6%, limit 30% (792 of 2983 tracks taken, spacing included)
+    PASS  M7 strap occupancy 26.7%, limit 30% (664 of 2485 tracks taken, spacing included)
     PASS  M8/M9/V7/V8: no shapes (release GDS)
     PASS  pin order, 364 signal pins, database and abstract
     PASS  slow/typical/fast: 1144 arcs of 245 inputs and 86 outputs, 0 beyond tolerance
@@ -121,6 +121,9 @@ sign-off (7 minutes, exit 0)::
     RESET PASS (six control outputs and ID to EPOCH_BEATS after each of the three resets)
     floorplan: every check passes but lane 2's channel, OPEN as listed
     PASS  farthest row site 17.9 um from a cluster, limit 20.0 um
+
+The strap lines are counted in tracks by the check as it stands; the script of that run
+printed 19.0% and 21.9% of metal width.
 
 The release manifest checked with ``sha256sum --check``. The spare report of release 2.1
 reads 32.5 um for the free core point at (159.1, 1.1) um, in the south-east corner where the

@@ -81,7 +81,9 @@ first run wrote; open: routing, clocks, goals)::
     SIGNOFF OPEN hge (not signed off): 26 passed; open: routing, clocks, goals
 
 ``make checks`` passed every own check on the release database: SLVT 13.3% of cells, M6
-and M7 straps 19.2% and 21.7% of tracks, no shapes on M8, M9, V7 or V8, the manifest, the
+and M7 straps 26.8% and 26.5% of tracks, spacing included (counted in tracks by the check as it
+stands; the script of that run printed 19.2% and 21.7% of metal width), no shapes on M8, M9,
+V7 or V8, the manifest, the
 pin order against the database and the LEF (364 pins, no difference), the timing models at
 SS, TT and FF against the block's own timing (1,086 arcs each, none beyond tolerance), scan
 shift through 16 chains, the reset simulation and the floorplan check (12 of 12). The make

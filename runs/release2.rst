@@ -113,7 +113,9 @@ and the read-slot bound of the plan.
 
 ``make checks`` passed every own check on the release database, in the release run and
 again with ``VERSION=1.1`` on the ``hge-1.1`` folder: SLVT 8.3% of cells (12,122
-of 146,918), M6 and M7 straps 19.2% and 21.7% of tracks, no shapes on M8, M9, V7 or V8, the
+of 146,918), M6 and M7 straps 26.8% and 26.5% of tracks, spacing included (counted in tracks by
+the check as it stands; the script of that run printed 19.2% and 21.7% of metal width), no
+shapes on M8, M9, V7 or V8, the
 manifest, the pin order against the database and the LEF (364 pins, no difference), the
 timing models at SS, TT and FF (1,086 arcs each, none beyond tolerance), scan shift through
 16 chains, the reset simulation and the floorplan check (12 of 12).

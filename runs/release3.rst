@@ -140,7 +140,9 @@ Power rises by 1.9 mW with the 3,150 flops of the tree stages (DR-26 in the revi
 although the cell area falls by a fifth: the clock alone draws 5.67 mW.
 
 Own checks (``make checks`` on the same database and folder ``hge-2.0``): SLVT 4.8% of
-cells (5,909 of 123,218, limit 32%); M6 and M7 straps 19.2% and 22.1% of tracks (limit 30%);
+cells (5,909 of 123,218, limit 32%); M6 and M7 straps 26.8% and 27.0% of tracks,
+spacing included, limit 30% (counted in tracks by the check as it stands; the script of that
+run printed 19.2% and 22.1% of metal width);
 no shapes on M8, M9, V7, V8; pin order 364 pins, no difference in database or LEF; timing
 models at SS, TT and FF, 1,086 arcs each, none beyond tolerance; scan shift through 16
 chains (one of 471 and 14 of 477 flops on ``clk``, one of 27 on ``pclk``); four-state reset

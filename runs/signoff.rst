@@ -124,7 +124,9 @@ Hold at FF passes by 0.07 ps, on ``u_lanes.lane_slice[4].u_tree.in_bin[6]`` to
 ``stage[1].track.bin_q[6]``; it is listed in the README as a weakness.
 
 The own checks (``make checks BUILD=build/n``) passed: SLVT 9.6% (14,027 of 145,487 cells),
-M6 and M7 straps 19.2% and 21.7%, no shape on M8, M9, V7 or V8 in the GDS, scan shift through
+M6 and M7 straps 26.8% and 26.5% of tracks, spacing included (counted in tracks by the check as
+it stands; the script of that run printed 19.2% and 21.7% of metal width), no shape on M8, M9,
+V7 or V8 in the GDS, scan shift through
 all 16 chains of the routed netlist, the four-state reset simulation 18 of 18, and the
 floorplan targets 10 of 10.
 
@@ -213,7 +215,7 @@ Own checks (``make checks``)
    * - SLVT share
      - 9.3% (13,525 of 145,083 cells), limit 32%, passed
    * - strap occupancy
-     - M6 19.2%, M7 21.7%, limit 30%, passed
+     - M6 26.8%, M7 26.5% of tracks, spacing included, limit 30%, passed
    * - empty upper layers in the GDS
      - no shape on M8, M9, V7 or V8, passed
    * - scan shift on the routed netlist

@@ -75,7 +75,7 @@ cycles, and everything outside the copy update loop is mapped with fractional dr
 | die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 | 31,117.7 um2 (goal of the frozen outline 31,118) |
 | no shapes on M8, M9, V7, V8 | none | none | none | none | none |
 | SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% | 6.6% |
-| M6 and M7 straps at most 30% of tracks | 19.2% and 21.7% | 19.2% and 22.1% | 19.2% and 22.1% | 19.2% and 22.1% | 19.0% and 21.9% |
+| M6 and M7 straps at most 30% of tracks | 26.8% and 26.5% | 26.8% and 27.0% | 26.8% and 27.0% | 26.8% and 27.0% | 26.6% and 26.7% (M7 29.1% with the 0.600 um straps of the current grid) |
 | scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed | 16 chains (534 to 546 flops, chain 15: 66); passed, with ID to EPOCH_BEATS read back |
 | floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) | 15 of 16 and lane 2's channel open (listed); spare reach 17.9 um on rows |
 | cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) | 127,964 synthesized, 153,266 placed and routed |
@@ -188,7 +188,7 @@ reason from a report, a review or a failing test.
 | placed setup at SS, 40 ps, 5% OCV, ideal clocks | WNS +10.1 ps, TNS 0 (-178.7 ps before repair) | `runs/hge_dual_place.rst`, run 3 |
 | cells placed, SLVT | 141,615, 2.2% | the same |
 | floorplan checks | 15 of 16, and lane 2's copy logic 1.6 um east of its channel, open as listed (98.4 um in the CI flow's placement) | the same |
-| strap occupancy M6, M7 (30% at most) | 19.0%, 21.9% | the same |
+| strap occupancy M6, M7 (30% at most) | 26.6%, 26.7% | the same |
 | early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV, **open** | the same |
 | sign-off `--early` on the placement | SIGNOFF PARTIAL, 5 passed (lock, placement, constrained, exceptions, sdc) | the same |
 
