@@ -191,8 +191,8 @@ therefore cannot change the format that the core applies. The APB word register 
 reset and changes only at an accepted write. A write is accepted only while the
 synchronized busy and acknowledge read 0, so the word is stable whenever the core can copy
 it. An APB reset clears the
-request, and if the core still sees the request high for two core cycles and takes it, it
-copies the word that was written.
+request, but a write that completed before ``apb_pready`` fell is still taken by the core,
+which copies the word that was written.
 
 The core takes a request when its synchronized request is high, provided that it has seen
 the request low at least once since the core reset, and raises busy. It raises the
