@@ -382,7 +382,8 @@ no later than the fifth rising edge of ``pclk`` after the core reset takes effec
 ``STATUS`` busy reads 0 no later than the next edge. A command is reported exactly once, as
 done or as dropped, unless an APB reset clears the report. Where the end of a command and
 a core reset are seen in the same APB cycle, the command is reported as done. A command
-that ends at the ``clk`` edge at which a core reset takes effect may be reported as either.
+that ends at the ``clk`` edge at which a core reset takes effect is reported once, as done
+or as dropped.
 A command that the core completes after an APB reset raises no interrupt (see Resets).
 
 Resets
