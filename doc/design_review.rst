@@ -528,10 +528,9 @@ written. Each serious finding is covered by a run of its own.
      - The plan called 52 mW of macro power a margin, but a sweep beside full traffic and
        the clear after a reset use both sets at once (82.5 mA against 44.4 mA).
      - minor
-     - The remark is gone, and the early drop is analysed on the derivative's outline at
-       52 mW before the straps are fixed.
-     - early drop analysis at the power grid stage (record of the placement runs): 27.68 mV
-       on VDD and 27.22 mV on VSS against 21.0 mV at TT on the frozen outline with release
-       2.0's grid and the timer's default activity; routed, on the first full pass (sign-off
-       record of the derivative): 13.2 mV (1.88%) on VDD and 12.6 mV (1.80%) on VSS at TT,
-       14.5 mV (2.31%) and 13.9 mV (2.21%) at SS, within 3% with the straps unchanged
+     - The remark is gone. The derivative has its own grid, with M5 straps of 0.792 um and
+       M7 straps of 0.600 um, sized on the drop at the sustained workload's cell power.
+     - on the sustained workload alone, sign-off's power and ir checks on the ECO database
+       of the release 3.0 run (record of that run): VDD 13.5 mV (1.93%), VSS 13.2 mV
+       (1.88%) at TT at 74.4 mW, VDD 14.5 mV (2.30%), VSS 14.1 mV (2.25%) at SS at 71.5 mW;
+       open until the whole sign-off of release 3.0 gives it on the finished database

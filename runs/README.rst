@@ -377,14 +377,32 @@ without macros. Each run has its record beside this table.
      - 2 router markers; DRC and LVS pass
      - 122,743 logic cells, 14,288.7 um2; SIGNOFF FAIL, 27 passed (routing, record)
      - ``hge_dual_signoff.rst``
-   * - ``hge_dual`` release 3.0 run, part 1 (1b1a1ba), synthesis to global route
+   * - ``hge_dual`` power activity and grid trials (one-off grids on the release run's floorplan)
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SS drop at 22.6 mW of cells 19.02 mV on release 2.0's grid, 16.81 mV with M5 0.792 um and M7 0.600 um
+     - ``hge_dual_grid.rst``
+   * - ``hge_dual`` release 3.0 run, part 1 (44a9f59), synthesis to global route on the new grid
      - global route with repair
-     - -82.1 after repair
-     - -44,834
-     - +40.9 SS, +12.3 FF
+     - -80.7 after repair
+     - -44,195
+     - +32.1 SS, +12.3 FF
      - none
      - 
-     - every database equal to the development build's
+     - 141,741 placed
+     - ``hge_dual_release.rst``
+   * - ``hge_dual`` release 3.0 run, part 2 (da71f04), detailed route and ECO; power and drop on the workload alone
+     - post-route ECO
+     - -23.3 routed, +12.5 after ECO
+     - 0 after ECO
+     - +30.6 SS, +11.3 FF
+     - 
+     - 12 markers
+     - drop 1.93% TT, 2.30% SS at 74.4 / 71.5 mW
      - ``hge_dual_release.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.

@@ -54,7 +54,7 @@ combining-tree adder has a register after its alignment half, so a tree level ta
 cycles, and everything outside the copy update loop is mapped with fractional drive cells
 (DR-24 to DR-28, `runs/area_trials.rst`). The die fell from 27,823.7 to 23,486.5 um2.
 
-| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) | hge_dual 3.0, first full pass (3b76ebc, not the release run) |
+| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) | hge_dual first full pass (3b76ebc, release 2.0's grid; not release 3.0) |
 |---|---|---|---|---|---|
 | 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
 | flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest | 328 counted, 552 longest |
@@ -71,15 +71,15 @@ cycles, and everything outside the copy update loop is mapped with fractional dr
 | routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens | **2 markers** (M1 corner spacing, open) |
 | detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.8 GB at 8 threads (one ECO route, 3,726 s) | 32.4 GB at 8 threads (route), 32.0 GB (marker repair) |
 | DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) | passed (same) | passed (same) |
-| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.2 mV, 1.88% at TT, 61.6 mW; 14.5 mV, 2.31% at SS |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.2 mV, 1.88% at TT, 61.6 mW; 14.5 mV, 2.31% at SS (activity diluted by three trace runs, not a valid figure) |
 | die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 | 31,117.7 um2 (goal of the frozen outline 31,118) |
 | no shapes on M8, M9, V7, V8 | none | none | none | none | none |
 | SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% | 6.6% |
-| M6 and M7 straps at most 30% of tracks | 26.8% and 26.5% | 26.8% and 27.0% | 26.8% and 27.0% | 26.8% and 27.0% | 26.6% and 26.7% (M7 29.1% with the 0.600 um straps of the current grid) |
+| M6 and M7 straps at most 30% of tracks | 26.8% and 26.5% | 26.8% and 27.0% | 26.8% and 27.0% | 26.8% and 27.0% | 26.6% and 26.7% |
 | scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed | 16 chains (534 to 546 flops, chain 15: 66); passed, with ID to EPOCH_BEATS read back |
 | floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) | 15 of 16 and lane 2's channel open (listed); spare reach 17.9 um on rows |
 | cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) | 127,964 synthesized, 153,266 placed and routed |
-| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW | 61.56 mW (52.02 of macros) |
+| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW | 61.56 mW (52.02 of macros), diluted as above |
 
 ECO figures of release 2.2 (release run, the same as the ECO run on the release 2.1 run's
 database, `runs/release5.rst`): 5 changed endpoints (2 new
@@ -161,7 +161,7 @@ Weaknesses that pass today but are listed:
 - The placed loop report once covered copies 0 and 7 only, since synthesis names most X
   registers after the row links; it now finds them by their gated clock.
 
-### hge_dual: the dual-copy derivative (release 3.0 in progress, first full pass through sign-off, not signed off)
+### hge_dual: the dual-copy derivative (release 3.0 in progress, routed on its own grid, not signed off)
 
 `hge_dual` gives every lane two copy macros, used alternately by epoch, so that a flush or a
 clear never closes the ingress and the long-run rate with a flush after every 2,048 full
@@ -192,39 +192,48 @@ reason from a report, a review or a failing test.
 | early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV, **open** | the same |
 | sign-off `--early` on the placement | SIGNOFF PARTIAL, 5 passed (lock, placement, constrained, exceptions, sdc) | the same |
 
-The table of targets above gives the first full pass in its last column: release 2.0's
-clock-tree, global-route, detailed-route and post-route ECO stages as they are, then the
-derivative's marker repair, fill, GDS and views (3b76ebc, `runs/hge_dual_route.rst`), and
-`signoff run signoff/hge_dual.toml` on that database (`runs/hge_dual_signoff.rst`). It ended
-**SIGNOFF FAIL** with 27 checks passed and two not: `routing`, on two corner-spacing markers
-on M1 that the marker repair put back, and `record`, because `runs/signoff.csv` has no row
-for `hge_dual` until a run with `--record`. The own checks (`make dual-checks`) all passed
-on it, the floorplan check with lane 2's channel open as listed. The routed layout is
-`runs/hge_dual_final.png`, its congestion `runs/hge_dual_congestion.png`.
+The last column of the table of targets above is the first full pass (3b76ebc,
+`runs/hge_dual_route.rst`, `runs/hge_dual_signoff.rst`), on release 2.0's grid. Its power
+and drop were measured on a bench entry that ran the workload together with three trace
+runs, each from its own power-up and mostly idle, so the cells drew 9.54 mW at TT and
+neither figure stands. Release 3.0 is laid out again:
 
-- Setup at SS fell from -82.1 ps on the global routes to -35.0 ps routed, and 1,619 Vt swaps
-  in three ECO rounds brought it to +7.0 ps (sign-off: +6.1 ps). Hold keeps 12.6 ps at FF.
-- The routed drop at TT passes (13.2 mV, 1.88%). At SS, from `signoff/hge_dual_ss.toml`, it
-  reads 14.5 mV (2.31%) on VDD and 13.9 mV (2.21%) on VSS at 61.2 mW, which closes DD-7.
-- The release run has built synthesis to global route in a clean clone (part 1, `make
-  dual-grt THREADS=8`), byte for byte equal to the development build, and goes on with `make
-  signoff SIGNOFF_LEVELS=3.0 THREADS=8` in the same folder (`runs/hge_dual_release.rst`). Its detailed route, ECO, repair, views, sign-off with
-  `--record` and own checks are still to run, so there is no hand-off folder
-  `hge_dual-3.0` and no manifest in `runs/` yet. The integration notes of the derivative
-  (`doc/hge_dual_integration.rst`) give the first full pass's figures until then.
-- The two M1 markers lie between the output pins of two abutted cells. The marker repair
-  stage now parts such a pair by a site before it routes again, and its trial on the
-  development build (a744cea) ended with no marker after 3,397 s (4 cells moved, 19 nets
-  routed again, `runs/hge_dual_route.rst`). Fill, views and sign-off have not been run on
-  it yet, so the row stays.
+- Power and drop take their activity from the sustained workload alone, a bench entry of
+  its own that `signoff/hge_dual.toml` names under `[power]`, at TT and (with
+  `signoff/hge_dual_ss.toml`) at SS.
+- The grid is hge_dual's own (`dual/flow/pdn.tcl`): M5 straps of 0.792 um and M7 straps of
+  0.600 um, where release 2.0 has 0.6 and 0.544 um. The workload's cells were estimated at
+  22.6 mW at SS from the placed database's pin activity, and at that power release 2.0's
+  grid read 19.02 mV against 18.9 mV at SS in the power-grid stage's analysis, which read
+  the first pass's routed drop within 1%; the new grid reads 16.81 mV
+  (`runs/hge_dual_grid.rst`). M6 and M7 take 26.6% and 29.1% of their tracks.
+- The release run (`make signoff SIGNOFF_LEVELS=3.0 THREADS=8` in a clean clone, carried on
+  in parts, `runs/hge_dual_release.rst`) has built synthesis to the post-route ECO on the new grid.
 
-Open, with rows in `signoff/pending`: the two router markers
-(`hge_dual:routing:rules/Corner_Spacing/M1`), the early drop of the power-grid stage
-(`ir_early_hge_dual`, 27.68 mV with the timer's default activity; the routed drop passes)
-and the channel target of lane 2 (`floorplan_channels_hge_dual`). Not run: the release
-run's later stages, a bench on the routed netlist, gate-level runs with delays and flat
-timing at a top. The Murphi model of the two-set copy pipeline runs in `make model`,
-outside CI.
+| release 3.0 run, so far | figure |
+|---|---|
+| global route | no overflow; setup -80.7 ps at SS after repair, hold +32.1 ps at SS, +12.3 ps at FF |
+| detailed route | 6,478 s at 8 threads, peak 32.1 GB, **12 markers** after iteration 7 |
+| post-route ECO | setup -23.3 ps routed, +12.5 ps at SS after 1,282 Vt swaps; hold +30.6 ps at SS, +11.3 ps at FF |
+| power at TT on the workload alone | 74.38 mW (22.32 mW of cells, 52.07 of macros); 71.46 mW at SS |
+| static drop, VDD / VSS | 13.5 / 13.2 mV (1.93%) at TT, 14.5 / 14.1 mV (2.30%) at SS, limit 3% |
+| M6 and M7 straps, tracks taken | 26.6% and 29.1% |
+
+Power and drop come from sign-off's own power and ir checks, run alone on the ECO's database
+(joined to its supplies as the finish stage does) from a configuration that differs only in
+that database. They are not the verdict of a sign-off run.
+
+Not yet run on release 3.0: the marker repair, which stopped because three of the twelve markers lie within one clock net and the stage reroutes signal nets only, then fill, GDS, views, the whole sign-off with `--record` and the own checks. So there is no hand-off folder `hge_dual-3.0`, no
+manifest in `runs/` and no row in `runs/signoff.csv`, and the integration notes
+(`doc/hge_dual_integration.rst`) still give the first full pass's figures, whose power and
+drop are not valid.
+
+Open, with rows in `signoff/pending`: the early drop of the power-grid stage
+(`ir_early_hge_dual`, 24.48 mV at TT with the timer's default activity) and the channel
+target of lane 2 (`floorplan_channels_hge_dual`). DD-7 stays open until sign-off measures
+the routed drop of release 3.0 on the workload. Not run: a bench on the routed netlist,
+gate-level runs with delays and flat timing at a top. The Murphi model of the two-set copy
+pipeline runs in `make model`, outside CI.
 
 ## Use
 
