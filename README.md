@@ -257,7 +257,8 @@ the floorplan, SLVT and strap checks, and `signoff run --early` on that database
 (`make dual-bench`) and its own flow to the same point with its floorplan check (which reads
 the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --early`
 (`make dual-ci-flow`). Synthesis
-skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean
+skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean `.ci/run` of 5507eb8 (the grid and workload changes of release 3.0) passed with an
+empty HOME in 854 s beside the release run's global route. A clean
 `.ci/run` of 2832bbf, with `hge_dual`, passed with an empty HOME in 696 s (11.6 minutes)
 with nothing else running on the machine (15 cores), one of 3b76ebc in 782 s beside the
 hand-off views of `hge_dual`, and one of a744cea in 998 s beside a detailed route. A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
