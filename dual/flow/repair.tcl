@@ -16,12 +16,8 @@ set markers [open $build/6_route_drc.rpt]
 set marker_list {}
 foreach line [split [read $markers] "\n"] {
   if {[regexp {^\s*srcs:\s+(.*)$} $line -> sources]} {
-    set nets {}
-    foreach source $sources {
-      if {[regexp {^net:(\S+)$} $source -> name]} {
-        lappend nets $name
-      }
-    }
+    # Names keep the report's escapes, as the database holds them.
+    set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
   } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
     lappend marker_list [list $nets [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] $layer]
   }
@@ -37,8 +33,17 @@ foreach marker $marker_list {
       lappend nets [list [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] $name]
     }
   }
+  # A marker within a clock net alone clears that net, which keeps its routing rule.
   if {$nets eq ""} {
-    error "marker with no signal net to clear: $marker"
+    foreach name [lindex $marker 0] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend nets [list [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] $name]
+      }
+    }
+  }
+  if {$nets eq ""} {
+    error "marker with no signal or clock net to clear: $marker"
   }
   set name [lindex [lsort -integer -index 0 $nets] 0 1]
   if {$name ni $cleared} {
