@@ -108,6 +108,10 @@ database.
 Still to run
 ------------
 
-The marker repair needs a way to clear a marker that lies within a clock net, and then the
-repair, fill, GDS, views, sign-off with ``--record`` and the own checks follow. The
-databases of this run are in the clone's build folder.
+The repair stage now reads the report's net names with their escapes (a list parse had
+dropped them, so no bracketed name was found) and clears a clock net whose marker holds no
+signal net (ccfce3c). Started again at 18:54 in the same folder, it parted four abutted
+pairs and cleared the clock net, 27 signal nets and the scan-enable net of
+``dual/flow/reroute.txt``; its detailed route had not ended when the working stretch did.
+The repair, fill, GDS, views, sign-off with ``--record`` and the own checks are still to
+run.

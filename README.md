@@ -223,7 +223,7 @@ Power and drop come from sign-off's own power and ir checks, run alone on the EC
 (joined to its supplies as the finish stage does) from a configuration that differs only in
 that database. They are not the verdict of a sign-off run.
 
-Not yet run on release 3.0: the marker repair, which stopped because three of the twelve markers lie within one clock net and the stage reroutes signal nets only, then fill, GDS, views, the whole sign-off with `--record` and the own checks. So there is no hand-off folder `hge_dual-3.0`, no
+Not yet run on release 3.0: the marker repair (which stopped at first on a marker within one clock net, and now clears that net, ccfce3c; its route has not ended), then fill, GDS, views, the whole sign-off with `--record` and the own checks. So there is no hand-off folder `hge_dual-3.0`, no
 manifest in `runs/` and no row in `runs/signoff.csv`, and the integration notes
 (`doc/hge_dual_integration.rst`) still give the first full pass's figures, whose power and
 drop are not valid.
