@@ -111,7 +111,7 @@ Still to run
 The repair stage now reads the report's net names with their escapes (a list parse had
 dropped them, so no bracketed name was found) and clears a clock net whose marker holds no
 signal net (ccfce3c). Started again at 18:54 in the same folder, it parted four abutted
-pairs and cleared the clock net, 27 signal nets and the scan-enable net of
+pairs and cleared the clock net, 24 signal nets and the scan-enable net of
 ``dual/flow/reroute.txt``; its detailed route had not ended when the working stretch did.
 The repair, fill, GDS, views, sign-off with ``--record`` and the own checks are still to
 run.
