@@ -179,8 +179,8 @@ foreach name $cleared {
 }
 
 # PINS WITHOUT ACCESS
-# An incremental route of this database stopped with DRT-1231 on the scan-enable pin of a
-# flop that the stage does not touch, as release 2.1's ECO route did. Whenever the stage
+# An incremental route of this database stopped with DRT-1231 on a scan pin (scan enable,
+# scan input) of a flop that the stage does not touch, as release 2.1's ECO route did. Whenever the stage
 # routes, the nets of the pins in dual/flow/reroute.txt lose their wires as well and are
 # routed again from their guides. A pin that a later route names with DRT-1231 goes into
 # the list, and the stage is run again from the ECO database. With no marker to repair,
