@@ -669,10 +669,31 @@ $(DUAL_BUILD)/6_repair.inputs: $(DUAL_BUILD)/6_eco.odb FORCE
 $(DUAL_BUILD)/6_repair.odb: $(DUAL_BUILD)/6_repair.inputs
 	$(call dual_openroad,6_repair,dual/flow/repair.tcl)
 
+# DUAL LAST ECO
+# The rounds of Vt swaps once more on the repaired database, whose wires are final, with
+# the constraints read after the extracted parasitics so that the port budgets' reference
+# is measured as sign-off measures it (dual/flow/eco.tcl).
+.PHONY: dual-last-eco
+dual-last-eco: $(DUAL_BUILD)/6_last_eco.odb
+
+$(DUAL_BUILD)/6_last_eco.inputs: $(DUAL_BUILD)/6_repair.odb FORCE
+	$(call digest,dual/flow/eco.tcl flow/eco.py flow/common.tcl $(FLOW_SDC) $(SDC_FILES) $(KIT)/stamp $<,LANES=$(LANES))
+
+$(DUAL_BUILD)/6_last_eco.odb: $(DUAL_BUILD)/6_last_eco.inputs
+	rm -f $(DUAL_BUILD)/6_last_eco_round* $(DUAL_BUILD)/6_last_eco_swaps_* $(DUAL_BUILD)/6_last_eco_setup_* $(DUAL_BUILD)/6_last_eco_hold_*
+	cp $(DUAL_BUILD)/6_repair.odb $(DUAL_BUILD)/6_last_eco_work.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_STAGE=6_last_eco ECO_ROUND=$$round $(call dual_openroad,6_last_eco_round$$round,dual/flow/eco.tcl) || exit 1; \
+	  [ -s $(DUAL_BUILD)/6_last_eco_swaps_$$round.txt ] && [ $$round -lt $(ECO_ROUNDS) ] || break; \
+	  $(OPENROAD_PYTHON) flow/eco.py $(DUAL_BUILD)/6_last_eco_work.odb $(DUAL_BUILD)/6_last_eco_swaps_$$round.txt || exit 1; \
+	done; \
+	cat $(DUAL_BUILD)/6_last_eco_round*.rpt > $(DUAL_BUILD)/6_last_eco.rpt
+	mv $(DUAL_BUILD)/6_last_eco_work.odb $@
+
 # DUAL FINISH
 dual-finish: $(DUAL_BUILD)/7_final.gds
 
-$(DUAL_BUILD)/7_final.inputs: $(DUAL_BUILD)/6_repair.odb FORCE
+$(DUAL_BUILD)/7_final.inputs: $(DUAL_BUILD)/6_last_eco.odb FORCE
 	$(call digest,dual/flow/finish.tcl flow/common.tcl $(KIT)/stamp $<,LANES=$(LANES))
 
 $(DUAL_BUILD)/7_final.odb $(DUAL_BUILD)/7_final.gds &: $(DUAL_BUILD)/7_final.inputs

@@ -1,4 +1,4 @@
-set input $::env(BUILD)/6_repair.odb
+set input $::env(BUILD)/6_last_eco.odb
 source flow/common.tcl
 set block [ord::get_db_block]
 
