@@ -404,6 +404,24 @@ without macros. Each run has its record beside this table.
      - 12 markers
      - drop 1.93% TT, 2.30% SS at 74.4 / 71.5 mW
      - ``hge_dual_release.rst``
+   * - ``hge_dual`` release 3.0 run, part 3 (1609c3e), marker repair and first sign-off
+     - sign-off
+     - -19.6 (five paths from ``res_ready``; the ECO's reference read before the parasitics)
+     - -65.5
+     - +30.6 SS, +17.4 TT, +11.3 FF
+     - none
+     - 0 markers; SIGNOFF FAIL, 27 passed, slack failed
+     - 153,533 placed
+     - ``hge_dual_release.rst``
+   * - ``hge_dual`` release 3.0 run, part 3 (7783f2a), last ECO and sign-off with ``--record``
+     - sign-off and own checks
+     - +12.6
+     - 0
+     - +30.6 SS, +17.4 TT, +11.3 FF
+     - none
+     - 0 markers; **SIGNOFF PASS**, 28 passed; SS power and drop passed; own checks passed (lane 2's channel open as listed)
+     - 153,533 placed / 14,313.2 um2
+     - ``hge_dual_release.rst``
 
 The trial netlist carried an earlier version of the adder. Its runs tried the flow's stages.
 The release run reproduced the second pass's sign-off figure for figure, and it is the run

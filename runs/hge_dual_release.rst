@@ -101,17 +101,144 @@ of rebuffer40768 ... cannot be counted"):
 
 The workload ran 6,970.6 ns. The cells draw 2.3 times their power of the first pass's
 combined entry (9.54 mW at TT) and less than the 22.6 mW at SS that the placed database's
-pin activity gave, so the early analysis behind the grid was on the safe side. These are
-not sign-off's verdicts on release 3.0, which needs the whole run on the finished
-database.
+pin activity gave, so the early analysis behind the grid was on the safe side. These were
+measured on the ECO database before the repair; the sign-off of part 3 measured the same
+figures on the finished database.
 
-Still to run
-------------
+Part 3: marker repair to sign-off
+---------------------------------
 
 The repair stage now reads the report's net names with their escapes (a list parse had
 dropped them, so no bracketed name was found) and clears a clock net whose marker holds no
-signal net (ccfce3c). Started again at 18:54 in the same folder, it parted four abutted
-pairs and cleared the clock net, 24 signal nets and the scan-enable net of
-``dual/flow/reroute.txt``; its detailed route had not ended when the working stretch did.
-The repair, fill, GDS, views, sign-off with ``--record`` and the own checks are still to
-run.
+signal net (ccfce3c). In the same folder:
+
+- Repair, started at 18:54 on 26 December: parted four abutted pairs and cleared the clock
+  net, 24 signal nets and the scan-enable net of ``dual/flow/reroute.txt``; the route was
+  stopped with the working stretch.
+- Repair, 19:11 to 20:07 (same stamps): markers 785 and 715 after iterations 0 and 1, then
+  DRT-1231 in iteration 2 on a scan input that the stage had not touched
+  (``u_lanes.lane_slice[3].u_copy.merge_operand[21]$_DFF_P_/SI``). 1609c3e puts that pin in
+  ``reroute.txt``.
+- Repair, 20:07 to 21:02 at 1609c3e: five cells moved a site (``_219532_``; ``_226629_``
+  and ``_193783_``; ``hold36981``; ``_238379_``), 27 nets routed again, 3,268 s of detailed
+  route at 8 threads, peak 32.5 GB. Markers after iterations 0 to 5: 785, 715, 704, 11, 1,
+  0. **No marker** (``6_repair.rpt``).
+- ``make signoff SIGNOFF_LEVELS=3.0 THREADS=8`` at 1609c3e, 21:18 to 21:53: fill (116,065
+  cells) and GDS, the views (21:19 to 21:25), and sign-off with ``--record``:
+  **SIGNOFF FAIL**, 27 passed, ``slack`` failed. Setup in ``func`` at SS -19.62 ps on five
+  paths from ``res_ready`` into ``u_readout.read_bank`` and ``read_address[2,3,4,7]``, -65.5
+  ps in all. Every other check passed, routing with 0 markers. The run was stopped during
+  the SS power run, since its database was to be replaced.
+
+Cause of the setup miss. The ECO had read these paths at +14.6 ps. The port budgets count
+from the mean clock arrival at the registers, which the constraints measure when they are
+read (``at_mean_arrival`` in sign-off's ``sdc.tcl``). ``flow/eco.tcl`` reads them before it
+reads the extracted parasitics, so the reference register is chosen and timed on wires
+without their routed delay: ``u_lanes.lane_slice[5].u_tree.level_node[7].live.add.u_add.held_fraction[10]``
+at 283.6 ps at SS, where sign-off's effective constraints name
+``u_lanes.lane_slice[4].u_copy.fetch_bin[5]`` at 317.8 ps. The data path was equal to the
+picosecond in both. In OpenROAD on the final database with sign-off's SS parasitics, the
+constraints read before the parasitics gave +14.62 ps on ``read_bank``, and read after them
+-19.62 ps, sign-off's figure (probe sessions outside the flow, one corner and two).
+
+7783f2a adds ``dual/flow/eco.tcl`` (release 2.0's round of Vt swaps with the constraints read
+after the parasitics) as a last ECO stage on the repaired database, whose wires are final,
+and the finish stage reads its database. Release 2.0's ``flow/eco.tcl`` and the ECO before
+the repair stay as built, so the stamps of the earlier stages hold.
+
+- Last ECO, 22:00 to 22:04: round 1 setup -19.4 ps at SS (TNS -64.6 ps, 5 endpoints), 26 Vt
+  swaps on the ``res_ready`` paths, none held for hold; round 2 +12.6 ps at SS, +338.4 ps
+  at FF, hold +30.6 ps at SS and +11.3 ps at FF, no swap left (``6_last_eco.rpt``).
+- ``make signoff SIGNOFF_LEVELS=3.0 THREADS=8`` at 7783f2a: fill and GDS 22:07, views
+  22:07 to 22:17, sign-off with ``--record`` 22:18 to 22:48 (1,720 s), SS power and drop
+  (``signoff/hge_dual_ss.toml --only power,ir``) 22:48 to 23:05, then ``dual-checks``.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF PASS hge_dual: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+``record`` wrote the 16 figures to ``runs/signoff.csv`` (the ``hge_dual`` rows). The SS
+run passed power and ir. The hand-off folder ``release/hge_dual-3.0`` has the manifest
+committed as ``runs/hge_dual-3.0.manifest.sha256`` (commit 7783f2a in its header).
+
+Figures
+-------
+
+From the sign-off's ``report.json`` and the SS run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+   * - setup at SS, TT, FF, ``func`` (ps)
+     - +12.6, +249.1, +338.4
+   * - setup at SS, ``shift`` (ps)
+     - +1,001.6
+   * - hold at SS, TT, FF, both modes (ps)
+     - +30.6, +17.4, +11.3
+   * - ``core_clk`` mean arrival at the port registers, SS, TT, FF (ps)
+     - 297.0, 220.1, 176.6
+   * - ``core_clk`` register arrival spread at SS (ps)
+     - 110.1
+   * - core port skew at SS, TT, FF (limit 62.5 ps, 304 port registers)
+     - 24.3, 17.4, 13.9
+   * - ``apb_clk`` mean arrival at SS, TT, FF; port skew at SS (ps)
+     - 69.4, 52.2, 42.1; 2.9
+   * - clock slew at TT (limit 60 ps)
+     - 28.4
+   * - slew, capacitance, port buffers
+     - no violator; every port buffered
+   * - router markers, DRC, LVS
+     - 0; drc and lvs passed
+   * - power at TT on the workload alone (cells / macros, mW)
+     - 74.38 (22.32 / 52.07), 6,970.6 ns of workload
+   * - static drop at TT, VDD / VSS (limit 21.0 mV)
+     - 13.5 mV (1.93%) / 13.2 mV (1.88%)
+   * - power and static drop at SS, VDD / VSS (limit 18.9 mV)
+     - 71.46 mW; 14.5 mV (2.30%) / 14.1 mV (2.25%)
+   * - cells: synthesized, placed with fill aside
+     - 127,964; 153,533
+   * - wire
+     - 527,313 um, 1,334,715 vias
+   * - bench, gatesim, mutants, coverage
+     - 16 of 16; 24 of 24; 30 of 30, control 20 of 20; 99.44% lines, 99.15% branches
+   * - goals
+     - 8 increments a cycle, flush 552 cycles at most, long run 8, die 31,117.7 um2
+
+Own checks (``dual-checks``)
+----------------------------
+
+All passed, 23:05 to 23:10, on ``7_final.odb`` and the hand-off folder:
+
+- SLVT share 6.5% of cells (9,910 of 153,533), limit 32%.
+- Straps: M6 26.6% (792 of 2,983 tracks), M7 29.1% (724 of 2,485), limit 30%.
+- Manifest checked; no shapes on M8, M9, V7 or V8 in the GDS; pin order: 364 signal pins,
+  0 differences in the database and the LEF.
+- Timing models at SS, TT and FF: 1,144 arcs of 245 inputs and 86 outputs each, 0 beyond
+  tolerance, 0 untimed. At SS the uncertainty and derates that the models leave out add
+  up to +78.2 ps of setup (``res_ready`` fall) and +38.7 ps of hold (``scan_in[14]`` fall);
+  the earliest clock-to-output arrival is up to 254.4 ps before the model (``res_valid``
+  fall), 136.3 ps at FF.
+- Scan shift: 16 chains, 15 of ``clk`` (534 and 546 flops) and one of ``pclk`` (66 flops),
+  SCAN PASS. Four-state reset simulation: RESET PASS, with ``ID`` to ``EPOCH_BEATS`` read
+  back after each reset.
+- Floorplan: 16 of 16 checks pass or are open as listed. Lane 2's copy logic has its median
+  at 95.4 um, east of its channel (78.6 to 93.7 um), open in ``signoff/pending``
+  (``floorplan_channels_hge_dual``).
+- Spares: 49 clusters, 1,568 cells; farthest row site 17.8 um from a cluster (limit 20 um).
+
+The routed picture ``runs/hge_dual_final.png`` and the congestion map
+``runs/hge_dual_congestion.png`` were drawn from this run's ``7_final.odb`` and
+``6_1_grt.odb`` by the two commands of ``make dual-picture-routed``, run by hand beside the
+make; the worst 2 x 2 gcell tile stands at 97.9% of its tracks. They equal byte for byte
+the pictures drawn from the database of the first sign-off of part 3, since Vt swaps
+change no shape.
+
+Not run: a bench on the routed netlist, gate-level runs with delays, flat timing of
+several instances at a top, and a date-free comparison of GDS and SPEF with another
+build.

@@ -15,6 +15,22 @@ hge,setup_slack_ns,0.010947
 hge,synth_cells,105196
 hge,timed_endpoints,31482
 hge,wire_length_um,417560
+hge_dual,bench_flush_cycles,328
+hge_dual,bench_increments_per_cycle,8
+hge_dual,bench_long_run_increments_per_cycle,8
+hge_dual,cell_area_um2,14313.2
+hge_dual,core_area_um2,30357.2
+hge_dual,die_area_um2,31117.7
+hge_dual,excepted_endpoints,184
+hge_dual,exceptions,18
+hge_dual,hold_slack_ns,0.011332
+hge_dual,max_delays_ns,1.25
+hge_dual,period_ns,1.25
+hge_dual,power_mw,74.3841
+hge_dual,setup_slack_ns,0.0126
+hge_dual,synth_cells,127964
+hge_dual,timed_endpoints,38142
+hge_dual,wire_length_um,527313
 hge_eco,bench_flush_cycles,274
 hge_eco,bench_increments_per_cycle,8
 hge_eco,bench_long_run_increments_per_cycle,7.049
