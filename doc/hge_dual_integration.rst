@@ -1,17 +1,15 @@
 hge_dual integration notes
 ==========================
 
-``hge_dual`` is the dual-copy derivative of Ussel-HGE, to be delivered as release 3.0 (folder
+``hge_dual`` is the dual-copy derivative of Ussel-HGE, delivered as release 3.0 (folder
 ``hge_dual-3.0``). It is closed flat on the same seven-metal ASAP7 stack at 1.25 ns, SS, and
 keeps ``hge``'s ports, pin sides, lane pin order, budgets, drivers and loads, clocks, resets
 and scan ports. A top built for release 2.2 therefore takes it with the changes below.
 Everything that these notes leave out is as in the Ussel-HGE integration notes.
 
-The figures come from the first full pass of ``hge_dual`` (build of 3b76ebc, sign-off in
-``runs/hge_dual_signoff.rst``), not from the release run, which has reached global routing
-with every database equal to this build's (``runs/hge_dual_release.rst``). They will be
-replaced by the release run's. Release 3.0 is not signed off: two router markers remain
-(``signoff/pending``).
+The figures come from the release run of release 3.0 (``runs/hge_dual_release.rst``, last
+part at 7783f2a), whose sign-off ended SIGNOFF PASS; the folder's files are those of the
+manifest ``runs/hge_dual-3.0.manifest.sha256``.
 
 What differs from hge
 ---------------------
@@ -31,12 +29,12 @@ What differs from hge
    * - core
      - 137.916 x 165.510 um
      - 159.030 x 190.890 um, 1.080 um in
-   * - M7 supply straps
-     - 28 a net
-     - 32 a net, pins at both ends as in ``hge``
+   * - supply straps
+     - M5 0.6 um, M7 0.544 um; 28 M7 pairs
+     - M5 0.792 um, M7 0.600 um; 32 M7 pairs, pins at both ends as in ``hge``
    * - power at TT on the workload (estimate)
      - 50.02 mW, 28.0 mW of it macros
-     - 61.56 mW, 52.02 mW of it macros (3 mW a copy, 2 mW a bank)
+     - 74.38 mW, 52.07 mW of it macros (3 mW a copy, 2 mW a bank)
    * - ``ID``
      - 0x48474503
      - 0x48474430
@@ -87,9 +85,9 @@ Insertion delay of the rising edge as the timing models carry it
 ====== ========================= ========================
 corner ``clk`` min to max        ``pclk`` min to max
 ====== ========================= ========================
-SS     192.2 to 340.9 ps         54.0 to 62.1 ps
-TT     146.2 to 258.1 ps         41.5 to 48.2 ps
-FF     119.5 to 211.6 ps         34.0 to 40.6 ps
+SS     207.2 to 328.6 ps         53.1 to 61.1 ps
+TT     157.6 to 243.1 ps         40.5 to 47.4 ps
+FF     128.7 to 197.1 ps         33.0 to 39.7 ps
 ====== ========================= ========================
 
 The port budgets count from the mean clock arrival at the block's port registers, as for
@@ -98,37 +96,37 @@ The port budgets count from the mean clock arrival at the block's port registers
 ====== ============ ============ ================================= =============
 corner ``core_clk`` ``apb_clk``  core port skew (limit 62.5 ps)    APB port skew
 ====== ============ ============ ================================= =============
-SS     304.8 ps     68.6 ps      45.2 ps                           2.5 ps
-TT     225.6 ps     51.8 ps      32.6 ps                           2.3 ps
-FF     180.3 ps     42.2 ps      25.5 ps                           2.6 ps
+SS     297.0 ps     69.4 ps      24.3 ps                           2.9 ps
+TT     220.1 ps     52.2 ps      17.4 ps                           2.8 ps
+FF     176.6 ps     42.1 ps      13.9 ps                           3.0 ps
 ====== ============ ============ ================================= =============
 
-The core reference is 28.1 ps later than ``hge`` 2.2's at SS (276.7 ps), so a top that
+The core reference is 20.3 ps later than ``hge`` 2.2's at SS (276.7 ps), so a top that
 clocks the request-side neighbour and the fabric for release 2.2 must move them by that
-amount or their budgets by the difference. The register arrivals spread over 137.9 ps at
-SS (``hge`` 2.2: 83.1 ps), and the clock slew at TT is 25.7 ps against 60 ps.
+amount or their budgets by the difference. The register arrivals spread over 110.1 ps at
+SS (``hge`` 2.2: 83.1 ps), and the clock slew at TT is 28.4 ps against 60 ps.
 
-Block timing at sign-off: setup +6.1, +225.1 and +332.6 ps at SS, TT and FF in ``func``,
-hold +40.8, +23.8 and +12.6 ps, the same hold in ``shift``. The timing models compare with
+Block timing at sign-off: setup +12.6, +249.1 and +338.4 ps at SS, TT and FF in ``func``,
+hold +30.6, +17.4 and +11.3 ps, the same hold in ``shift``. The timing models compare with
 the block within tolerance at every corner (1,144 arcs of 245 inputs and 86 outputs). As
-for ``hge``, they carry no clock uncertainty or derates (up to 82.4 ps more setup on
-``res_ready`` and 35.5 ps more hold on ``scan_in[13]`` at SS), and one clock-to-output per
+for ``hge``, they carry no clock uncertainty or derates (up to 78.2 ps more setup on
+``res_ready`` and 38.7 ps more hold on ``scan_in[14]`` at SS), and one clock-to-output per
 edge, so hold at the block's outputs must be timed flat: the earliest arrival is up to
-255.1 ps before the model at SS (``apb_pslverr``).
+254.4 ps before the model at SS (``res_valid``), 136.3 ps at FF.
 
 Supplies
 --------
 
 The static drop of the block alone, fed at its M7 pin shapes, from sign-off's power and IR
-checks on the workload:
+checks on the workload alone (the bench run ``+test=workload``):
 
 ======= ====================================== ====================
 corner  block drop                             left to the top
 ======= ====================================== ====================
-TT      VDD 13.2 mV (1.88%), VSS 12.6 mV       VDD 1.12%, VSS 1.20%
-        (1.80%) at 61.56 mW
-SS      VDD 14.5 mV (2.31%), VSS 13.9 mV       VDD 0.69%, VSS 0.79%
-        (2.21%) at 61.19 mW
+TT      VDD 13.5 mV (1.93%), VSS 13.2 mV       VDD 1.07%, VSS 1.12%
+        (1.88%) at 74.38 mW
+SS      VDD 14.5 mV (2.30%), VSS 14.1 mV       VDD 0.70%, VSS 0.75%
+        (2.25%) at 71.46 mW
 ======= ====================================== ====================
 
 The 3% limit holds for the block and the top's grid together, as for ``hge``.
@@ -137,12 +135,10 @@ What rests on estimates
 -----------------------
 
 - The SRAM macros have typical-only timing views, so paths through them are estimates.
-- Macro power is an estimate, 52 of the 61.6 mW, and so is the drop that rests on it.
+- Macro power is an estimate, 52 of the 74.4 mW, and so is the drop that rests on it.
 
 What was not run
 ----------------
 
-- The release run's detailed route and the stages after it, so the hand-off folder and its
-  manifest are not committed yet.
 - A bench on the routed netlist, gate-level runs with delays, and flat timing of several
   instances at a top.

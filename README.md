@@ -16,6 +16,14 @@ the integration notes). The block is flat, so flat timing across a hierarchy doe
 
 ## Status
 
+**Release 3.0, the dual-copy derivative `hge_dual`, is signed off: SIGNOFF PASS** with 28
+checks passed in its release run from an empty build folder (last part at 7783f2a), with
+power and drop at SS passed and every own check passed; the long-run rate with a flush
+after every 2,048 full beats is 8.000. Hand-off folder `hge_dual-3.0`, manifest
+`runs/hge_dual-3.0.manifest.sha256` (section on `hge_dual` below, `runs/hge_dual_release.rst`).
+Two rows stay open in `signoff/pending` for it, neither a sign-off check: the power-grid
+stage's early drop at the timer's default activity and lane 2's channel target.
+
 **Release 2.2 adds the refusal cause in metal alone.** `STATUS` bits [6:5] give the reason
 for the last refused `COMMAND` write (op field, a command pending, core not ready), and `ID`
 reads 0x48474503. The change was mapped onto 23 spare gates and both spare flops of two
@@ -33,7 +41,8 @@ release 2.0's and 2.1's those of their own release runs, release 2.2's those of 
 ECO run on the release 2.1 run's database. The own
 checks of `make checks`, `make metal-checks` and `make eco-checks` passed. Hand-off
 folder `hge-2.2`, manifest `runs/hge-2.2.manifest.sha256` (commit 6a7bc3a). No release is
-signed off in the sense of SIGNOFF PASS: the long-run rate stays open in each.
+signed off in the sense of SIGNOFF PASS: the long-run rate stays open in each. Release 3.0
+(`hge_dual`, below) is.
 
 Release 2.1 is release 2.0 with the flush-wait interrupt, added as an ECO on release 2.0's
 routed database. A flush that finds its result bank still full now sets
@@ -54,32 +63,32 @@ combining-tree adder has a register after its alignment half, so a tree level ta
 cycles, and everything outside the copy update loop is mapped with fractional drive cells
 (DR-24 to DR-28, `runs/area_trials.rst`). The die fell from 27,823.7 to 23,486.5 um2.
 
-| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) | hge_dual first full pass (3b76ebc, release 2.0's grid; not release 3.0) |
+| target | release 1.1 (d0321e4) | release 2.0 (1e2f587) | release 2.1 (5da0744) | release 2.2 (6a7bc3a, release run) | hge_dual release 3.0 (7783f2a, release run) |
 |---|---|---|---|---|---|
 | 8 increments per cycle, uniform and single-bin | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 | 8.000 and 8.000 |
 | flush within 1,200 cycles | 274 counted, 519 longest | 274 counted, 522 longest | 274 counted, 522 longest | 274 counted, 522 longest | 328 counted, 552 longest |
 | long-run rate over a flush period, a flush after every 2,048 full beats, at least 8 (bench window average in parentheses) | (7.058), **open** (read-slot bound in the plan) | 7.038 (7.049), **open** | 7.038 (7.049), **open** | 7.038 (7.049), **open** | 8.000 (8.000) |
-| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist | 16 of 16 (12 runs, 2 new refusal runs); gatesim 24 of 24; 6 of 6 planted faults of the new logic caught | 16 of 16 (12 runs); gatesim 24 of 24 |
+| bench on RTL, synthesized netlist | 16 of 16; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | 16 of 16 (12 runs, 4 new wait runs); gatesim 24 of 24 on the resynthesized and the final netlist | 16 of 16 (12 runs, 2 new refusal runs); gatesim 24 of 24; 6 of 6 planted faults of the new logic caught | 16 of 16 (12 runs, the workload alone in one); gatesim 24 of 24 on the synthesized and the final netlist |
 | mutants, coverage | 29 of 30; 99.6% lines, 99.1% branches | 29 of 30 with the extra rounding bench (28 by the main bench); 99.6%, 99.2% | 29 of 30, control 20 of 20 (main bench alone); 99.6%, 99.2% | 29 of 30, control 20 of 20 (none drawn in the new lines); 99.6%, 99.2% | 30 of 30, control 20 of 20; 99.44%, 99.15% |
 | equivalence, RTL match, crossings, structure | passed | passed | passed (final netlist against the resynthesized patched RTL) | passed (final netlist against the resynthesized patched RTL) | passed |
 | frozen: ports, pins, pin order, outline, placement, clock tree | | | passed: no cell moved, 10 dead gates removed, 6 flops and 84 spare flops added, all listed | passed, base layers too: 0 cells added, removed, resized or moved; 2 spare flops joined a `pclk` leaf, listed; 185 nets rerouted (bound 232) | not applicable (no frozen start) |
-| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps | +10.5, +248.1, +347.7 ps | +6.1, +225.1, +332.6 ps |
-| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps | +41.7, +24.2, +14.2 ps | +40.8, +23.8, +12.6 ps |
-| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps | 276.7, 83.1, 35.5 ps | 304.8, 137.9, 45.2 ps (port skew 32.6 at TT, 25.5 at FF) |
-| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps | 53.8 ps | 25.7 ps |
+| setup at SS, TT, FF (func) | +10.4, +228.4, +336.0 ps | +10.9, +247.2, +346.0 ps | +10.7, +247.9, +347.3 ps | +10.5, +248.1, +347.7 ps | +12.6, +249.1, +338.4 ps |
+| hold at SS, TT, FF, 10 ps kept at FF | +43.8, +27.3, +13.5 ps | +45.3, +26.4, +16.0 ps | +41.4, +23.9, +14.0 ps | +41.7, +24.2, +14.2 ps | +30.6, +17.4, +11.3 ps |
+| clock latency, arrival spread, port skew at SS | 279.2, 64.2, 29.0 ps | 276.5, 82.7, 35.6 ps | 276.7, 83.1, 35.0 ps | 276.7, 83.1, 35.5 ps | 297.0, 110.1, 24.3 ps (port skew 17.4 at TT, 13.9 at FF) |
+| clock slew at TT, at most 60 ps | 40.4 ps | 53.6 ps | 53.8 ps | 53.8 ps | 28.4 ps |
 | slew, capacitance, port buffers | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered | no violator, every port buffered |
-| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens | **2 markers** (M1 corner spacing, open) |
-| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.8 GB at 8 threads (one ECO route, 3,726 s) | 32.4 GB at 8 threads (route), 32.0 GB (marker repair) |
+| routing on M2 to M7, no marker | no router marker | no router marker | no router marker, 0 opens | no router marker, 0 opens | no router marker, 0 opens (12 left by the route, cleared by the marker repair) |
+| detailed-route memory, at most 42 GB | 30.1 GB at 8 threads | 26.0 GB at 8 threads | 28.8 GB at 8 threads (ECO route) | 28.8 GB at 8 threads (one ECO route, 3,726 s) | 32.1 GB at 8 threads (route, 6,478 s), 32.5 GB (marker repair, 3,268 s) |
 | DRC, LVS | passed (LVS traces metal to cell pins) | passed (same) | passed (same) | passed (same) | passed (same) |
-| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.2 mV, 1.88% at TT, 61.6 mW; 14.5 mV, 2.31% at SS (activity diluted by three trace runs, not a valid figure) |
+| static IR drop at most 3% | 12.8 mV, 1.83% at TT, 48.1 mW | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 50.0 mW (SS not measured on 2.1) | 13.5 mV, 1.93% at TT, 50.0 mW; 14.3 mV, 2.27% at SS | 13.5 mV, 1.93% at TT, 74.4 mW; 14.5 mV, 2.30% at SS, 71.5 mW (the workload alone) |
 | die area at most 27,824 um2 (2.0 goal 23,487) | 27,823.7 um2 | 23,486.5 um2 | 23,486.5 um2 | 23,486.5 um2 | 31,117.7 um2 (goal of the frozen outline 31,118) |
 | no shapes on M8, M9, V7, V8 | none | none | none | none | none |
-| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% | 6.6% |
-| M6 and M7 straps at most 30% of tracks | 26.8% and 26.5% | 26.8% and 27.0% | 26.8% and 27.0% | 26.8% and 27.0% | 26.6% and 26.7% |
+| SLVT at most 32% of cells | 8.3% | 4.8% | 4.7% | 4.7% | 6.5% |
+| M6 and M7 straps at most 30% of tracks | 26.8% and 26.5% | 26.8% and 27.0% | 26.8% and 27.0% | 26.8% and 27.0% | 26.6% and 29.1% |
 | scan shift, reset simulation | 16 chains; passed | 16 chains; passed | 16 chains (chain 4: 478, chain 15: 32 flops); passed | 16 chains (chain 15: 34 flops); passed | 16 chains (534 to 546 flops, chain 15: 66); passed, with ID to EPOCH_BEATS read back |
-| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) | 15 of 16 and lane 2's channel open (listed); spare reach 17.9 um on rows |
-| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) | 127,964 synthesized, 153,266 placed and routed |
-| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW | 61.56 mW (52.02 of macros), diluted as above |
+| floorplan targets | 12 of 12 | 12 of 12 | 12 of 12 (spare flops off the chains) | 12 of 12 (used spare flops in chain 15) | 16 of 16 pass or open as listed: lane 2's channel open (median 95.4 um); spare reach 17.8 um on rows |
+| cells (first estimate 50,000; limit file 100,000) | 116,529 synthesized, 146,918 placed and routed | 105,196 synthesized, 123,218 placed and routed | 105,401 synthesized, 124,806 placed and routed (1,344 spares and 168 ties among them) | 105,600 synthesized, 124,806 placed and routed (25 spares in use) | 127,964 synthesized, 153,533 placed and routed |
+| power at TT on the workload | 48.10 mW | 50.01 mW (3,150 more flops, DR-26) | 50.02 mW | 50.02 mW | 74.38 mW (22.32 of cells, 52.07 of macros) |
 
 ECO figures of release 2.2 (release run, the same as the ECO run on the release 2.1 run's
 database, `runs/release5.rst`): 5 changed endpoints (2 new
@@ -161,7 +170,7 @@ Weaknesses that pass today but are listed:
 - The placed loop report once covered copies 0 and 7 only, since synthesis names most X
   registers after the row links; it now finds them by their gated clock.
 
-### hge_dual: the dual-copy derivative (release 3.0 in progress, routed on its own grid, not signed off)
+### hge_dual: the dual-copy derivative (release 3.0, signed off)
 
 `hge_dual` gives every lane two copy macros, used alternately by epoch, so that a flush or a
 clear never closes the ingress and the long-run rate with a flush after every 2,048 full
@@ -169,7 +178,8 @@ beats reaches 8.000, where releases 2.0 to 2.2 give 7.038 over a flush period. I
 release 2.2's whole function and adds `EPOCH_BEATS` (0x014) and an `ID` of its own, 0x48474430 (interface
 specification, section "The dual-copy derivative (hge_dual)"; plan, section "Dual-copy
 derivative"; review rows DD-1 to DD-7; the files are in `dual/`, see `dual/README.rst`).
-Release 2.2 stays the product until `hge_dual` is signed off.
+Release 3.0 is signed off; it takes 32.5% more die than release 2.2 (31,117.7 against
+23,486.5 um2) and 18 macros against 10 for the long-run rate of 8.
 
 **RTL freeze at f5a51df**, with the outline 161.190 x 193.050 um (31,117.7 um2), fixed in
 `dual/flow/floorplan.py` and `dual/scripts/check_floorplan.py` and held by the goal
@@ -188,50 +198,50 @@ reason from a report, a review or a failing test.
 | placed setup at SS, 40 ps, 5% OCV, ideal clocks | WNS +10.1 ps, TNS 0 (-178.7 ps before repair) | `runs/hge_dual_place.rst`, run 3 |
 | cells placed, SLVT | 141,615, 2.2% | the same |
 | floorplan checks | 15 of 16, and lane 2's copy logic 1.6 um east of its channel, open as listed (98.4 um in the CI flow's placement) | the same |
-| strap occupancy M6, M7 (30% at most) | 26.6%, 26.7% | the same |
-| early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV, **open** | the same |
+| strap occupancy M6, M7 (30% at most) | 26.6%, 26.7% on release 2.0's grid (26.6%, 29.1% on release 3.0's) | the same |
+| early drop at TT, default activity, 52 mW of macros | 27.68 mV VDD, 27.22 mV VSS against 21.0 mV on release 2.0's grid (24.48 and 24.27 mV on release 3.0's), **open** | the same, and `runs/hge_dual_release.rst` |
 | sign-off `--early` on the placement | SIGNOFF PARTIAL, 5 passed (lock, placement, constrained, exceptions, sdc) | the same |
 
-The last column of the table of targets above is the first full pass (3b76ebc,
-`runs/hge_dual_route.rst`, `runs/hge_dual_signoff.rst`), on release 2.0's grid. Its power
-and drop were measured on a bench entry that ran the workload together with three trace
-runs, each from its own power-up and mostly idle, so the cells drew 9.54 mW at TT and
-neither figure stands. Release 3.0 is laid out again:
+<img src="runs/hge_dual_final.png" width="300" alt="routed hge_dual 3.0 by unit: two copy macros a lane in the north and south rows, both result banks at the east edge, M7 supply pins at the north and south edges">
+
+**Release 3.0 run: SIGNOFF PASS**, 28 checks passed (`make signoff SIGNOFF_LEVELS=3.0
+THREADS=8` with `--record` in a clean clone from an empty build folder, carried on in three
+parts at unchanged stamps, last part at 7783f2a, `runs/hge_dual_release.rst`). Its figures
+are the last column of the table of targets above, and the 16 recorded figures are the
+`hge_dual` rows of `runs/signoff.csv`. Power and drop at SS (`signoff/hge_dual_ss.toml
+--only power,ir`) passed, and every own check of `make dual-checks` passed, the channel
+target of lane 2 open as listed. Hand-off folder `hge_dual-3.0` (GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF, SDC of both modes, pin order), manifest
+`runs/hge_dual-3.0.manifest.sha256` (commit 7783f2a); integration notes in
+`doc/hge_dual_integration.rst`.
 
 - Power and drop take their activity from the sustained workload alone, a bench entry of
   its own that `signoff/hge_dual.toml` names under `[power]`, at TT and (with
-  `signoff/hge_dual_ss.toml`) at SS.
+  `signoff/hge_dual_ss.toml`) at SS: 74.38 mW at TT (22.32 mW of cells), VDD 13.5 mV
+  (1.93%) and VSS 13.2 mV (1.88%); 71.46 mW at SS, VDD 14.5 mV (2.30%) and VSS 14.1 mV
+  (2.25%). Review row DD-7 is closed on these figures. The workload flushes after its
+  traffic has ended, so a sweep beside full traffic, with both copy sets drawing current
+  (DD-7's case), is not in that activity and its drop was not measured.
 - The grid is hge_dual's own (`dual/flow/pdn.tcl`): M5 straps of 0.792 um and M7 straps of
   0.600 um, where release 2.0 has 0.6 and 0.544 um. The workload's cells were estimated at
   22.6 mW at SS from the placed database's pin activity, and at that power release 2.0's
-  grid read 19.02 mV against 18.9 mV at SS in the power-grid stage's analysis, which read
-  the first pass's routed drop within 1%; the new grid reads 16.81 mV
-  (`runs/hge_dual_grid.rst`). M6 and M7 take 26.6% and 29.1% of their tracks.
-- The release run (`make signoff SIGNOFF_LEVELS=3.0 THREADS=8` in a clean clone, carried on
-  in parts, `runs/hge_dual_release.rst`) has built synthesis to the post-route ECO on the new grid.
+  grid read 19.02 mV against 18.9 mV at SS in the power-grid stage's analysis; the new grid
+  reads 16.81 mV (`runs/hge_dual_grid.rst`). M6 and M7 take 26.6% and 29.1% of their tracks.
+- The route left 12 markers; the marker repair (`dual/flow/repair.tcl`) parted four abutted
+  pairs, routed 27 nets again and left none. A last ECO on the repaired database
+  (`dual/flow/eco.tcl`, `make dual-last-eco`) reads the constraints after the extracted
+  parasitics: release 2.0's ECO reads them before, so the port budgets' reference register
+  was timed without its routed wires (283.6 ps at SS against sign-off's 317.8 ps), and the
+  first sign-off of the run failed setup by 19.6 ps on five paths from `res_ready`. The last
+  ECO swapped 26 cells on them to SLVT (+12.6 ps).
 
-| release 3.0 run, so far | figure |
-|---|---|
-| global route | no overflow; setup -80.7 ps at SS after repair, hold +32.1 ps at SS, +12.3 ps at FF |
-| detailed route | 6,478 s at 8 threads, peak 32.1 GB, **12 markers** after iteration 7 |
-| post-route ECO | setup -23.3 ps routed, +12.5 ps at SS after 1,282 Vt swaps; hold +30.6 ps at SS, +11.3 ps at FF |
-| power at TT on the workload alone | 74.38 mW (22.32 mW of cells, 52.07 of macros); 71.46 mW at SS |
-| static drop, VDD / VSS | 13.5 / 13.2 mV (1.93%) at TT, 14.5 / 14.1 mV (2.30%) at SS, limit 3% |
-| M6 and M7 straps, tracks taken | 26.6% and 29.1% |
-
-Power and drop come from sign-off's own power and ir checks, run alone on the ECO's database
-(joined to its supplies as the finish stage does) from a configuration that differs only in
-that database. They are not the verdict of a sign-off run.
-
-Not yet run on release 3.0: the marker repair (which stopped at first on a marker within one clock net, and now clears that net, ccfce3c; its route has not ended), then fill, GDS, views, the whole sign-off with `--record` and the own checks. So there is no hand-off folder `hge_dual-3.0`, no
-manifest in `runs/` and no row in `runs/signoff.csv`, and the integration notes
-(`doc/hge_dual_integration.rst`) still give the first full pass's figures, whose power and
-drop are not valid.
-
-Open, with rows in `signoff/pending`: the early drop of the power-grid stage
-(`ir_early_hge_dual`, 24.48 mV at TT with the timer's default activity) and the channel
-target of lane 2 (`floorplan_channels_hge_dual`). DD-7 stays open until sign-off measures
-the routed drop of release 3.0 on the workload. Not run: a bench on the routed netlist,
+Open, with rows in `signoff/pending` (neither is a sign-off check): the early drop of the
+power-grid stage (`ir_early_hge_dual`, 24.48 mV at TT with the timer's default activity,
+2.5 times the workload's cell power; the routed drop on the workload passes) and the channel
+target of lane 2 (`floorplan_channels_hge_dual`, median 95.4 um on the final database, east
+of its channel). Seen and left alone: `hge`'s ECO stage (`flow/eco.tcl`) reads its
+constraints before the parasitics too; releases 2.0 to 2.2 passed setup at sign-off with it,
+and it is not edited so that their stamps hold. Not run: a bench on the routed netlist,
 gate-level runs with delays and flat timing at a top. The Murphi model of the two-set copy
 pipeline runs in `make model`, outside CI.
 
@@ -257,8 +267,9 @@ the floorplan, SLVT and strap checks, and `signoff run --early` on that database
 (`make dual-bench`) and its own flow to the same point with its floorplan check (which reads
 the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --early`
 (`make dual-ci-flow`). Synthesis
-skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean `.ci/run` of 5507eb8 (the grid and workload changes of release 3.0) passed with an
-empty HOME in 854 s beside the release run's global route. A clean
+skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean `.ci/run` of 7783f2a (release 3.0's last ECO stage) passed with an empty HOME in
+942 s beside the release run's sign-off, and one of 5507eb8 (the grid and workload changes of
+release 3.0) in 854 s beside its global route. A clean
 `.ci/run` of 2832bbf, with `hge_dual`, passed with an empty HOME in 696 s (11.6 minutes)
 with nothing else running on the machine (15 cores), one of 3b76ebc in 782 s beside the
 hand-off views of `hge_dual`, and one of a744cea in 998 s beside a detailed route. A clean `.ci/run` of 0100a2d with an empty HOME passed in 1,103 s (18.4 minutes), beside a sign-off
@@ -278,8 +289,11 @@ Release 2.1: `make eco-src` (the patched copy in `build/eco/src`), `make eco-ben
 eco-synth`, `make eco-route` (cone copy, spares, legalization and routing on release 2.0's
 `6_eco.odb`), `make eco-finish`, `make eco-views` (folder
 `build/hge_eco/release/hge-2.1`), `make eco-checks` and `make eco-picture`. `make signoff` signs off release 2.0, then
-builds and signs off release 2.1, then release 2.2, then runs every release's own checks.
-Run it without `-j`: a sign-off beside a detailed route does not fit in 48 GB.
+builds and signs off release 2.1, then release 2.2, then release 3.0 (`hge_dual`), then runs
+every release's own checks; `SIGNOFF_LEVELS=3.0` takes release 3.0 alone, whose stages at
+`THREADS=8` took about 6 h 20 min in all in its release run (detailed route 108 minutes at
+32.1 GB, marker repair 55 minutes). Run it without `-j`: a sign-off beside a detailed route
+does not fit in 48 GB.
 
 Release 2.2: `make metal-src` (the patched copy in `build/metal/src`), `make metal-bench`,
 `make metal-synth`, `make metal-route` (spare mapping and one detailed route on release
