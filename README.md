@@ -267,8 +267,9 @@ the floorplan, SLVT and strap checks, and `signoff run --early` on that database
 (`make dual-bench`) and its own flow to the same point with its floorplan check (which reads
 the open rows of `signoff/pending`), SLVT and strap checks and `signoff run --early`
 (`make dual-ci-flow`). Synthesis
-skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean `.ci/run` of 7783f2a (release 3.0's last ECO stage) passed with an empty HOME in
-942 s beside the release run's sign-off, and one of 5507eb8 (the grid and workload changes of
+skips Yosys's resource sharing, which found nothing and took 9 of its 15 minutes. A clean `.ci/run` of d48070e (release 3.0 signed off) passed with an empty HOME in 898 s
+with nothing else running, one of 7783f2a (release 3.0's last ECO stage) in 942 s beside the
+release run's sign-off, and one of 5507eb8 (the grid and workload changes of
 release 3.0) in 854 s beside its global route. A clean
 `.ci/run` of 2832bbf, with `hge_dual`, passed with an empty HOME in 696 s (11.6 minutes)
 with nothing else running on the machine (15 cores), one of 3b76ebc in 782 s beside the
