@@ -337,7 +337,8 @@ a whole word must mask bits [6:5].
 
 Core ready, the two bank full bits and active format are each synchronized to ``pclk`` on
 their own, so two of them can change in different APB cycles. A read in the second APB
-cycle after a field changes in the core, or later, returns the new value.
+cycle after a field changes in the core, or later, returns the new value. A core reset
+changes these fields in the core at the first rising edge of ``clk`` after it takes effect.
 
 ``IRQ_STATUS`` done is set at the first ``pclk`` edge at which the APB side, having seen
 the end of its own pending command, sees the core's busy and acknowledge both low again.
